@@ -1,0 +1,467 @@
+Suppressor specification
+========================
+
+The suppressor is the space-time adaptive clutter filter of a four-channel SAR
+moving-target processor. It stores range-compressed echoes of the last pulses,
+trains an adaptive filter for every range block of a pulse line from the
+block's neighbouring cells, and applies that filter to every cell of the block.
+It is built in IHP SG13G2 as one top level, ``stap``, which holds four
+identical hardened rotation tiles, ``stap_tile``, and ten SRAMs. The main clock
+``clk`` runs at 115.2 MHz and the AXI4-Lite clock ``axi_clk`` at half that.
+
+The register map, the port timing and every case where two requests meet are
+given in the interface document. This document gives the function, the number
+formats, the rotation schedule, the derived sizes, and the clocking and
+floorplan.
+
+Sizes
+-----
+
+The number of temporal taps, ``TAPS``, sets every other size. It is a constant
+of ``stap_pkg`` and is never overridden, because the tile is hardened with its
+own defaults.
+
+=========================  =====  ============================================
+Name                       Value  Meaning
+=========================  =====  ============================================
+``TAPS``                   3      pulses in a snapshot
+``CHANNELS``               4      receive channels
+``N``                      12     snapshot length, ``CHANNELS * TAPS``
+``CELLS``                  512    range cells in a pulse
+``SLOTS``                  4      pulse slots, ``TAPS + 1``
+``TRAIN``                  48     training snapshots in a block
+``SNAP_CYCLES``            18     cycles between training snapshots
+``ROW_CYCLES`` (D)         23     cycles between the starts of rows i and i+1
+=========================  =====  ============================================
+
+``TAPS`` = 3 was chosen over 2 at the first synthesis because it gives a total
+nearer the planned 84,000 placed cells. ``TAPS`` = 4 is excluded: a tile would
+hold 30 R elements, the snapshot interval would be at least 31 cycles, a line
+at a block size of 32 would train for 23,808 cycles, and two rows of five echo
+SRAMs would be 3,922 um wide.
+
+Function
+--------
+
+Echo storage
+~~~~~~~~~~~~
+
+Samples arrive on ``s_echo_`` with channels 0 to 3 interleaved, so a pulse is
+2048 samples. Sample n of a pulse belongs to channel ``n mod 4`` and range cell
+``n / 4``. Each pulse slot is two 512x64 SRAMs, one for channels 0 and 1 and one
+for channels 2 and 3. Channel c is written into SRAM ``c / 2`` of the filling
+slot at address equal to the cell, in the upper half of the word for an even
+channel and the lower half for an odd one, under the bit mask. A 32-bit half is
+the sample as received, I in bits 31 to 16 and Q in bits 15 to 0.
+
+A pulse is good when ``s_echo_last`` comes with its 2048th sample and with no
+other sample. If ``s_echo_last`` comes early, the pulse ends there and is
+discarded. If the 2048th sample comes without it, the pulse is discarded and
+every sample up to and including the next ``s_echo_last`` is dropped. Either
+case sets the sticky framing error flag.
+
+Slots and lines
+~~~~~~~~~~~~~~~
+
+Slots are filled in turn. A discarded pulse leaves its slot free for the next
+pulse. The slot controller counts consecutive good pulses. When a good pulse
+completes and the count is at least ``TAPS``, a line of that pulse becomes
+pending. A line uses the newest pulse as tap 0, the one before as tap 1 and the
+one before that as tap 2. Lines run one at a time. A pending line starts when
+no line runs and the committed configuration is valid with enable set. If the
+core is not enabled at that moment, the pending line is dropped.
+
+When a line ends, or is dropped, the slot of its oldest pulse is freed, since
+no later line uses it. ``s_echo_ready`` is low while no slot is free for the
+next pulse, so the stream is held off rather than overwriting a pulse that a
+line still needs.
+
+A framing error bars every stored pulse from later lines. The consecutive
+count returns to zero, a pending line is dropped, and every slot that the
+running line does not use is freed at once. The slots of a running line stay
+busy until the line ends, and are then all freed. The running line therefore
+finishes on its own three pulses, and the next line waits for ``TAPS`` new good
+pulses, as it does after a reset.
+
+A line ends when its last output, the one with ``m_det_last``, has been
+accepted by the detector.
+
+Blocks and training cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line is processed in blocks of B cells, where B is 64 or 32, so it has 8 or
+16 blocks. Block k covers cells ``kB`` to ``kB + B - 1``. Its guard band is the
+G cells next to each edge, ``0 <= G <= 16``. The block trains on exactly 48
+cells: the 24 cells beyond the guard band on each side, that is ``kB - G - 24``
+to ``kB - G - 1`` and ``kB + B + G`` to ``kB + B + G + 23``. Where one side runs
+past cell 0 or cell 511, its missing cells are taken from the other side,
+continuing outward. The 48 cells are used in ascending cell order.
+
+At B = 64 and G = 8, block 0 trains on cells 72 to 119, block 1 on cells 32 to
+55 and 136 to 159, and block 7 on cells 376 to 423.
+
+Snapshots
+~~~~~~~~~
+
+A snapshot at cell r has ``N`` complex elements ``x[4t + c]``, where t is the
+tap and c the channel. For training, each element is converted to the rotation
+format and conjugated::
+
+    I18 = I16 >>> 3
+    Q18 = -(Q16 >>> 3)
+
+Here and below, ``>>>`` is an arithmetic right shift, which truncates toward
+minus infinity. The filter uses the 16-bit samples as stored, with no
+conjugate.
+
+The conjugate is needed because appending the row x to R makes ``R^H R`` the
+complex conjugate of the sample covariance, and the filter would then null the
+mirror image of the clutter.
+
+QR update
+~~~~~~~~~
+
+R is the upper-triangular ``N x N`` factor with a real, non-negative diagonal.
+At the first snapshot of a block it is seeded with the loading L on its
+diagonal and zero above it, so that after the block ``R^H R = L^2 I + sum of
+x x^H`` over the 48 training snapshots.
+
+Each training snapshot is rotated into R row by row, rows 0 to 11 in order.
+Row i zeroes ``x[i]`` against ``R[i][i]`` with a complex Givens rotation that is
+found by two CORDIC vectorings in the boundary unit and applied to the pairs
+``(R[i][j], x[j])``, ``j > i``, in the tiles.
+
+Every CORDIC value is 18 bits, and every add and shift below wraps to 18 bits.
+A micro-rotation k, for k from 0 to 15, with direction bit d is::
+
+    d = 1:  a' = a + (b >>> k)    b' = b - (a >>> k)
+    d = 0:  a' = a - (b >>> k)    b' = b + (a >>> k)
+
+In vectoring, d is taken from the current value, ``d = (b >= 0)``, which turns
+the vector toward the positive a axis. In rotation, d is the bit that the
+vectoring produced at the same k. A CORDIC performs the 16 micro-rotations in
+order. Its gain is compensated after the last one by the constant
+shift-and-add multiply::
+
+    comp(v) = (v >>> 1) + (v >>> 3) - (v >>> 6) - (v >>> 9)
+              - (v >>> 13) - (v >>> 15) - (v >>> 16)
+
+which is 0.6072540 against the exact 0.6072529.
+
+For row i, with ``r = R[i][i]`` and ``x[i] = (a, b)``:
+
+1. Quadrant correction. If ``a < 0`` and ``b >= 0``, ``(a, b)`` becomes
+   ``(b, -a)`` with code ``q = 2``. If ``a < 0`` and ``b < 0``, it becomes
+   ``(-b, a)`` with ``q = 3``. Otherwise ``q = 0``.
+2. Phase vectoring of ``(a, b)`` gives the phase bits ``p[0..15]`` and
+   ``m = comp(a16)``, the magnitude of ``x[i]``.
+3. Angle vectoring of ``(r, m)`` gives the angle bits ``t[0..15]`` and the new
+   ``R[i][i] = comp(r16)``.
+
+For every ``j > i``, with ``x[j] = (c, d)`` and ``R[i][j] = (e, f)``:
+
+4. The same quadrant correction by q: ``q = 2`` gives ``(d, -c)``, ``q = 3``
+   gives ``(-d, c)``.
+5. Phase rotation of ``(c, d)`` by p, then ``c' = comp(c16)`` and
+   ``d' = comp(d16)``.
+6. Angle rotation of ``(e, c')`` and of ``(f, d')`` by t. The new ``R[i][j]`` is
+   ``(comp(e16), comp(f16))`` and the new ``x[j]`` is
+   ``(comp(c''16), comp(d''16))``.
+
+Rotation format
+~~~~~~~~~~~~~~~
+
+R, x and every CORDIC value share one signed 18-bit format with 12 fraction
+bits, so they range from -32 to just under 32. The column norm of R after a
+block is at most ``sqrt(L^2 + 48 * 2)``, because a Q1.15 element has a
+magnitude of at most ``sqrt(2)``. The configuration clips the loading to
+0x0FFFF, just under 16.0, so the norm stays below 18.8, and below 31 after the
+CORDIC gain of 1.647. No CORDIC value can overflow, whatever the echoes.
+
+Solution
+~~~~~~~~
+
+After the 48th snapshot, R is drained into R bank ``b mod 2``, where b is the
+block's index in the line. Element ``(i, j)``, ``j >= i``, is stored at address
+``16 i + j``, as ``{12'b0, e[17:0], f[17:0]}``. A diagonal element is stored as
+``{12'b0, r[17:0], 18'b0}``.
+
+The solver finds u from ``R^H u = s`` by forward substitution and w from
+``R w = u`` by back substitution, where s is the committed steering vector.
+The weights scale with the inverse of the echo power, so from a quiet block to
+a loud one they span more than 90 dB. u and w therefore carry an exponent each.
+
+A floating value is a pair of 18-bit signed mantissas and an 8-bit signed
+exponent, worth ``(mI + j mQ) * 2^e``. Zero is ``(0, 0, -128)``. Normalizing a
+wide pair ``(AI, AQ)`` with exponent ``eA`` shifts it so that the larger
+magnitude needs exactly 17 bits besides the sign::
+
+    n  = max(bits(AI), bits(AQ))        bits(v) = bit length of v, or of ~v if v < 0
+    sh = n - 17
+    m  = A >>> sh if sh > 0, else A << -sh
+    e  = eA + sh
+
+A pair of zeros normalizes to zero. The reciprocal of a diagonal element
+``r > 0`` is a 17-bit mantissa q and an exponent::
+
+    n  = bits(r)                        1 to 17
+    rn = r << (17 - n)
+    q  = min(floor(2^33 / rn), 2^17 - 1)
+    er = -4 - n
+
+For ``r = 0`` the reciprocal is zero, so the element of u or w that divides by
+it is zero.
+
+Forward substitution, for k from 0 to 11:
+
+1. The accumulator exponent is ``EA = max(-15, eu[i] - 12 for i < k)``,
+   computed in 10 bits so that the exponent of zero cannot wrap.
+2. The accumulator is 48 bits for each of I and Q. It starts at
+   ``s[k] >>> (EA + 15)``, and each term ``conj(R[i][k]) * u[i]`` for i < k
+   is subtracted after a shift of ``(P >>> min(EA - eu[i] + 12, 63))``. The
+   integer product is ``PI = e mI + f mQ`` and ``PQ = e mQ - f mI``.
+3. The accumulator is normalized to ``(aI, aQ, ea)`` with ``eA = EA``.
+4. ``u[k] = normalize(aI q, aQ q, ea + er)``, with the reciprocal of
+   ``R[k][k]``.
+
+Back substitution, for k from 11 down to 0, is the same with
+``EA = max(eu[k], ew[j] - 12 for j > k)``, the accumulator starting at the
+mantissas of ``u[k] >>> min(EA - eu[k], 63)``, and the terms
+``R[k][j] * w[j]``, whose integer product is ``PI = e mI - f mQ`` and
+``PQ = e mQ + f mI``.
+
+The weights go to the filter with one exponent for the block,
+``Ew = max(ew[k])``. Each mantissa is shifted to it,
+``wf[k] = mw[k] >>> min(Ew - ew[k], 17)``, and stays 18 bits. Exponents are
+8-bit signed. With the loading clipped as above and at least one LSB, they stay
+between -100 and +60.
+
+Filter and output
+~~~~~~~~~~~~~~~~~
+
+For each cell of the block, with the stored samples ``x[k] = (xI, xQ)``::
+
+    YI = sum over k of (wfI xI + wfQ xQ)
+    YQ = sum over k of (wfI xQ - wfQ xI)
+
+in 48 bits, which is exact. The output is ``y * 2^-OUT_SHIFT`` in Q1.15. With
+``sh = OUT_SHIFT - Ew``, each of I and Q is::
+
+    sh > 0:   floor((Y + 2^(sh-1)) / 2^sh)       round half up
+    sh <= 0:  Y * 2^-sh
+
+saturated to -32768 and 32767. OUT_SHIFT is 6-bit signed, -32 to 31.
+
+Outputs leave on ``m_det_`` in cell order, I in bits 31 to 16, with
+``m_det_last`` on cell 511.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model in ``model/`` computes every value above with Python integers and
+gives the bench its expected outputs, bit for bit. Where this document and the
+model disagree, the model is wrong and is corrected.
+
+Processing schedule
+-------------------
+
+Training
+~~~~~~~~
+
+Snapshot s of a block enters the rotation at cycle ``18 s`` of the block, and
+row i of it at cycle ``18 s + 23 i``, the cycle in which ``x[i]`` sits in the
+boundary unit's input register. The twelve row starts fall on distinct cycles
+modulo 18 (``5 i mod 18`` is 0, 5, 10, 15, 2, 7, 12, 17, 4, 9, 14, 1), so the
+boundary starts at most one row a cycle. A row-to-row time of 24, or of 20 to
+22, makes two rows collide, which is why D is 23, with 25 as the fallback.
+
+The boundary unit's pipeline is the quadrant correction, eight phase stages of
+two micro-rotations, the phase compensation, eight angle stages and the angle
+compensation. It broadcasts each stage's direction bits on ``bc_`` as they are
+made. The tile that owns column ``i + 1`` rotates ``x[i+1]`` two cycles behind
+the boundary, stage by stage, and returns it on ``sd_`` so that it reaches the
+boundary's input register 23 cycles after row i started. Other elements of row
+i are rotated later, from the direction bits that each tile holds in
+``rot_hist``.
+
+Columns are dealt to tiles so that each has at most 17 off-diagonal elements.
+
+====  ============  ========
+Tile  Columns       Elements
+====  ============  ========
+0     0, 7, 9       16
+1     1, 5, 10      16
+2     2, 4, 11      17
+3     3, 6, 8       17
+====  ============  ========
+
+The schedule is static and repeats every 18 cycles. The generator
+``model/schedule.py`` derives it from the pipeline latencies and writes
+``rtl/stap_sched_pkg.sv``. It fails, and names the cycle, unless every budget
+holds:
+
+======================================  ===================  ============
+Budget                                  Limit                Schedule
+======================================  ===================  ============
+snapshot interval                       18 cycles            18
+R element loop, read to write           at most 18 cycles    from generator
+row-to-row time D                       23, distinct starts  23
+register-file entries live in a tile    at most 32           from generator
+register-file accesses in a cycle       3 reads, 2 writes    from generator
+boundary operations                     1 a cycle            1
+writes into an R bank                   1 a cycle            1
+======================================  ===================  ============
+
+New snapshot elements enter a tile's rotation pipeline from ``sn_`` directly.
+A finished R element is read on the third register-file port within the 18
+cycles between its last update and the next block's first, and reaches
+``r_drain`` in a cycle of its own.
+
+Block order
+~~~~~~~~~~~
+
+Training of block b + 1 follows block b with no gap. The first snapshot of
+block b waits until bank ``b mod 2`` has been released by the solver of block
+``b - 2``, so a block always drains at its fixed cycles. One multiply-accumulate
+unit serves the solver and the filter, in the order solve 0, filter 0, solve 1,
+filter 1, and so on. A bank is released when the solver has read the last value
+it needs.
+
+At B = 64 the multiply-accumulate unit sets the pace and the training waits
+for it. At B = 32 the training sets the pace. A line takes under 20,000 cycles
+in both cases, measured by the bench as ``line_cycles``.
+
+Clocks, resets and modes
+------------------------
+
+=========  ========  =========================================
+Clock      Period    Domain
+=========  ========  =========================================
+``clk``    8.68 ns   everything but the AXI4-Lite registers
+``axi_clk``17.36 ns  ``axi_regs``
+=========  ========  =========================================
+
+``axi_clk`` is a synchronous half of ``clk`` from the same source, with rising
+edges aligned at the pins, and every path between the two is timed as a
+synchronous path. The chip must keep the skew between the two pins within
+0.15 ns in either direction. The constraints add that skew to the uncertainty
+of the paths between the two clocks.
+
+A signal from ``clk`` to ``axi_clk`` is always a level that stays for at least
+two ``clk`` cycles, so the slower clock cannot miss it. The commit handshake and
+the status clear follow that rule.
+
+``rst_n`` belongs to ``clk`` and ``axi_rst_n`` to ``axi_clk``. Each is active
+low and passes a two-flop synchronizer in its own domain for both edges, so
+every flop sees a synchronous reset. A reset must last at least four cycles of
+its own clock while that clock runs: two cycles fill the synchronizer and the
+rest clear the logic, in which every control flop has a synchronous reset. The
+tiles take the top's synchronized ``rst_n`` through one port register.
+
+=========  ===================================  ===========================
+Mode       Case analysis                        Clocks
+=========  ===================================  ===========================
+``func``   ``scan_en`` = 0, ``test_mode`` = 0   as above
+``shift``  ``scan_en`` = 1, ``test_mode`` = 1   both at 40 ns (25 MHz)
+=========  ===================================  ===========================
+
+In ``shift`` the reset synchronizers pass the pin through and every clock gate
+is held open by its test enable. No chain mixes clock domains. Each tile has
+two chains, the top's ``clk`` domain two and its ``axi_clk`` domain one, so
+eleven chains reach ``scan_in[10:0]`` and ``scan_out[10:0]``.
+
+Units
+-----
+
+``stap`` holds instances only, and ``stap_tile`` holds its units and its port
+registers. Every state machine has its own module and every SRAM sits behind a
+thin wrapper whose control comes from outside. All signals below are in the
+``clk`` domain unless marked, and a pulse lasts one cycle. Sizes come from
+``stap_pkg``.
+
+=================  =====  =====================================================
+Unit               Level  Function
+=================  =====  =====================================================
+``echo_in``        top    echo stream, sample count, framing check
+``slot_ctrl``      top    slot rotation, line start and end
+``cfg_shadow``     top    committed copy of the configuration
+``feeder``         top    echo SRAM ports, training and filter reads
+``sram_512x64``    top    echo SRAM wrapper
+``sram_256x48``    top    R bank wrapper
+``sched_ctrl``     top    global schedule, snapshot distribution, ``ctl_`` and ``sn_``
+``train_seq``      top    training cells of each block, bank wait
+``boundary``       top    diagonal of R, both vectorings, ``bc_`` broadcast
+``r_drain``        top    drained R into the banks, bank read port
+``solve_ctrl``     top    solver sequence
+``solver``         top    substitutions, normalization, weights
+``recip``          top    reciprocal of a diagonal element
+``cmac``           top    18x18 complex multiply with shifted accumulate
+``filter``         top    filter sequence, rounding and saturation
+``det_out``        top    detector stream with skid buffer
+``axi_regs``       top    AXI4-Lite slave and registers (``axi_clk``)
+``perf``           top    status flags and cycle counters
+``rst_sync``       both   reset synchronizer with test bypass
+``clk_gate``       both   clock-gate wrapper around ``sg13g2_slgcp_1``
+``rot_unit``       tile   complex rotation pipeline
+``regfile_3r2w``   tile   32 x 36 flip-flops, three read and two write ports
+``tile_sched``     tile   the tile's element schedule
+``rot_hist``       tile   held direction bits of recent rows
+=================  =====  =====================================================
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Line control, from ``slot_ctrl``:
+
+``line_start``
+    pulse, a line starts
+``line_active``
+    level, from the cycle after ``line_start`` until the line ends
+``line_slot[TAPS][1:0]``
+    slot of each tap, stable while ``line_active``
+
+``det_out`` sends ``line_end``, a pulse in the cycle of the transfer with
+``m_det_last``.
+
+Configuration, from ``cfg_shadow``: ``cfg_valid``, ``cfg_enable``,
+``cfg_loading[17:0]`` (clipped), ``cfg_block_small`` (1 for 32 cells),
+``cfg_guard[4:0]``, ``cfg_out_shift[5:0]`` and ``cfg_steer[N][31:0]``. They
+change only while no line runs. ``axi_regs`` gives ``cfg_shadow`` the register
+values and ``reg_commit`` across the clock boundary, and ``cfg_shadow`` answers
+with ``copy_ack``. The copy is taken in a cycle with ``reg_commit`` high,
+``copy_ack`` low, and neither ``line_active`` nor ``line_start``. ``copy_ack``
+then rises and stays high until ``reg_commit`` is seen low, and ``axi_regs``
+clears ``commit`` while ``copy_ack`` is high.
+
+Training reads, from ``sched_ctrl`` to ``feeder``: ``train_req`` (pulse) with
+``train_cell[8:0]``. ``feeder`` returns ``train_x[N*36-1:0]``, element k in
+bits ``36k + 35`` down to ``36k``, I in the upper half, converted and
+conjugated, exactly ``FEED_LATENCY`` cycles after the request, and holds it
+until the next. A training read always wins the SRAM port.
+
+Filter reads, from ``filter`` to ``feeder``: ``fx_req`` with ``fx_cell[8:0]``,
+held until ``fx_ack``. ``feeder`` returns ``fx_data[N*32-1:0]``, the stored
+samples of element k in bits ``32k + 31`` down to ``32k``, with the pulse
+``fx_valid`` exactly ``FX_LATENCY`` cycles after ``fx_ack``.
+
+Element ``4t + c`` of a snapshot is in echo SRAM ``2 line_slot[t] + c / 2``, in
+the upper half of the word for even c.
+
+R banks, through ``r_drain``: ``rb_rd_en`` (pulse), ``rb_rd_bank`` and
+``rb_rd_addr[7:0]`` from ``solver``, answered with ``rb_rd_data[47:0]``
+exactly ``RB_LATENCY`` cycles later. ``r_drain`` sends ``drain_done`` (pulse)
+with ``drain_bank`` when the last element of a block is in its bank.
+``solve_ctrl`` sends ``bank_release`` (pulse) with ``bank_release_id`` to
+``train_seq`` when the solver has read the last value it needs.
+
+Output, from ``filter`` to ``det_out``: ``y_valid``, ``y_ready``,
+``y_data[31:0]`` and ``y_last``.
+
+Status, to ``perf``: ``line_start``, ``line_end``, ``line_active``,
+``frame_error`` (pulse, from ``echo_in``), ``train_block_first`` and
+``train_block_last`` (pulses, from ``train_seq``, in the cycles in which a
+block's first and 48th snapshots enter the tiles). ``perf`` gives
+``stat_framing``, ``line_cycles[31:0]`` and ``train_cycles[31:0]``. The
+framing error is cleared on the rising edge of ``framing_clear``, a level that
+``axi_regs`` holds for one ``axi_clk`` cycle after a W1C write, and a new error
+in the same cycle wins.
