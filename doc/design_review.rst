@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and later read a second time against the
+requirements. Each finding below was shown with a failing case. The table keeps
+the fix and the test or run that covers it, with its result once it has run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, result
+   * - R1
+     - high
+     - Rotating the pairs (R, x) appends the row x, so ``R^H R`` becomes the
+       conjugate of the sample covariance. With one clutter line 50 dB above
+       noise the clutter stays at about -16.5 dB instead of about -71 dB, and
+       a model written the same way agrees with the RTL.
+     - The feeder negates Q of every training element, so the row ``x^H`` is
+       appended. The filter uses x as stored.
+     - Model test ``tests/model/test_suppression.py`` and bench run
+       ``clutter``.
+   * - R2
+     - medium
+     - At B = 64 and G = 8 a window moved inward at a line end trains block 0
+       on 56 cells.
+     - A block trains on the 24 cells beyond each guard band, and cells
+       missing at a line end come from the far side, continuing outward.
+     - Model test ``tests/model/test_training_cells.py`` and bench run
+       ``small_blocks`` (G = 16).
+   * - R3
+     - high
+     - With the detector holding ready low, block 3's drain overwrote block
+       1's unsolved R, and the last block of a line was never checked.
+     - The first snapshot of block b waits for the release of bank
+       ``b mod 2`` by the solver of block ``b - 2``.
+     - Bench run ``det_stall``.
+   * - R4
+     - high
+     - TAPS = 4 gives 30 R elements a tile, a snapshot interval of at least
+       31 cycles and echo SRAM rows 3,922 um wide.
+     - TAPS is 3, chosen at the first synthesis.
+     - Trial-synthesis run record.
+   * - R5
+     - medium
+     - A misplaced or missing last flag had no defined outcome, and a missing
+       one would wrap the cell address.
+     - The pulse is discarded with the framing error set, samples are dropped
+       to the next last flag, and the stored pulses are barred.
+     - Bench run ``framing``.
+   * - R6
+     - medium
+     - A configuration copy inside a burst of register writes mixed old and
+       new values.
+     - ``CTRL.commit``: the core copies only while it is set, in one cycle,
+       and clears it.
+     - Bench run ``commit``.
+   * - R7
+     - high
+     - The northern SRAM row's nets face the back of the southern row, which
+       left no gaps.
+     - A channel of about 100 um between the rows and three gaps of about
+       150 um between the southern macros.
+     - Top placement and global route, and the floorplan check.
+   * - R8
+     - medium
+     - A row-to-row time of 24 makes rows 0 and 3 collide in the boundary
+       unit, and so do 20 to 22.
+     - D is 23, and the row starts must differ modulo 18.
+     - ``tests/model/test_schedule.py``, which shows the generator failing at
+       D = 24 and D = 21.
+   * - R9
+     - medium
+     - A 700 um tile is at 71%, and a 3,700 by 1,700 um top at about 62%.
+     - Both outlines are recomputed from the first synthesis.
+     - Trial-synthesis run record and the floorplan check.
+   * - R10
+     - medium
+     - At the slow corner the SRAMs need about 1.0 ns of hold on their data
+       and mask inputs, and a register beside the macro gives about 0.37 ns.
+     - Hold is met at both corners, the SRAM clock pins are clocked about
+       0.7 ns early, and delay cells cover the rest.
+     - Sign-off hold at both corners after routing.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, result
+   * - S1
+     - high
+     - A framing error emptied every slot, including those of the running
+       line, so a stalled line later trained and filtered on newer pulses.
+     - A framing error bars the stored pulses, but the running line's slots
+       stay busy until it ends.
+     - Bench run ``framing`` (error while a line runs).
+   * - S2
+     - medium
+     - The two clocks were signed off exactly aligned, so 200 ps of skew
+       between their pins in the chip could break a hold check with 10 ps of
+       slack.
+     - The chip must keep the pin skew within 0.15 ns, and the constraints
+       add it to the uncertainty of the paths between the clocks.
+     - Sign-off timing in ``func``.
+   * - S3
+     - medium
+     - After ``rst_n`` alone the core kept running on reset values of its
+       configuration copy, with no sign of it.
+     - ``rst_n`` clears the copy's valid flag (``STATUS`` bit 2), no line
+       starts without a valid copy, and a pending commit survives.
+     - Bench runs ``framing`` and ``resets``.
+   * - S4
+     - medium
+     - One fixed 18-bit weight format could not cover a quiet block
+       (weights near 2,500) and a loud one (weights near 0.04).
+     - u and w carry an exponent each, the weights share a block exponent,
+       and the output shift undoes it.
+     - Model test ``tests/model/test_arith.py``.
+   * - S5
+     - medium
+     - A second update written while a commit was pending was copied half
+       written.
+     - Configuration writes are refused with SLVERR while ``commit`` is set.
+     - Bench runs ``commit`` and ``axi``.
+   * - S6
+     - medium
+     - ``CTRL.enable`` used directly stopped the core on an AXI reset, and
+       used through a copy taken only at line starts it could never start.
+     - Enable is part of the committed copy, and a pending commit is copied
+       whenever no line runs.
+     - Bench run ``commit``.
