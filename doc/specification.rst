@@ -98,7 +98,7 @@ past cell 0 or cell 511, its missing cells are taken from the other side,
 continuing outward. The 48 cells are used in ascending cell order.
 
 At B = 64 and G = 8, block 0 trains on cells 72 to 119, block 1 on cells 32 to
-55 and 136 to 159, and block 7 on cells 376 to 423.
+55 and 136 to 159, and block 7 on cells 392 to 439.
 
 Snapshots
 ~~~~~~~~~
@@ -140,13 +140,16 @@ A micro-rotation k, for k from 0 to 15, with direction bit d is::
 In vectoring, d is taken from the current value, ``d = (b >= 0)``, which turns
 the vector toward the positive a axis. In rotation, d is the bit that the
 vectoring produced at the same k. A CORDIC performs the 16 micro-rotations in
-order. Its gain is compensated after the last one by the constant
-shift-and-add multiply::
+order. Its gain is compensated after the last one by a constant multiply that
+rounds once::
 
-    comp(v) = (v >>> 1) + (v >>> 3) - (v >>> 6) - (v >>> 9)
-              - (v >>> 13) - (v >>> 15) - (v >>> 16)
+    comp(v) = (39797 v + 2^15) >>> 16
 
-which is 0.6072540 against the exact 0.6072529.
+The constant is 0.6072540 against the exact 0.6072529, and is built from the
+shift-and-add terms 1/2 + 1/8 - 1/64 - 1/512 - 1/8192 - 1/32768 - 1/65536.
+Truncating each of the seven terms instead would add a bias of about three
+LSBs in every compensation, which on a strong-clutter scene cost 5 dB of
+suppression.
 
 For row i, with ``r = R[i][i]`` and ``x[i] = (a, b)``:
 
@@ -177,6 +180,18 @@ block is at most ``sqrt(L^2 + 48 * 2)``, because a Q1.15 element has a
 magnitude of at most ``sqrt(2)``. The configuration clips the loading to
 0x0FFFF, just under 16.0, so the norm stays below 18.8, and below 31 after the
 CORDIC gain of 1.647. No CORDIC value can overflow, whatever the echoes.
+
+Precision
+~~~~~~~~~
+
+The truncating shifts of the micro-rotations bias every rotation slightly
+toward larger magnitudes. Over a block of 48 silent snapshots the diagonal of R
+grows by about 2.3 LSB a snapshot, which acts as an extra loading of about
+0.027. On the model's strong-clutter scene, with clutter 50 dB above the noise,
+the fixed-point filter leaves the clutter at -38.6 dB, against -48.6 dB for a
+double-precision solve of the same data. At 30 dB above the noise the two are
+within 3.2 dB. Both figures come from the model test of clutter suppression,
+and the 50 dB case is listed as a miss against its 6 dB margin.
 
 Solution
 ~~~~~~~~

@@ -1,0 +1,32 @@
+// Rotation arithmetic shared by rot_unit and boundary: 18-bit wrapping
+// micro-rotations with truncating shifts, and the gain compensation comp().
+
+package stap_rot_pkg;
+
+  // One micro-rotation k with direction d, both values 18-bit signed:
+  //   d = 1:  a' = a + (b >>> k)   b' = b - (a >>> k)
+  //   d = 0:  a' = a - (b >>> k)   b' = b + (a >>> k)
+  // returned as {a', b'}.  The add or subtract is one adder with a carry in.
+  function automatic logic [35:0] micro(input logic [17:0] a,
+                                        input logic [17:0] b,
+                                        input int unsigned k,
+                                        input logic d);
+    logic [17:0] sa, sb, na, nb;
+    sa = 18'($signed(a) >>> k);
+    sb = 18'($signed(b) >>> k);
+    na = a + (sb ^ {18{~d}}) + {17'b0, ~d};
+    nb = b + (sa ^ {18{d}}) + {17'b0, d};
+    return {na, nb};
+  endfunction
+
+  // gain compensation, rounded once: (39797 v + 2^15) >>> 16
+  function automatic logic [17:0] comp(input logic [17:0] v);
+    logic signed [34:0] wide;
+    logic signed [34:0] sum;
+    wide = 35'($signed(v));
+    sum = (wide <<< 15) + (wide <<< 13) - (wide <<< 10) - (wide <<< 7)
+          - (wide <<< 3) - (wide <<< 1) - wide + 35'sd32768;
+    return sum[33:16];
+  endfunction
+
+endpackage
