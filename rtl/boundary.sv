@@ -1,0 +1,160 @@
+// Boundary unit: the diagonal of R, the phase and angle vectorings, and the
+// bc_ broadcast of their direction bits.
+//
+// x[i] of a row is in the input register in cycle T (x[0] from sched_ctrl,
+// x[i+1] from the sd_ of the tile owning column i+1).  Stages:
+//   T        quadrant correction, code to bc_quad (valid T+1)
+//   T+1..8   phase stages 0..7, bits to bc_phase[2k+1:2k] (valid T+2+k)
+//   T+9      m = comp(a16); r = R[i][i], or the loading at a block's first
+//            snapshot
+//   T+10..17 angle stages 0..7 on (r, m), bits to bc_angle (valid T+11+k)
+//   T+18     R[i][i] = comp(r16), written if the snapshot is valid
+// The diagonal is drained on dd_ in the cycles of the generated schedule.
+
+module boundary
+  import stap_pkg::*;
+  import stap_sched_pkg::*;
+  import stap_rot_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [17:0]           cfg_loading,
+  // x[0] from sched_ctrl
+  input  logic                  x0_valid,
+  input  logic [35:0]           x0_data,
+  // x[i+1] returned by the tiles
+  input  logic [TILES-1:0]      sd_valid,
+  input  logic [TILES-1:0][35:0] sd_data,
+  // snapshot period control from sched_ctrl
+  input  logic                  ctl_sync,
+  input  logic                  ctl_valid,
+  input  logic                  ctl_first,
+  input  logic                  ctl_last,
+  // broadcast to the tiles
+  output logic [1:0]            bc_quad,
+  output logic [15:0]           bc_phase,
+  output logic [15:0]           bc_angle,
+  // diagonal drain to r_drain, data {r, 18'b0}
+  output logic                  dd_valid,
+  output logic [7:0]            dd_addr,
+  output logic [35:0]           dd_data
+);
+
+  if (B_DIAG_WR != 18) begin : g_chk
+    $error("boundary: diagonal written at T+18, schedule has %0d", B_DIAG_WR);
+  end
+
+  // ctl register, as in the tiles
+  logic ctl_sync_q, ctl_valid_q, ctl_first_q, ctl_last_q;
+  always_ff @(posedge clk) begin
+    ctl_sync_q  <= ctl_sync;
+    ctl_valid_q <= ctl_valid;
+    ctl_first_q <= ctl_first;
+    ctl_last_q  <= ctl_last;
+  end
+
+  logic [2:0] in_src;
+  logic [3:0] rd_row, wr_row, dr_row;
+  logic       rd_seed, wr_v, dr_v;
+
+  bnd_sched u_sched (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .ctl_sync (ctl_sync_q),
+    .ctl_valid(ctl_valid_q),
+    .ctl_first(ctl_first_q),
+    .ctl_last (ctl_last_q),
+    .in_src   (in_src),
+    .rd_row   (rd_row),
+    .rd_seed  (rd_seed),
+    .wr_v     (wr_v),
+    .wr_row   (wr_row),
+    .dr_v     (dr_v),
+    .dr_row   (dr_row)
+  );
+
+  // input register
+  logic [35:0] in_q;
+  always_ff @(posedge clk) begin
+    unique case (in_src)
+      3'd1:    in_q <= sd_data[0];
+      3'd2:    in_q <= sd_data[1];
+      3'd3:    in_q <= sd_data[2];
+      3'd4:    in_q <= sd_data[3];
+      default: in_q <= x0_data;
+    endcase
+  end
+
+  // quadrant correction
+  logic [17:0] qa, qb;
+  logic [1:0]  qc;
+  always_comb begin
+    if (in_q[35] && !in_q[17]) begin
+      qa = in_q[17:0];  qb = -in_q[35:18]; qc = 2'd2;
+    end else if (in_q[35] && in_q[17]) begin
+      qa = -in_q[17:0]; qb = in_q[35:18];  qc = 2'd3;
+    end else begin
+      qa = in_q[35:18]; qb = in_q[17:0];   qc = 2'd0;
+    end
+  end
+
+  // phase vectoring
+  logic [8:0][35:0] p_q;
+  always_ff @(posedge clk) begin
+    p_q[0]  <= {qa, qb};
+    bc_quad <= qc;
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_phase
+    logic        d0, d1;
+    logic [35:0] m0, m1;
+    assign d0 = ~p_q[k][17];
+    assign m0 = micro(p_q[k][35:18], p_q[k][17:0], 2 * k, d0);
+    assign d1 = ~m0[17];
+    assign m1 = micro(m0[35:18], m0[17:0], 2 * k + 1, d1);
+    always_ff @(posedge clk) begin
+      p_q[k+1]          <= m1;
+      bc_phase[2*k +: 2] <= {d1, d0};
+    end
+  end
+
+  // diagonal
+  logic [N-1:0][17:0] diag;
+  logic [17:0]        r_rd;
+  assign r_rd = rd_seed ? cfg_loading : diag[rd_row];
+
+  // angle vectoring of (r, m)
+  logic [8:0][35:0] a_q;
+  always_ff @(posedge clk) a_q[0] <= {r_rd, comp(p_q[8][35:18])};
+
+  for (genvar k = 0; k < 8; k++) begin : g_angle
+    logic        d0, d1;
+    logic [35:0] m0, m1;
+    assign d0 = ~a_q[k][17];
+    assign m0 = micro(a_q[k][35:18], a_q[k][17:0], 2 * k, d0);
+    assign d1 = ~m0[17];
+    assign m1 = micro(m0[35:18], m0[17:0], 2 * k + 1, d1);
+    always_ff @(posedge clk) begin
+      a_q[k+1]           <= m1;
+      bc_angle[2*k +: 2] <= {d1, d0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_v) diag[wr_row] <= comp(a_q[8][35:18]);
+  end
+
+  // drain
+  always_ff @(posedge clk) begin
+    if (!rst_n) dd_valid <= 1'b0;
+    else        dd_valid <= dr_v;
+    dd_addr <= {dr_row, dr_row};          // 16 i + i
+    dd_data <= {diag[dr_row], 18'b0};
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused;
+  assign unused = ^{x0_valid, sd_valid, a_q[8][17:0]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
