@@ -319,13 +319,46 @@ holds:
 Budget                                  Limit                Schedule
 ======================================  ===================  ============
 snapshot interval                       18 cycles            18
-R element loop, read to write           at most 18 cycles    from generator
+R element loop, read to write           at most 18 cycles    10
 row-to-row time D                       23, distinct starts  23
-register-file entries live in a tile    at most 32           from generator
-register-file accesses in a cycle       3 reads, 2 writes    from generator
+register-file entries live in a tile    at most 32           19 to 20
+register-file accesses in a cycle       3 reads, 2 writes    3, 2
 boundary operations                     1 a cycle            1
 writes into an R bank                   1 a cycle            1
 ======================================  ===================  ============
+
+The generator measures, besides: 21 register-file entries in use (17 R
+elements and 4 waiting ``x`` values; the other 11 are never written), a
+``rot_hist`` delay of at most 3 cycles (an element of row i starts 2 to 5
+cycles after T), a ctl flag history of 16 snapshot periods, and the last bank
+write of a block 274 cycles after its last snapshot enters. The exact cycles
+are those below, with T the cycle in which ``x[i]`` is in the boundary's input
+register, E the cycle in which an element is in the input register of a tile's
+``rot_unit``, and gc the cycle in the snapshot period (0 when ``x[0]`` is in the
+boundary's input register).
+
+=========================  ===================================================
+Cycle                      Event
+=========================  ===================================================
+gc 10, 12                  ``train_seq`` decides the next snapshot; ``train_req``
+gc 16 to gc 15             ``train_x`` held; sampled for ``x[0]`` at gc 16 and
+                           for a tile's ``sn_`` flop at E - 3
+gc 17                      ``x[0]`` flop and ``ctl_`` flops; ``ctl_sync`` is in
+                           the tiles' port registers at gc 0
+T                          quadrant stage; ``bc_quad`` valid at T + 1
+T + 1 + k                  phase stage k; its ``bc_phase`` bits valid T + 2 + k
+T + 9                      phase compensation, ``R[i][i]`` read (loading if first)
+T + 10 + k                 angle stage k; its ``bc_angle`` bits valid T + 11 + k
+T + 18                     ``R[i][i]`` written (if the snapshot is valid)
+E = T + 2 + d              tile quadrant stage, d = ``rot_hist`` delay 0 to 3;
+                           source (``sn_``, register file, forward) at E - 1
+E + 1 + k, E + 10 + k      tile phase stage k, angle stage k
+E + 9                      R element read on port 1 (0 if first)
+E + 19                     output register; R written on port 0, x on port 1
+E + 20 (d = 0)             ``sd_`` flop; boundary input register at T + 23
+E_last + 20 to + 37        drain read on port 2; ``dr_`` flop one cycle later,
+                           ``r_drain`` input register and bank write two
+=========================  ===================================================
 
 New snapshot elements enter a tile's rotation pipeline from ``sn_`` directly.
 A finished R element is read on the third register-file port within the 18

@@ -22,7 +22,9 @@ package stap_rot_pkg;
   // gain compensation, rounded once: (39797 v + 2^15) >>> 16
   function automatic logic [17:0] comp(input logic [17:0] v);
     logic signed [34:0] wide;
-    logic signed [34:0] sum;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [34:0] sum;   // bits 15:0 are rounded off, 34 is the wrap
+    /* verilator lint_on UNUSEDSIGNAL */
     wide = 35'($signed(v));
     sum = (wide <<< 15) + (wide <<< 13) - (wide <<< 10) - (wide <<< 7)
           - (wide <<< 3) - (wide <<< 1) - wide + 35'sd32768;

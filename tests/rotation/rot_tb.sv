@@ -51,13 +51,24 @@ module rot_tb;
   logic [1:0][47:0] sr_din, sr_bm, sr_dout;
   logic train_block_first, train_block_last;
 
+  // Gaps: in a period chosen at random (gap_pct percent), train_seq does not
+  // see the step and sched_ctrl sees no training snapshot, so ctl_valid is
+  // low in the middle of a block.
+  int gap_pct = 0;
+  logic gap_now, gap_q = 1'b0;
+  logic ts_valid_seq;
+  always_comb gap_now = ts_step && ($urandom_range(99) < gap_pct);
+  always_ff @(posedge clk) if (ts_step) gap_q <= gap_now;
+
   train_seq u_train (
     .clk(clk), .rst_n(rst_n), .line_start(line_start), .line_active(line_active),
     .cfg_block_small(cfg_block_small), .cfg_guard(cfg_guard),
     .bank_release(bank_release), .bank_release_id(bank_release_id),
-    .ts_step(ts_step), .ts_enter(ts_enter), .ts_valid(ts_valid), .ts_cell(ts_cell),
+    .ts_step(ts_step && !gap_now), .ts_enter(ts_enter && !gap_q), .ts_valid(ts_valid_seq), .ts_cell(ts_cell),
     .ts_first(ts_first), .ts_last(ts_last),
     .train_block_first(train_block_first), .train_block_last(train_block_last));
+
+  assign ts_valid = ts_valid_seq && !gap_q;
 
   sched_ctrl u_sched (
     .clk(clk), .rst_n(rst_n),
@@ -129,6 +140,8 @@ module rot_tb;
       last_req <= cyc;
       n_req++;
     end
+    if (ctl_sync && line_active)
+      $fwrite(fo, "per %0d %0d %0d %0d\n", line_no, ctl_valid, ctl_first, ctl_last);
     if (train_block_first) begin $fwrite(fo, "snap %0d %0d first\n", line_no, cyc); n_first++; end
     if (train_block_last)  begin $fwrite(fo, "snap %0d %0d last\n", line_no, cyc); n_last++; end
   end
@@ -187,7 +200,7 @@ module rot_tb;
   // ---------------------------------------------------------------- lines
   initial begin
     string lines_file, out_file, hexfile;
-    int fl, is_small, guard, loading, rel, code;
+    int fl, is_small, guard, loading, rel, gaps, code;
     int nblocks;
     if (!$value$plusargs("lines=%s", lines_file)) $fatal(1, "+lines= missing");
     if (!$value$plusargs("out=%s", out_file)) $fatal(1, "+out= missing");
@@ -197,8 +210,9 @@ module rot_tb;
     rst_n = 1'b1;
     repeat (7) @(negedge clk);
     while (!$feof(fl)) begin
-      code = $fscanf(fl, "%d %d %d %d %s\n", is_small, guard, loading, rel, hexfile);
-      if (code != 5) break;
+      code = $fscanf(fl, "%d %d %d %d %d %s\n", is_small, guard, loading, rel, gaps, hexfile);
+      if (code != 6) break;
+      gap_pct = gaps;
       $readmemh(hexfile, feed_mem);
       cfg_block_small = is_small[0];
       cfg_guard       = 5'(guard);

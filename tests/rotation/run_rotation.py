@@ -100,22 +100,23 @@ def main():
     rng = random.Random(a.seed)
     os.makedirs(BUILD, exist_ok=True)
 
-    # line configurations: (small, guard, loading, release_delay, mode)
+    # line configurations: (small, guard, loading, release_delay,
+    # gap percent, mode)
     lines = [
-        (0, 8, 0x00100, 2000, "normal"),   # B=64; long release: bank waits
-        (1, 16, 0x0FFFF, 0, "full"),       # B=32; training sets the pace
-        (0, 0, 0x00001, 400, "quiet"),     # B=64, G=0, small loading
+        (0, 8, 0x00100, 2000, 0, "normal"),  # B=64; long release: bank waits
+        (1, 16, 0x0FFFF, 0, 0, "full"),      # B=32; training sets the pace
+        (0, 0, 0x00001, 400, 30, "quiet"),   # B=64, G=0, ctl_valid gaps in blocks
     ]
     feeds = []
     with open(os.path.join(BUILD, "lines.txt"), "w") as lf:
-        for n, (small, guard, loading, rel, mode) in enumerate(lines):
+        for n, (small, guard, loading, rel, gaps, mode) in enumerate(lines):
             mem = [rand_snapshot(rng, mode) for _ in range(512)]
             feeds.append(mem)
             hexf = os.path.join(BUILD, f"feed{n}.hex")
             with open(hexf, "w") as f:
                 for x in mem:
                     f.write(f"{pack(x):0108x}\n")
-            lf.write(f"{small} {guard} {loading} {rel} {hexf}\n")
+            lf.write(f"{small} {guard} {loading} {rel} {gaps} {hexf}\n")
 
     exe = build()
     check(exe is not None, "Verilator build of the harness")
@@ -138,6 +139,7 @@ def main():
     words = {}
     done = {}
     snaps = {}
+    pers = {}
     ended = False
     for l in open(out):
         f = l.split()
@@ -148,17 +150,19 @@ def main():
             words.setdefault((ln, blk), {})[addr] = (bank, int(f[5], 16))
         elif f[0] == "done":
             done.setdefault(int(f[1]), []).append((int(f[2]), int(f[3]), int(f[4])))
+        elif f[0] == "per":
+            pers.setdefault(int(f[1]), []).append(tuple(map(int, f[2:5])))
         elif f[0] == "snap":
             snaps.setdefault(int(f[1]), []).append((int(f[2]), f[3]))
         elif f[0] == "end":
             ended = True
     check(ended, "harness finished all lines")
 
-    for ln, (small, guard, loading, rel, mode) in enumerate(lines):
+    for ln, (small, guard, loading, rel, gaps, mode) in enumerate(lines):
         B = 32 if small else 64
         nb = 512 // B
         print(f"line {ln}: B={B} G={guard} loading=0x{loading:05x} "
-              f"release delay {rel} ({mode})")
+              f"release delay {rel}, {gaps}% gap periods ({mode})")
         cells = [M.training_cells(b, B, guard) for b in range(nb)]
         exp_req = [c for cs in cells for c in cs]
         got = reqs.get(ln, [])
@@ -173,10 +177,26 @@ def main():
               f"line {ln}: train_block_first/last pulsed for each block")
         # bank waits: gaps between blocks when the release is late
         firsts = [s[0] for s in sn if s[1] == "first"]
-        gaps = [firsts[b + 1] - firsts[b] - 48 * 18 for b in range(len(firsts) - 1)]
+        gaps_b = [firsts[b + 1] - firsts[b] - 48 * 18 for b in range(len(firsts) - 1)]
+        # periods without a training snapshot, inside blocks and between them
+        inside = between = 0
+        in_block = False
+        nvalid = 0
+        for v, fi, la in pers.get(ln, []):
+            if v:
+                nvalid += 1
+                in_block = not la
+            elif in_block:
+                inside += 1
+            elif nvalid:
+                between += 1
+        check(nvalid == 48 * nb, f"line {ln}: {nvalid} training periods "
+              f"({inside} empty periods inside blocks, {between} between blocks)")
+        if gaps:
+            check(inside > 0, f"line {ln}: ctl_valid gaps inside blocks")
         if rel >= 1000:
-            check(any(g > 0 for g in gaps),
-                  f"line {ln}: blocks wait for their bank (max gap {max(gaps)} cycles)")
+            check(any(g > 0 for g in gaps_b),
+                  f"line {ln}: blocks wait for their bank (max wait {max(gaps_b)} cycles)")
         nchk = 3 if a.quick else nb
         for b in range(nchk):
             snapshots = [feeds[ln][c] for c in cells[b]]
