@@ -270,7 +270,10 @@ def build(D):
     def unit(key):
         return ("b",) if key[0] == "b" else ("t", key[1])
 
+    deepest = [0]
+
     def dfs(k):
+        deepest[0] = max(deepest[0], k)
         if k == len(items):
             return True
         lo, key = items[k]
@@ -290,7 +293,7 @@ def build(D):
         return False
 
     if not dfs(0):
-        lo, key = items[len(drain)]
+        lo, key = items[deepest[0]]
         fail(f"R bank budget: element {key} finds no free drain cycle in "
              f"[{lo + DR_TO_WRITE}, {lo + SNAP - 1 + DR_TO_WRITE}] "
              f"(1 write a cycle)")
