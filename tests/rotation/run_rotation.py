@@ -94,6 +94,8 @@ def pack(x):
 def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("--seed", type=int, default=1)
+    ap.add_argument("--sweep", action="store_true",
+                    help="also run a line for every guard 0..16 at both block sizes")
     ap.add_argument("--quick", action="store_true",
                     help="check only the first 3 blocks of each line against the model")
     a = ap.parse_args()
@@ -107,6 +109,10 @@ def main():
         (1, 16, 0x0FFFF, 0, 0, "full"),      # B=32; training sets the pace
         (0, 0, 0x00001, 400, 30, "quiet"),   # B=64, G=0, ctl_valid gaps in blocks
     ]
+    if a.sweep:
+        for small in (0, 1):
+            for guard in range(17):
+                lines.append((small, guard, rng.randint(1, 0x0FFFF), 0, 10, "normal"))
     feeds = []
     with open(os.path.join(BUILD, "lines.txt"), "w") as lf:
         for n, (small, guard, loading, rel, gaps, mode) in enumerate(lines):
