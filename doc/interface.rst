@@ -98,19 +98,19 @@ Registers
 Registers are 32 bits wide at word addresses. Bits that are not listed read
 as zero and ignore writes.
 
-======  ================  ======  ===========  ==================================================
-Offset  Name              Access  Reset        Contents
-======  ================  ======  ===========  ==================================================
-0x00    ``ID``            RO      0x53540103   [31:16] 0x5354, [15:8] version 1, [7:0] ``TAPS``
-0x04    ``CTRL``          RW      0            [0] enable, [1] commit
-0x08    ``STATUS``        RO/W1C  0            [0] busy, [1] framing error, [2] configuration valid
-0x0C    ``LOADING``       RW      0x00100      [17:0] diagonal loading, unsigned, 12 fraction bits
-0x10    ``BLOCK``         RW      0x00000800   [0] block size (0: 64 cells, 1: 32 cells), [12:8] guard G
-0x14    ``OUT_SHIFT``     RW      0            [5:0] output shift, signed
-0x18    ``LINE_CYCLES``   RO      0            cycles of the last line
-0x1C    ``TRAIN_CYCLES``  RO      0            longest block training time in the last line
-0x40+4k ``STEER[k]``      RW      0            steering element k < 12, I in [31:16], Q in [15:0]
-======  ================  ======  ===========  ==================================================
+=======  ================  ======  ===========  ==================================================
+Offset   Name              Access  Reset        Contents
+=======  ================  ======  ===========  ==================================================
+0x00     ``ID``            RO      0x53540103   [31:16] 0x5354, [15:8] version 1, [7:0] ``TAPS``
+0x04     ``CTRL``          RW      0            [0] enable, [1] commit
+0x08     ``STATUS``        RO/W1C  0            [0] busy, [1] framing error, [2] configuration valid
+0x0C     ``LOADING``       RW      0x00100      [17:0] diagonal loading, unsigned, 12 fraction bits
+0x10     ``BLOCK``         RW      0x00000800   [0] block size (0: 64 cells, 1: 32 cells), [12:8] guard G
+0x14     ``OUT_SHIFT``     RW      0            [5:0] output shift, signed
+0x18     ``LINE_CYCLES``   RO      0            cycles of the last line
+0x1C     ``TRAIN_CYCLES``  RO      0            longest block training time in the last line
+0x40+4k  ``STEER[k]``      RW      0            steering element k < 12, I in [31:16], Q in [15:0]
+=======  ================  ======  ===========  ==================================================
 
 Configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -382,12 +382,12 @@ in both cases, measured by the bench as ``line_cycles``.
 Clocks, resets and modes
 ------------------------
 
-=========  ========  =========================================
-Clock      Period    Domain
-=========  ========  =========================================
-``clk``    8.68 ns   everything but the AXI4-Lite registers
-``axi_clk``17.36 ns  ``axi_regs``
-=========  ========  =========================================
+===========  ========  =========================================
+Clock        Period    Domain
+===========  ========  =========================================
+``clk``      8.68 ns   everything but the AXI4-Lite registers
+``axi_clk``  17.36 ns  ``axi_regs``
+===========  ========  =========================================
 
 ``axi_clk`` is a synchronous half of ``clk`` from the same source, with rising
 edges aligned at the pins, and every path between the two is timed as a
