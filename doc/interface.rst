@@ -47,7 +47,8 @@ Streams
 ~~~~~~~
 
 Both streams transfer on a cycle in which valid and ready are both high.
-``s_echo_ready`` may be high without ``s_echo_valid``. The core never asserts
+``s_echo_ready`` may be high without ``s_echo_valid``, and may fall before the
+last sample of a pulse when no slot is free for the next one. The core never asserts
 ``s_echo_ready`` during ``rst_n``, and holds it low while no pulse slot is free.
 Samples are dropped, with ready high, after a missing ``s_echo_last`` until the
 next one.
@@ -130,8 +131,8 @@ nothing. Write ``CTRL`` with ``commit`` = 0 to withdraw a pending commit.
 ``LOADING`` above 0x0FFFF is clipped to 0x0FFFF in the copy. A write to
 ``BLOCK`` with G above 16 is refused with SLVERR.
 
-``LINE_CYCLES`` counts from the cycle in which a line starts to the cycle of its
-last output transfer. ``TRAIN_CYCLES`` counts, for each block, from the cycle in
+``LINE_CYCLES`` counts from the cycle in which a line starts to the cycle after
+its last output transfer. ``TRAIN_CYCLES`` counts, for each block, from the cycle in
 which its first snapshot enters the tiles to the cycle in which its 48th does,
 and keeps the largest of the line. Both are updated when a line ends.
 
@@ -180,8 +181,11 @@ Reset                   What it does
 both                    Everything returns to its reset state.
 ======================  =============================================================================
 
-Each reset must last at least four cycles of its own clock. No port accepts a
+Each reset must last at least four cycles of its own clock. Its synchronizer
+has two stages, so the logic enters reset two cycles of its clock after the
+pin falls and leaves it two cycles after the pin rises. No port accepts a
 transfer while the logic behind it is in reset: ``s_echo_ready`` and
-``m_det_valid`` are low during ``rst_n``, and ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are low during ``axi_rst_n``. A transfer
-may be offered in the first cycle after a reset ends.
+``m_det_valid`` are low while the ``clk`` domain is in reset, and
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the
+``axi_clk`` domain is. A transfer may be offered in the first cycle after the
+logic leaves reset.

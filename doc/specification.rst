@@ -468,8 +468,9 @@ Line control, from ``slot_ctrl``:
 ``line_slot[TAPS][1:0]``
     slot of each tap, stable while ``line_active``
 
-``det_out`` sends ``line_end``, a pulse in the cycle of the transfer with
-``m_det_last``.
+``det_out`` sends ``line_end``, a pulse in the cycle after the transfer with
+``m_det_last``. It is registered so that the detector's ready pin reaches no
+logic beyond the output registers.
 
 Configuration, from ``cfg_shadow``: ``cfg_valid``, ``cfg_enable``,
 ``cfg_loading[17:0]`` (clipped), ``cfg_block_small`` (1 for 32 cells),

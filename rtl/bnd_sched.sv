@@ -1,10 +1,4 @@
-// Row schedule of the boundary unit.
-//
-// A cycle-in-period counter set by ctl_sync (seen in the boundary's ctl
-// register at gc = 0) and the history of the ctl flags of the last HIST
-// snapshot periods.  It looks up the generated tables by gc: the source of
-// the input register, the row whose diagonal is read (and whether it is
-// seeded), written and drained.
+// Boundary row schedule
 
 module bnd_sched
   import stap_pkg::*;
@@ -25,19 +19,21 @@ module bnd_sched
   output logic [3:0] dr_row
 );
 
-  logic [4:0] cnt, gc;
+  logic [4:0] count, gc;
   logic [HIST-1:0] h_valid, h_first, h_last;
 
-  assign gc = ctl_sync ? 5'd0 : cnt;
+  // ctl_sync marks gc 0
+  assign gc = ctl_sync ? 5'd0 : count;
 
+  // count the period, shift the flag history
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cnt     <= '0;
+      count   <= '0;
       h_valid <= '0;
       h_first <= '0;
       h_last  <= '0;
     end else begin
-      cnt <= (gc == 5'(SNAP_CYCLES - 1)) ? 5'd0 : gc + 5'd1;
+      count <= (gc == 5'(SNAP_CYCLES - 1)) ? 5'd0 : gc + 5'd1;
       if (ctl_sync) begin
         h_valid <= {h_valid[HIST-2:0], ctl_valid};
         h_first <= {h_first[HIST-2:0], ctl_valid & ctl_first};
@@ -46,6 +42,7 @@ module bnd_sched
     end
   end
 
+  // look up the row tables
   always_comb begin
     in_src  = B_IN_SRC[gc];
     rd_row  = B_RD_ROW[gc];

@@ -1,12 +1,4 @@
-// Register file of a tile: 32 entries of 36 flip-flops, three read ports and
-// two write ports.
-//
-// Each entry has its own clock gate, opened in a cycle in which a write port
-// addresses it.  The masks, from the generated schedule, say which entries
-// each port can reach: an entry that no write port reaches holds nothing and
-// reads as zero, and a read port's multiplexer covers only its entries.
-// Reads are combinational; a write takes effect at the end of its cycle.  If
-// both write ports address one entry, port 1 wins.
+// Tile register file
 
 module regfile_3r2w #(
   parameter int          ENTRIES = 32,
@@ -35,6 +27,8 @@ module regfile_3r2w #(
   output logic [WIDTH-1:0] rd2
 );
 
+  // The masks come from the schedule. An entry that no write port reaches is
+  // not built and reads as zero.
   logic [ENTRIES-1:0][WIDTH-1:0] mem;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -42,12 +36,16 @@ module regfile_3r2w #(
       logic hit0, hit1, gclk;
       assign hit0 = W0_MASK[e] && we0 && (wa0 == 5'(e));
       assign hit1 = W1_MASK[e] && we1 && (wa1 == 5'(e));
+
+      // gate the entry's clock
       clk_gate u_cg (
         .clk        (clk),
         .enable     (hit0 | hit1),
         .test_enable(test_mode),
         .gclk       (gclk)
       );
+
+      // Port 1 wins when both write ports address the entry.
       logic [WIDTH-1:0] q;
       if (W0_MASK[e] && W1_MASK[e]) begin : g_two
         always_ff @(posedge gclk) q <= hit1 ? wd1 : wd0;
@@ -62,10 +60,10 @@ module regfile_3r2w #(
     end
   end
 
-  // read multiplexers over the entries each port reaches
-  function automatic logic [WIDTH-1:0] rd_sel(input logic [ENTRIES-1:0][WIDTH-1:0] m,
-                                             input logic [4:0] a,
-                                             input logic [31:0] mask);
+  // read multiplexers over reachable entries
+  function automatic logic [WIDTH-1:0] read_select(input logic [ENTRIES-1:0][WIDTH-1:0] m,
+                                                  input logic [4:0] a,
+                                                  input logic [31:0] mask);
     logic [WIDTH-1:0] v;
     v = '0;
     for (int e = 0; e < ENTRIES; e++)
@@ -73,8 +71,8 @@ module regfile_3r2w #(
     return v;
   endfunction
 
-  assign rd0 = rd_sel(mem, ra0, R0_MASK);
-  assign rd1 = rd_sel(mem, ra1, R1_MASK);
-  assign rd2 = rd_sel(mem, ra2, R2_MASK);
+  assign rd0 = read_select(mem, ra0, R0_MASK);
+  assign rd1 = read_select(mem, ra1, R1_MASK);
+  assign rd2 = read_select(mem, ra2, R2_MASK);
 
 endmodule

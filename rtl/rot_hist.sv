@@ -1,32 +1,25 @@
-// Held direction bits of recent rows.
-//
-// The tile's port registers give, each cycle, the quadrant code and the two
-// bits of every phase and angle stage as the boundary made them two cycles
-// before.  An element that starts d cycles after the row's live element
-// (the one the boundary's broadcast is timed for) needs, in every stage, the
-// bits of that stage from d cycles ago.  rot_hist keeps each stage's bits
-// for HIST_DLY cycles and gives every stage of rot_unit the bits selected by
-// the delay tag of the element in it.
+// Direction bit history
 
 module rot_hist
   import stap_sched_pkg::*;
 (
   input  logic                  clk,
-  // broadcast bits, from the tile's port registers
+  // broadcast from the port registers
   input  logic [1:0]            bc_quad,
   input  logic [15:0]           bc_phase,
   input  logic [15:0]           bc_angle,
-  // delay tags of the elements in the stages
+  // delay tags from rot_unit
   input  logic [DLY_W-1:0]      dly_q,
   input  logic [7:0][DLY_W-1:0] dly_p,
   input  logic [7:0][DLY_W-1:0] dly_a,
-  // bits for the stages
+  // bits for rot_unit
   output logic [1:0]            q_bits,
   output logic [15:0]           p_bits,
   output logic [15:0]           a_bits
 );
 
-  // h[0] is the current broadcast, h[d] the broadcast of d cycles ago
+  // An element that starts d cycles after the row's live element needs every
+  // stage's bits from d cycles ago. Entry d holds the broadcast of d cycles ago.
   logic [HIST_DLY:0][1:0]  hq;
   logic [HIST_DLY:0][15:0] hp;
   logic [HIST_DLY:0][15:0] ha;
@@ -35,6 +28,7 @@ module rot_hist
   assign hp[0] = bc_phase;
   assign ha[0] = bc_angle;
 
+  // delay the broadcast
   always_ff @(posedge clk) begin
     for (int d = 1; d <= HIST_DLY; d++) begin
       hq[d] <= hq[d-1];
@@ -43,6 +37,7 @@ module rot_hist
     end
   end
 
+  // select by delay tag
   assign q_bits = hq[dly_q];
   for (genvar k = 0; k < 8; k++) begin : g_stage
     assign p_bits[2*k +: 2] = hp[dly_p[k]][2*k +: 2];

@@ -1,46 +1,32 @@
-// Complex rotation pipeline of a tile.
-//
-// An element x = (c, d) is in the input register in cycle E.  Stages, each
-// evaluating in one cycle from the register before it:
-//   E        quadrant correction by q
-//   E+1..8   phase stages 0..7, micro-rotations 2k and 2k+1 on (c, d)
-//   E+9      phase compensation c' = comp(c16), d' = comp(d16); the R
-//            element (e, f) of r_in is sampled beside them
-//   E+10..17 angle stages 0..7 on (e, c') and (f, d')
-//   E+18     compensation of e, f, c'', d''
-//   E+19     output register: r_out = (e', f'), x_out = (c''', d''')
-// Every stage takes its direction bits from rot_hist, which selects them by
-// the delay tag that travels with the element (dly_*).
+// Complex rotation pipeline
 
 module rot_unit
   import stap_sched_pkg::*;
   import stap_rot_pkg::*;
 (
   input  logic                  clk,
-  // element entering (sampled into the input register): source 1 the sn_
-  // port register, 2 the register file, 3 the output of this unit
+  // entering element, source 1 sn_, 2 register file, 3 x_out
   input  logic [1:0]            in_src,
   input  logic [35:0]           sn_x,
   input  logic [35:0]           rf_x,
   input  logic [DLY_W-1:0]      in_dly,
-  // R element from the register file, sampled with the phase compensation
-  // (cycle E+9), or zero when the snapshot seeds R
+  // R element at E+9, zero when seeded
   input  logic [35:0]           r_rf,
   input  logic                  r_seed,
-  // delay tags of the elements in each stage, to rot_hist
+  // delay tags to rot_hist
   output logic [DLY_W-1:0]      dly_q,
   output logic [7:0][DLY_W-1:0] dly_p,
   output logic [7:0][DLY_W-1:0] dly_a,
-  // direction bits of each stage, from rot_hist
+  // direction bits from rot_hist
   input  logic [1:0]            q_bits,
   input  logic [15:0]           p_bits,
   input  logic [15:0]           a_bits,
-  // results (cycle E+19)
+  // results at E+19
   output logic [35:0]           x_out,
   output logic [35:0]           r_out
 );
 
-  // stage latencies checked against the generated schedule
+  // check the stage count against the schedule
   localparam int STAGES = 1 + 8 + 1 + 8 + 1;
   if (STAGES != T_WB) begin : g_chk_wb
     $error("rot_unit: %0d stages, schedule has T_WB=%0d", STAGES, T_WB);
@@ -49,7 +35,7 @@ module rot_unit
     $error("rot_unit: R sampled after phase comp, schedule T_RREAD=%0d", T_RREAD);
   end
 
-  // input register
+  // input register at E
   logic [35:0]      in_q, in_x, r_in;
   logic [DLY_W-1:0] in_dly_q;
   always_comb begin
@@ -66,19 +52,31 @@ module rot_unit
     in_q     <= in_x;
     in_dly_q <= in_dly;
   end
+
+  // The delay tag travels with the element, and rot_hist picks the direction
+  // bits of every stage by it.
   assign dly_q = in_dly_q;
 
-  // quadrant correction
+  // quadrant correction at E
   logic [17:0] qc, qd;
   always_comb begin
     unique case (q_bits)
-      2'd2:    begin qc = in_q[17:0];       qd = -in_q[35:18]; end
-      2'd3:    begin qc = -in_q[17:0];      qd = in_q[35:18];  end
-      default: begin qc = in_q[35:18];      qd = in_q[17:0];   end
+      2'd2: begin
+        qc = in_q[17:0];
+        qd = -in_q[35:18];
+      end
+      2'd3: begin
+        qc = -in_q[17:0];
+        qd = in_q[35:18];
+      end
+      default: begin
+        qc = in_q[35:18];
+        qd = in_q[17:0];
+      end
     endcase
   end
 
-  // phase section: register p[0] after the quadrant stage, p[k+1] after phase stage k
+  // phase stage k at E+1+k
   logic [8:0][35:0]      p_q;
   logic [8:0][DLY_W-1:0] p_dly;
   always_ff @(posedge clk) begin
@@ -97,7 +95,7 @@ module rot_unit
     assign dly_p[k] = p_dly[k];
   end
 
-  // phase compensation, R element joins: a_q[0] = {e, f, c', d'}
+  // phase compensation and R element at E+9
   logic [8:0][71:0]      a_q;
   logic [7:0][DLY_W-1:0] a_dly;
   always_ff @(posedge clk) begin
@@ -105,7 +103,7 @@ module rot_unit
     a_dly[0] <= p_dly[8];
   end
 
-  // angle section on the pairs (e, c') and (f, d')
+  // angle stage k at E+10+k, pairs (e, c') and (f, d')
   for (genvar k = 0; k < 8; k++) begin : g_angle
     logic [35:0] e0, e1, f0, f1;
     assign e0 = micro(a_q[k][71:54], a_q[k][35:18], 2 * k, a_bits[2 * k]);
@@ -119,7 +117,7 @@ module rot_unit
     assign dly_a[k] = a_dly[k];
   end
 
-  // compensation and output register
+  // compensation at E+18
   always_ff @(posedge clk) begin
     r_out <= {comp(a_q[8][71:54]), comp(a_q[8][53:36])};
     x_out <= {comp(a_q[8][35:18]), comp(a_q[8][17:0])};

@@ -1,12 +1,10 @@
-// Rotation arithmetic shared by rot_unit and boundary: 18-bit wrapping
-// micro-rotations with truncating shifts, and the gain compensation comp().
+// Rotation arithmetic
 
 package stap_rot_pkg;
 
-  // One micro-rotation k with direction d, both values 18-bit signed:
-  //   d = 1:  a' = a + (b >>> k)   b' = b - (a >>> k)
-  //   d = 0:  a' = a - (b >>> k)   b' = b + (a >>> k)
-  // returned as {a', b'}.  The add or subtract is one adder with a carry in.
+  // micro-rotation k, returns {a', b'}
+  // Each add or subtract is one adder, inverting the operand and setting the
+  // carry in to subtract.
   function automatic logic [35:0] micro(input logic [17:0] a,
                                         input logic [17:0] b,
                                         input int unsigned k,
@@ -19,11 +17,11 @@ package stap_rot_pkg;
     return {na, nb};
   endfunction
 
-  // gain compensation, rounded once: (39797 v + 2^15) >>> 16
+  // gain compensation, (39797 v + 2^15) >>> 16
   function automatic logic [17:0] comp(input logic [17:0] v);
     logic signed [34:0] wide;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [34:0] sum;   // bits 15:0 are rounded off, 34 is the wrap
+    logic signed [34:0] sum;   // bits 15:0 rounded off, bit 34 wraps
     /* verilator lint_on UNUSEDSIGNAL */
     wide = 35'($signed(v));
     sum = (wide <<< 15) + (wide <<< 13) - (wide <<< 10) - (wide <<< 7)

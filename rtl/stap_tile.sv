@@ -1,9 +1,4 @@
-// Hardened rotation tile: the units and the port registers.
-//
-// Every input lands in a port register and every output leaves one, so each
-// path between the top and a tile is one full cycle.  The four tiles are the
-// same module; the tile_id strap selects the tile's tables of the generated
-// schedule (columns 0/7/9, 1/5/10, 2/4/11, 3/6/8).
+// Rotation tile
 
 module stap_tile
   import stap_pkg::*;
@@ -32,10 +27,10 @@ module stap_tile
   output logic [35:0] dr_data
 );
 
-  // scan is inserted by the flow
+  // Tie off scan_out here. The flow inserts the scan chains.
   assign scan_out = 2'b00;
 
-  // ---------------------------------------------------------------- inputs
+  // register every input
   logic        rst_n_q;
   logic [1:0]  tile_id_q;
   logic        sn_valid_q;
@@ -58,7 +53,7 @@ module stap_tile
     ctl_last_q  <= ctl_last;
   end
 
-  // ----------------------------------------------------------------- units
+  // units
   logic [1:0]            in_src;
   logic [4:0]            in_xad, rr_ad, wb_rad, wb_xad, dr_rad;
   logic [DLY_W-1:0]      in_dly;
@@ -149,7 +144,7 @@ module stap_tile
     .rd2      (rf_dr)
   );
 
-  // --------------------------------------------------------------- outputs
+  // register every output
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       sd_valid <= 1'b0;
@@ -164,8 +159,7 @@ module stap_tile
   end
 
 `ifndef SYNTHESIS
-  // R element loop: a register-file write of an R element comes at most
-  // R_LOOP_MAX cycles after the read of that element.
+  // check the R element loop
   int unsigned cyc;
   int unsigned rd_at [32];
   always_ff @(posedge clk) begin
@@ -178,8 +172,8 @@ module stap_tile
   end
 `endif
 
-  // not used: sn_valid (the schedule says when an element enters), wb_sd
-  // (wb_sdv is qualified), the scan inputs (the flow inserts scan)
+  // The schedule fixes when an element enters, so sn_valid is not needed.
+  // wb_sdv is the qualified copy of wb_sd.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
   assign unused = ^{sn_valid_q, wb_sd, scan_in, scan_en};

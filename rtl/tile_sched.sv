@@ -1,12 +1,4 @@
-// Element schedule of a tile.
-//
-// A cycle-in-period counter, set by ctl_sync (which the port register shows
-// at gc = 0), and a history of the ctl flags of the last HIST snapshot
-// periods.  Each cycle it looks up the generated tables of stap_sched_pkg by
-// tile_id and gc: the source of the element entering rot_unit, the R read,
-// the write-backs, the sd_ return and the drain read, and qualifies them with
-// the flags of the snapshot each belongs to (first: seed R, valid: write R,
-// last: drain).
+// Tile element schedule
 
 module tile_sched
   import stap_pkg::*;
@@ -19,7 +11,7 @@ module tile_sched
   input  logic                 ctl_valid,
   input  logic                 ctl_first,
   input  logic                 ctl_last,
-  // rot_unit input (for the element entering next cycle)
+  // rot_unit input for the next cycle
   output logic [1:0]           in_src,     // 0 none, 1 sn_, 2 register file, 3 forward
   output logic [4:0]           in_xad,
   output logic [DLY_W-1:0]     in_dly,
@@ -40,19 +32,21 @@ module tile_sched
   output logic [7:0]           dr_bad
 );
 
-  logic [4:0] cnt, gc;
+  logic [4:0] count, gc;
   logic [HIST-1:0] h_valid, h_first, h_last;
 
-  assign gc = ctl_sync ? 5'd0 : cnt;
+  // ctl_sync marks gc 0
+  assign gc = ctl_sync ? 5'd0 : count;
 
+  // count the period, shift the flag history
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cnt     <= '0;
+      count   <= '0;
       h_valid <= '0;
       h_first <= '0;
       h_last  <= '0;
     end else begin
-      cnt <= (gc == 5'(SNAP_CYCLES - 1)) ? 5'd0 : gc + 5'd1;
+      count <= (gc == 5'(SNAP_CYCLES - 1)) ? 5'd0 : gc + 5'd1;
       if (ctl_sync) begin
         h_valid <= {h_valid[HIST-2:0], ctl_valid};
         h_first <= {h_first[HIST-2:0], ctl_valid & ctl_first};
@@ -61,6 +55,8 @@ module tile_sched
     end
   end
 
+  // Look up the tables by tile and gc. The flags of the snapshot that an entry
+  // belongs to seed R (first), write R and sd_ (valid) and start the drain (last).
   always_comb begin
     in_src  = T_IN_SRC[tile_id][gc];
     in_xad  = T_IN_XAD[tile_id][gc];

@@ -1,0 +1,307 @@
+Implementation flow
+===================
+
+The suppressor is built as two hardened levels, the rotation tile
+``stap_tile`` and the top ``stap``, which holds four copies of the tile. Each
+level goes from its RTL through synthesis, scan, floorplan, power grid and
+placement with Yosys and OpenROAD. The flow is a small Tcl library in
+``flow/lib`` with a folder of settings and scripts for each level, and
+``make`` runs it. The IHP SG13G2 kit is read at run time from
+``$PDK_ROOT/ihp-sg13g2`` and ``$FLOW_HOME/platforms/ihp-sg13g2``, and every
+output goes to ``build/``.
+
+Running the flow
+----------------
+
+Run every target from the root of the checkout. ``B`` stands for ``stap_tile``
+or ``stap``.
+
+=========================  ======================================================
+Target                     What it does
+=========================  ======================================================
+``B-synth``                synthesis into ``build/B/1_synth.v``
+``B-floorplan``            outline, pins, scan flip-flops, ``2_floorplan.odb``
+``B-pdn``                  power grid, ``3_pdn.odb``
+``B-global-place``         global placement and scan stitching, ``4_1_gpl.odb``
+``B-place``                port buffers, repair and detailed placement,
+                           ``4_place.odb``
+``stap_tile-views``        abstract LEF and Liberty of the tile for the top
+``check-floorplan-B``      floorplan and scan targets, on the placed database
+``early-B``                early sign-off on ``build/B/4_place.odb``
+``quick-B``                sign-off groups ``lock``, ``design`` and ``bench``
+``ci``                     everything that CI runs, for both levels
+``clean-B``                removes ``build/B``
+=========================  ======================================================
+
+Each target makes the stages before it. A stage runs again only when the hash
+of its inputs changes: its scripts, the block's settings and every file they
+name, the SDC, the database of the stage before, the kit files and the tool
+versions. The hashes are kept in ``build/B/stamps``, so a fresh checkout, whose
+files all carry the same date, rebuilds only what is missing. Every stage
+saves its database and the next one starts from it. OpenROAD runs with four
+threads, and Yosys and ABC with one.
+
+To run the tile flow on other RTL, for example while a unit is being written,
+name the files on the command line::
+
+    make stap_tile-place RTL_stap_tile="rtl/stap_pkg.sv ... rtl/stap_tile.sv"
+
+Outputs
+-------
+
+========================================  ======================================
+Path under ``build/B``                    Contents
+========================================  ======================================
+``1_synth.v``                             netlist from Yosys
+``2_floorplan.odb`` to ``4_place.odb``    database of each stage
+``B.lef``                                 abstract of a hardened block
+``B_slow.lib``, ``B_typ.lib``,            its Liberty at ``slow_1p08V_125C``,
+``B_fast.lib``                            ``typ_1p20V_25C`` and
+                                          ``fast_1p32V_m40C``
+``logs/STAGE.log``                        tool output of each stage
+``reports/STAGE_summary.txt``             worst slack, cell counts, area and
+                                          utilization
+``reports/STAGE_timing.txt``              worst setup and hold paths
+``reports/scan_chains.txt``               flip-flops of each chain in shift
+                                          order
+``reports/stage_times.txt``               run time of each stage in seconds
+========================================  ======================================
+
+The summaries give setup slack at ``slow_1p08V_125C`` and hold slack at every
+corner that the flow loads, with the SDC's 5% derates and uncertainty, and
+the cell counts with and without buffers.
+
+Stages
+------
+
+Synthesis reads the RTL files of the design description that
+``signoff/B.toml`` names (``designs/stap_tile.json`` for the tile) with
+``read_slang`` and maps them against the slow Liberty. ABC runs with the clock
+period and the area script of the platform, which gives faster logic on this
+kit than the speed script. Kit cells that the RTL instantiates (the clock gate
+``sg13g2_slgcp_1``) are kept, and flip-flops are named after the nets they
+drive.
+
+The floorplan stage removes the buffers that ABC left (about one for every
+logic cell), swaps every flip-flop for its scan equivalent, makes the outline
+and the pins from the block's ``floorplan.tcl``, and makes routing tracks at
+pitches of 0.48 um across and 0.42 um up on Metal1 to Metal5. The scan swap
+must come before the power grid, because ``scan_replace`` crashes on this kit
+once the grid exists.
+
+The power grid stage connects the cell supplies, builds the block's grid from
+its ``pdn.tcl`` and fails if any supply pin is left unconnected.
+
+Global placement is timing driven. The chains are then stitched by location
+(below), and the pins that the RTL ties high or low are shared out so that
+each tie cell drives at most eight nearby pins. Every flop of this kit has a
+reset pin, which is tied high where the RTL has no asynchronous reset, so a
+tie cell for each pin would add a cell for every flop.
+
+The placement stage buffers every port, repairs slew, capacitance and fanout,
+and legalizes. It fails on an illegal placement, an unconnected supply pin, or
+any finding of ``check_setup`` (an unclocked register, an unconstrained
+endpoint, a loop or a missing port delay). Every stage also fails when the SDC
+raises a warning, because OpenSTA only warns about a name that matches
+nothing.
+
+The views stage writes the abstract LEF and one Liberty view a corner from the
+most advanced database of the tile (``6_final.odb``, ``5_route.odb``,
+``4_cts.odb`` or ``4_place.odb``), each in an OpenROAD session of its own.
+With several corners loaded, every view would get the slow corner's
+clock-to-output and hide hold misses at the top. Views made from
+``4_place.odb`` have ideal clocks and estimated wires, so timing at the top
+that rests on them is an estimate. The abstract obstructs Metal1 to Metal5
+over the whole tile, so the top routes no signal across a tile.
+
+Block settings
+--------------
+
+Each level has a folder ``flow/B`` with these files. ``setup.tcl`` must be
+plain Tcl without tool commands, because make also reads it with ``tclsh`` to
+find the files that it names.
+
+=================  ============================================================
+File               Contents
+=================  ============================================================
+``setup.tcl``      settings by stage, in the table below
+``floorplan.tcl``  ``initialize_floorplan``, ``make_routing_tracks``, pins and
+                   macros
+``pdn.tcl``        voltage domain, grid and ``pdngen``
+``scan.tcl``       optional, replaces ``stitch_scan_chains`` where a block's chains
+                   need more than a split by location
+=================  ============================================================
+
+The clock tree and ECO scripts (``clock.tcl`` and ``eco.tcl``) are added with
+the clock tree stage.
+
+==========================  ===================================================
+Setting                     Meaning
+==========================  ===================================================
+``top``                     top module
+``sdc_files``               constraints that the flow reads
+``flow_corners``            corners loaded in each stage, slow first
+``report_corner``           corner of the setup reports
+``synth_clock_ps``          ABC's delay target
+``synth_blackboxes``        modules read as black boxes (a hardened block)
+``extra_lefs``              LEF of macros and hardened blocks
+``extra_libs(CORNER)``      their Liberty at each corner
+``target_utilization``      cell area over core area at the floorplan
+``utilization_tolerance``   allowed distance from it, as a fraction
+``die_aspect``              die width over height
+``min_routing_layer``,      signal routing layers
+``max_routing_layer``
+``pin_edges``               edge and name pattern pairs, first match wins
+``supply_pin_layer``        layer of the block's supply pins
+``macro_orientation``       master pattern and orientation pairs, first match
+                            wins (optional)
+``macro_halo``              halo in um that every macro must have (optional)
+``scan_chains``             number of chains
+``scan_enable``,            scan enable port, and the bus names of the chain
+``scan_in_port``,           inputs and outputs
+``scan_out_port``
+``scan_first_stages``       instance patterns that no chain may end on (a
+                            synchronizer's first stage)
+``place_density``           target density of global placement
+==========================  ===================================================
+
+Constraints
+-----------
+
+Each level has one SDC for each mode, arranged by clock and interface.
+
+=========  =================  ===========================================
+Mode       Clock              Case analysis
+=========  =================  ===========================================
+``func``   ``clk`` 8.68 ns    ``scan_en`` = 0, ``test_mode`` = 0
+``shift``  ``clk`` 40 ns      ``scan_en`` = 1, ``test_mode`` = 1
+=========  =================  ===========================================
+
+Both modes have a setup uncertainty of 0.26 ns and a hold uncertainty of
+0.05 ns, derates of 0.95 early and 1.05 late on cells and nets, a fanout limit
+of 8, inputs driven by ``sg13g2_buf_2`` and outputs loaded with 20 fF. Port
+delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), so that they stay right once the clock tree is built.
+
+The flow reads the functional SDC with ``::flow_context`` set. The test pins
+are then left free, so that placement and repair also see the shift paths,
+and their paths get four cycles of the main clock, because they change only
+between shift and capture at the 40 ns shift clock. The views are written
+with ``::flow_context`` set to ``timing_model``, which also leaves out the
+port drivers, because ``write_timing_model`` would count a driver into every
+arc of the view.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every path between the top and a tile runs in one cycle from a flip-flop on
+one side to a flip-flop on the other, and the tile's ports land in or leave
+port registers. Of the 8.68 ns cycle, 0.26 ns is uncertainty. The tile keeps
+2.42 ns for its side of each port (input buffer, wire and setup of the port
+register, or clock-to-output of the port register, wire and output buffer),
+and its SDC sets 6.0 ns of input and output delay for the top's side. The top
+holds its side of every tile port to 5.6 ns: the launching or capturing
+flip-flop, the repeated route of up to about 1.5 mm between the boundary unit
+and the farthest tile pin, and the fanout of the broadcast to four tiles.
+The two sides then add to 8.02 ns, which leaves 0.4 ns of margin below the
+cycle less its uncertainty. At placement the tile's worst input uses 1.15 ns
+of its 2.42 ns, and its worst data output 0.79 ns.
+
+In shift the tester and the top's wiring get half of the 40 ns cycle, so the
+tile's shift SDC sets 20 ns of input and output delay.
+
+Tile floorplan
+--------------
+
+The tile is square, with every port on the north edge, signal routing on
+Metal2 to Metal4 and its grid on Metal4 and Metal5.
+
+The side follows from the synthesized area at 62% utilization:
+
+==============================================  ==============
+Item                                            Area (um2)
+==============================================  ==============
+synthesized cells                               279,875
+buffers left by ABC (1,095), removed            -10,125
+scan swap, 2,186 flip-flops at +14.51 each      +31,718
+cells at the floorplan                          301,468
+core at 62%                                     486,239
+==============================================  ==============
+
+A square core of that area is 697.3 um wide. The core is made of 184 rows of
+3.78 um and 1,456 sites of 0.48 um, which is 698.88 um by 695.52 um, or
+486,085 um2 and 62.0%. The die is 705.6 um square, a multiple of both track
+pitches, with margins of 3.36 um east and west, 3.78 um south and 6.30 um
+north. Placement repair and the shared tie cells add about two points, so the
+placed tile stands at about 64%.
+
+The 167 signal pins lie on Metal2 along the north edge at a pitch of 2.88 um,
+with 8.64 um between interfaces. ``clk`` is at the centre. The inputs from
+the scheduler and the boundary unit lie west of it, in this order from the
+west: ``sn_``, ``bc_quad``, ``bc_phase``, ``bc_angle``, ``ctl_``, and then
+``tile_id``, ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` next to the
+clock. The outputs lie east of it: ``scan_out``, ``sd_`` to the boundary unit
+and ``dr_`` to the R banks. Each bus is in bit order from west to east.
+
+The grid has Metal1 rails under the rows, Metal4 straps 2.0 um wide at a pitch
+of 60.48 um, and Metal5 straps 2.0 um wide at a pitch of 30.24 um. The Metal5
+straps run to the die edge and are the tile's supply pins. The top's TopMetal1
+straps cross them and join them through TopVia1.
+
+Scan
+----
+
+The RTL declares the scan ports and ties ``scan_out`` low. The flow swaps
+every flip-flop for a scan flip-flop at the floorplan and stitches the chains
+after global placement. The scan flip-flops are split at the median x into
+one chain a half, and each half is run through in bands of four rows from the
+north edge, away from the centre line and back, so that each chain starts
+near its ``scan_in`` pin. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``,
+every ``SCE`` is driven from ``scan_en``, and no chain ends on an instance
+that matches ``scan_first_stages``. The clock gates take ``test_mode`` on
+their test enable in the RTL. ``reports/scan_chains.txt`` lists each chain in
+shift order. At the top, the floorplan check passes a chain through a tile
+from its ``scan_in[j]`` pin to its ``scan_out[j]`` pin, since the tile's own
+check traces the chain inside.
+
+Floorplan check
+---------------
+
+``make check-floorplan-B`` runs ``scripts/check_floorplan.tcl``, which holds
+the placed database and the floorplan database to the block's settings. It
+prints one line for each check and ends with ``N passed, N failed``, and its
+exit status is not zero when a check fails or a database is missing.
+
+==================  ===========================================================
+Check               Holds when
+==================  ===========================================================
+``utilization``     cell area over core area at the floorplan is within the
+                    tolerance of the target (tile 62%, top 56%, 2 points)
+``outline``         the die's aspect is within 1% of the setting
+``pin_edges``       every signal pin is on the edge that ``pin_edges`` gives
+``pin_layers``      no signal pin is above ``max_routing_layer``
+``supply_pins``     every supply pin shape is on ``supply_pin_layer``
+``routing_layers``  the database's top routing layer is ``max_routing_layer``
+``macros``          every macro has the required orientation and halo and is
+                    fixed
+``keep_outs``       no cell lies inside a macro's halo
+``chain_count``     the number of ``scan_in`` bits is ``scan_chains``
+``chain_ends``      each chain runs from ``scan_in[k]`` to ``scan_out[k]`` and
+                    does not end on a synchronizer's first stage
+``chain_cover``     every scan flip-flop is on a chain
+==================  ===========================================================
+
+To see a check fail, move one tile pin to the south edge in a copy of the
+placed database and check the copy::
+
+    openroad -exit <<'EOF'
+    read_db build/stap_tile/4_place.odb
+    place_pin -pin_name dr_valid -layer Metal2 -location {352.32 0} -pin_size {0.32 0.96} -force_to_die_boundary
+    write_db build/stap_tile/bad_south_pin.odb
+    EOF
+    make check-floorplan-stap_tile PLACE_DB=build/stap_tile/bad_south_pin.odb
+
+It prints ``FAIL pin_edges: 166 of 167 signal pins on their edges {dr_valid on
+south, not north}``, ends with ``9 passed, 1 failed`` and exits with status 2
+from make. ``FLOORPLAN_DB`` points the utilization check at another floorplan
+in the same way.
