@@ -327,15 +327,15 @@ boundary operations                     1 a cycle            1
 writes into an R bank                   1 a cycle            1
 ======================================  ===================  ============
 
-The generator measures, besides: 21 register-file entries in use (17 R
-elements and 4 waiting ``x`` values; the other 11 are never written), a
-``rot_hist`` delay of at most 3 cycles (an element of row i starts 2 to 5
-cycles after T), a ctl flag history of 16 snapshot periods, and the last bank
-write of a block 274 cycles after its last snapshot enters. The exact cycles
-are those below, with T the cycle in which ``x[i]`` is in the boundary's input
-register, E the cycle in which an element is in the input register of a tile's
-``rot_unit``, and gc the cycle in the snapshot period (0 when ``x[0]`` is in the
-boundary's input register).
+The generator measures, besides: 21 register-file entries in use (17 R elements
+and 4 waiting ``x`` values; the other 11 are never written, so they are not
+built and read as zero), a ``rot_hist`` delay of at most 3 cycles (an element
+of row i starts 2 to 5 cycles after T), a ctl flag history of 16 snapshot
+periods, and the last bank write of a block 274 cycles after its last snapshot
+enters. The exact cycles are those below, with T the cycle in which ``x[i]`` is
+in the boundary's input register, E the cycle in which an element is in the
+input register of a tile's ``rot_unit``, and gc the cycle in the snapshot
+period (0 when ``x[0]`` is in the boundary's input register).
 
 =========================  ===================================================
 Cycle                      Event
@@ -350,15 +350,24 @@ T + 1 + k                  phase stage k; its ``bc_phase`` bits valid T + 2 + k
 T + 9                      phase compensation, ``R[i][i]`` read (loading if first)
 T + 10 + k                 angle stage k; its ``bc_angle`` bits valid T + 11 + k
 T + 18                     ``R[i][i]`` written (if the snapshot is valid)
+T_last + 19 to + 36        diagonal drain read, ``dd_`` flop one cycle later,
+                           ``r_drain`` input register and bank write two
 E = T + 2 + d              tile quadrant stage, d = ``rot_hist`` delay 0 to 3;
                            source (``sn_``, register file, forward) at E - 1
 E + 1 + k, E + 10 + k      tile phase stage k, angle stage k
-E + 9                      R element read on port 1 (0 if first)
-E + 19                     output register; R written on port 0, x on port 1
-E + 20 (d = 0)             ``sd_`` flop; boundary input register at T + 23
+E + 9                      tile phase compensation, R element read on port 1
+                           (0 if first)
+E + 18                     compensation of the R element and of x
+E + 19                     output register; R written on port 0 (if valid),
+                           x on port 1
+E + 20 (d = 0)             ``sd_`` flop (if valid); boundary input register at
+                           T + 23
 E_last + 20 to + 37        drain read on port 2; ``dr_`` flop one cycle later,
                            ``r_drain`` input register and bank write two
 =========================  ===================================================
+
+The events from gc 10 to gc 17 prepare a snapshot in the period before it
+enters. T_last and E_last belong to the last snapshot of the block.
 
 New snapshot elements enter a tile's rotation pipeline from ``sn_`` directly.
 A finished R element is read on the third register-file port within the 18
@@ -368,12 +377,12 @@ cycles between its last update and the next block's first, and reaches
 Block order
 ~~~~~~~~~~~
 
-Training of block b + 1 follows block b with no gap. The first snapshot of
-block b waits until bank ``b mod 2`` has been released by the solver of block
-``b - 2``, so a block always drains at its fixed cycles. One multiply-accumulate
-unit serves the solver and the filter, in the order solve 0, filter 0, solve 1,
-filter 1, and so on. A bank is released when the solver has read the last value
-it needs.
+Training of block b + 1 follows block b with no gap. Both banks are free when a
+line starts. The first snapshot of block b waits until bank ``b mod 2`` has
+been released by the solver of block ``b - 2``, so a block always drains at its
+fixed cycles. One multiply-accumulate unit serves the solver and the filter, in
+the order solve 0, filter 0, solve 1, filter 1, and so on. A bank is released
+when the solver has read the last value it needs.
 
 At B = 64 the multiply-accumulate unit sets the pace and the training waits
 for it. At B = 32 the training sets the pace. A line takes under 20,000 cycles
@@ -497,11 +506,12 @@ Element ``4t + c`` of a snapshot is in echo SRAM ``2 line_slot[t] + c / 2``, in
 the upper half of the word for even c.
 
 R banks, through ``r_drain``: ``rb_rd_en`` (pulse), ``rb_rd_bank`` and
-``rb_rd_addr[7:0]`` from ``solver``, answered with ``rb_rd_data[47:0]``
-exactly ``RB_LATENCY`` cycles later. ``r_drain`` sends ``drain_done`` (pulse)
-with ``drain_bank`` when the last element of a block is in its bank.
-``solve_ctrl`` sends ``bank_release`` (pulse) with ``bank_release_id`` to
-``train_seq`` when the solver has read the last value it needs.
+``rb_rd_addr[7:0]`` from ``solver``, answered with ``rb_rd_data[47:0]`` exactly
+``RB_LATENCY`` cycles later and held until the next read. ``r_drain`` sends
+``drain_done`` (pulse) with ``drain_bank`` when the last element of a block is
+in its bank. ``solve_ctrl`` sends ``bank_release`` (pulse) with
+``bank_release_id`` to ``train_seq`` when the solver has read the last value it
+needs.
 
 Output, from ``filter`` to ``det_out``: ``y_valid``, ``y_ready``,
 ``y_data[31:0]`` and ``y_last``.

@@ -1,15 +1,4 @@
-// Boundary unit: the diagonal of R, the phase and angle vectorings, and the
-// bc_ broadcast of their direction bits.
-//
-// x[i] of a row is in the input register in cycle T (x[0] from sched_ctrl,
-// x[i+1] from the sd_ of the tile owning column i+1).  Stages:
-//   T        quadrant correction, code to bc_quad (valid T+1)
-//   T+1..8   phase stages 0..7, bits to bc_phase[2k+1:2k] (valid T+2+k)
-//   T+9      m = comp(a16); r = R[i][i], or the loading at a block's first
-//            snapshot
-//   T+10..17 angle stages 0..7 on (r, m), bits to bc_angle (valid T+11+k)
-//   T+18     R[i][i] = comp(r16), written if the snapshot is valid
-// The diagonal is drained on dd_ in the cycles of the generated schedule.
+// Boundary unit
 
 module boundary
   import stap_pkg::*;
@@ -40,11 +29,13 @@ module boundary
   output logic [35:0]           dd_data
 );
 
+  // check the diagonal write against the schedule
   if (B_DIAG_WR != 18) begin : g_chk
     $error("boundary: diagonal written at T+18, schedule has %0d", B_DIAG_WR);
   end
 
-  // ctl register, as in the tiles
+  // Register ctl_ as the tile port registers do, so both schedules see gc 0
+  // together.
   logic ctl_sync_q, ctl_valid_q, ctl_first_q, ctl_last_q;
   always_ff @(posedge clk) begin
     ctl_sync_q  <= ctl_sync;
@@ -73,7 +64,7 @@ module boundary
     .dr_row   (dr_row)
   );
 
-  // input register
+  // input register at T, x[0] or a tile's sd_
   logic [35:0] in_q;
   always_ff @(posedge clk) begin
     unique case (in_src)
@@ -85,24 +76,30 @@ module boundary
     endcase
   end
 
-  // quadrant correction
+  // quadrant correction at T
   logic [17:0] qa, qb;
-  logic [1:0]  qc;
+  logic [1:0]  q_code;
   always_comb begin
     if (in_q[35] && !in_q[17]) begin
-      qa = in_q[17:0];  qb = -in_q[35:18]; qc = 2'd2;
+      qa     = in_q[17:0];
+      qb     = -in_q[35:18];
+      q_code = 2'd2;
     end else if (in_q[35] && in_q[17]) begin
-      qa = -in_q[17:0]; qb = in_q[35:18];  qc = 2'd3;
+      qa     = -in_q[17:0];
+      qb     = in_q[35:18];
+      q_code = 2'd3;
     end else begin
-      qa = in_q[35:18]; qb = in_q[17:0];   qc = 2'd0;
+      qa     = in_q[35:18];
+      qb     = in_q[17:0];
+      q_code = 2'd0;
     end
   end
 
-  // phase vectoring
+  // phase stage k at T+1+k
   logic [8:0][35:0] p_q;
   always_ff @(posedge clk) begin
     p_q[0]  <= {qa, qb};
-    bc_quad <= qc;
+    bc_quad <= q_code;
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_phase
@@ -113,20 +110,21 @@ module boundary
     assign d1 = ~m0[17];
     assign m1 = micro(m0[35:18], m0[17:0], 2 * k + 1, d1);
     always_ff @(posedge clk) begin
-      p_q[k+1]          <= m1;
+      p_q[k+1]           <= m1;
       bc_phase[2*k +: 2] <= {d1, d0};
     end
   end
 
-  // diagonal
+  // read the diagonal at T+9, loading when seeded
   logic [N-1:0][17:0] diag;
-  logic [17:0]        r_rd;
-  assign r_rd = rd_seed ? cfg_loading : diag[rd_row];
+  logic [17:0]        r_read;
+  assign r_read = rd_seed ? cfg_loading : diag[rd_row];
 
-  // angle vectoring of (r, m)
+  // phase compensation at T+9
   logic [8:0][35:0] a_q;
-  always_ff @(posedge clk) a_q[0] <= {r_rd, comp(p_q[8][35:18])};
+  always_ff @(posedge clk) a_q[0] <= {r_read, comp(p_q[8][35:18])};
 
+  // angle stage k of (r, m) at T+10+k
   for (genvar k = 0; k < 8; k++) begin : g_angle
     logic        d0, d1;
     logic [35:0] m0, m1;
@@ -140,11 +138,12 @@ module boundary
     end
   end
 
+  // write the diagonal at T+18
   always_ff @(posedge clk) begin
     if (wr_v) diag[wr_row] <= comp(a_q[8][35:18]);
   end
 
-  // drain
+  // drain the diagonal
   always_ff @(posedge clk) begin
     if (!rst_n) dd_valid <= 1'b0;
     else        dd_valid <= dr_v;
@@ -152,6 +151,7 @@ module boundary
     dd_data <= {diag[dr_row], 18'b0};
   end
 
+  // The schedule fixes which input is loaded, so the valid inputs are not needed.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
   assign unused = ^{x0_valid, sd_valid, a_q[8][17:0]};

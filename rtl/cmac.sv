@@ -341,7 +341,7 @@ module cmac
     end
   end
 
-  // the sequencers never issue together
+  // the sequencers never start an operation together
   always_comb begin
     assert (!(rst_n && sv_valid && fl_valid));
   end

@@ -88,7 +88,7 @@ module filter_ctrl
     end
   end
 
-  // issue the buffered samples one a cycle
+  // send the buffered samples one a cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       left <= '0;

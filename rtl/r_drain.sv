@@ -1,12 +1,4 @@
-// R drain and R bank read port.
-//
-// The four tiles' dr_ and the boundary's dd_ land in input registers; the
-// schedule gives each word a cycle of its own, and the word is written into
-// R bank b mod 2 in the next cycle as {12'b0, data}.  drain_done pulses with
-// drain_bank in the cycle after the last word of a block is written.  The
-// solver's read rb_rd_en / rb_rd_bank / rb_rd_addr is registered, read from
-// the SRAM and registered again: rb_rd_data is valid exactly RB_LATENCY = 3
-// cycles after rb_rd_en, and holds until the next read.
+// R drain and bank read port
 
 module r_drain
   import stap_pkg::*;
@@ -40,46 +32,50 @@ module r_drain
   input  logic [1:0][47:0]         sr_dout
 );
 
+  // check the read pipeline length
   if (RB_LATENCY != 3) begin : g_chk
     $error("r_drain: read pipeline is 3 cycles, RB_LATENCY is %0d", RB_LATENCY);
   end
 
   // input registers
-  logic [TILES:0]        in_v;
-  logic [TILES:0][7:0]   in_a;
-  logic [TILES:0][CW-1:0] in_d;
+  logic [TILES:0]         in_valid;
+  logic [TILES:0][7:0]    in_addr;
+  logic [TILES:0][CW-1:0] in_data;
   always_ff @(posedge clk) begin
-    if (!rst_n) in_v <= '0;
-    else        in_v <= {dd_valid, dr_valid};
-    in_a <= {dd_addr, dr_addr};
-    in_d <= {dd_data, dr_data};
+    if (!rst_n) in_valid <= '0;
+    else        in_valid <= {dd_valid, dr_valid};
+    in_addr <= {dd_addr, dr_addr};
+    in_data <= {dd_data, dr_data};
   end
 
-  logic            wv;
-  logic [7:0]      wa;
-  logic [CW-1:0]   wd;
+  // The schedule gives every word a cycle of its own, so an OR selects it.
+  logic          write_valid;
+  logic [7:0]    write_addr;
+  logic [CW-1:0] write_data;
   always_comb begin
-    wv = |in_v;
-    wa = '0;
-    wd = '0;
+    write_valid = |in_valid;
+    write_addr  = '0;
+    write_data  = '0;
     for (int u = 0; u <= TILES; u++) begin
-      wa = wa | ({8{in_v[u]}} & in_a[u]);
-      wd = wd | ({CW{in_v[u]}} & in_d[u]);
+      write_addr = write_addr | ({8{in_valid[u]}} & in_addr[u]);
+      write_data = write_data | ({CW{in_valid[u]}} & in_data[u]);
     end
   end
 
+  // count the words of a block
   logic bank;
   drain_seq u_seq (
     .clk       (clk),
     .rst_n     (rst_n),
     .line_start(line_start),
-    .write     (wv),
+    .write     (write_valid),
     .bank      (bank),
     .drain_done(drain_done),
     .drain_bank(drain_bank)
   );
 
-  // read pipeline
+  // Register the read, read the SRAM, register the data. rb_rd_data holds
+  // until the next read.
   logic       rd_q, rd_bank_q, rd_q2, rd_bank_q2;
   logic [7:0] rd_addr_q;
   always_ff @(posedge clk) begin
@@ -96,25 +92,26 @@ module r_drain
     if (rd_q2) rb_rd_data <= sr_dout[rd_bank_q2];
   end
 
-  // SRAM ports: a drain write wins over a read of the same bank (the bank
-  // wait keeps them apart)
+  // A drain write wins over a read of the same bank. The bank wait keeps the
+  // two apart, and an assertion below checks it.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      sr_wen[b]  = wv && (bank == 1'(b));
+      sr_wen[b]  = write_valid && (bank == 1'(b));
       sr_ren[b]  = rd_q && (rd_bank_q == 1'(b)) && !sr_wen[b];
       sr_men[b]  = sr_wen[b] || sr_ren[b];
-      sr_addr[b] = sr_wen[b] ? wa : rd_addr_q;
-      sr_din[b]  = {12'b0, wd};
+      sr_addr[b] = sr_wen[b] ? write_addr : rd_addr_q;
+      sr_din[b]  = {12'b0, write_data};
       sr_bm[b]   = '1;
     end
   end
 
 `ifndef SYNTHESIS
+  // check one word a cycle, no read clash
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      a_one_word: assert ($countones(in_v) <= 1)
-        else $error("r_drain: %0d drained words in one cycle", $countones(in_v));
-      a_no_clash: assert (!(wv && rd_q && rd_bank_q == bank))
+      a_one_word: assert ($countones(in_valid) <= 1)
+        else $error("r_drain: %0d drained words in one cycle", $countones(in_valid));
+      a_no_clash: assert (!(write_valid && rd_q && rd_bank_q == bank))
         else $error("r_drain: solver read of bank %0d during its drain", bank);
     end
   end

@@ -1,12 +1,4 @@
-// Global snapshot-period schedule.
-//
-// A free-running counter gc of the 18-cycle snapshot period; snapshot s's
-// x[0] is in the boundary's input register at gc = 0 of period s.  In period
-// s-1 sched_ctrl asks train_seq for snapshot s (ts_step), issues its training
-// read to the feeder (train_req at gc = GC_REQ, so train_x is valid from
-// gc = GC_X0 for 18 cycles), hands x[0] to the boundary and drives ctl_ for
-// it at gc = GC_SYNC.  The other elements go to the tiles on sn_ at the
-// cycles of the generated table SN_V / SN_EL.
+// Snapshot period schedule
 
 module sched_ctrl
   import stap_pkg::*;
@@ -37,57 +29,66 @@ module sched_ctrl
   output logic                   ctl_last
 );
 
+  // check the feeder latency against the schedule
   if (GC_REQ + FEED_LATENCY != GC_X0) begin : g_chk
     $error("sched_ctrl: train_x expected at gc %0d, feeder gives it at %0d",
            GC_X0, GC_REQ + FEED_LATENCY);
   end
 
+  // Everything below prepares snapshot s in the period before it enters, and
+  // train_x holds the snapshot for 18 cycles from GC_X0.
   logic [4:0] gc;
-  logic       req_v, req_f, req_l, cur_v;
+  logic       req_valid, req_first, req_last, held_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gc        <= '0;
-      ts_step   <= 1'b0;
-      ts_enter  <= 1'b0;
-      train_req <= 1'b0;
-      req_v     <= 1'b0;
-      req_f     <= 1'b0;
-      req_l     <= 1'b0;
-      cur_v     <= 1'b0;
-      x0_valid  <= 1'b0;
-      sn_valid  <= '0;
-      ctl_sync  <= 1'b0;
-      ctl_valid <= 1'b0;
-      ctl_first <= 1'b0;
-      ctl_last  <= 1'b0;
+      gc         <= '0;
+      ts_step    <= 1'b0;
+      ts_enter   <= 1'b0;
+      train_req  <= 1'b0;
+      req_valid  <= 1'b0;
+      req_first  <= 1'b0;
+      req_last   <= 1'b0;
+      held_valid <= 1'b0;
+      x0_valid   <= 1'b0;
+      sn_valid   <= '0;
+      ctl_sync   <= 1'b0;
+      ctl_valid  <= 1'b0;
+      ctl_first  <= 1'b0;
+      ctl_last   <= 1'b0;
     end else begin
+      // count the period, step train_seq
       gc       <= (gc == 5'(SNAP_CYCLES - 1)) ? 5'd0 : gc + 5'd1;
       ts_step  <= (gc == 5'(GC_STEP - 1));
       ts_enter <= (gc == 5'(GC_SYNC - 1));
-      // training read for the next snapshot
+
+      // request the training read
       train_req <= (gc == 5'(GC_REQ - 1)) && ts_valid;
       if (gc == 5'(GC_REQ - 1)) begin
-        req_v <= ts_valid;
-        req_f <= ts_first;
-        req_l <= ts_last;
+        req_valid <= ts_valid;
+        req_first <= ts_first;
+        req_last  <= ts_last;
       end
-      // x[0] to the boundary, flags of the snapshot whose data is held
-      x0_valid <= (gc == 5'(GC_X0)) && req_v;
-      if (gc == 5'(GC_X0)) cur_v <= req_v;
-      // period control
+
+      // hand x[0] to the boundary
+      x0_valid <= (gc == 5'(GC_X0)) && req_valid;
+      if (gc == 5'(GC_X0)) held_valid <= req_valid;
+
+      // drive ctl_ for the period
       ctl_sync <= (gc == 5'(GC_SYNC - 1));
       if (gc == 5'(GC_SYNC - 1)) begin
-        ctl_valid <= req_v;
-        ctl_first <= req_f;
-        ctl_last  <= req_l;
+        ctl_valid <= req_valid;
+        ctl_first <= req_first;
+        ctl_last  <= req_last;
       end
-      // snapshot elements to the tiles
+
+      // send elements to the tiles
       for (int t = 0; t < TILES; t++)
-        sn_valid[t] <= SN_V[t][gc] && cur_v;
+        sn_valid[t] <= SN_V[t][gc] && held_valid;
     end
   end
 
+  // data registers
   always_ff @(posedge clk) begin
     if (gc == 5'(GC_REQ - 1)) train_cell <= ts_cell;
     if (gc == 5'(GC_X0)) x0_data <= train_x[CW-1:0];

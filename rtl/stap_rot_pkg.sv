@@ -2,9 +2,9 @@
 
 package stap_rot_pkg;
 
-  // micro-rotation k, returns {a', b'}
-  // Each add or subtract is one adder, inverting the operand and setting the
-  // carry in to subtract.
+  // micro-rotation k, d = 1 adds b >>> k to a
+  // A subtract inverts the operand and sets the carry in, so each half is one
+  // adder.
   function automatic logic [35:0] micro(input logic [17:0] a,
                                         input logic [17:0] b,
                                         input int unsigned k,

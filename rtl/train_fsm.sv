@@ -1,9 +1,4 @@
-// Block sequencer of train_seq.
-//
-// IDLE until line_start.  WAIT holds a block's first snapshot until the
-// block's R bank is free; RUN issues the block's other snapshots, one at
-// each step.  After the 48th snapshot of the line's last block it returns to
-// IDLE.  A line that ends (line_active low) returns it to IDLE at once.
+// Training block sequencer
 
 module train_fsm (
   input  logic clk,
@@ -14,17 +9,19 @@ module train_fsm (
   input  logic bank_free,    // the bank of the current block is free
   input  logic snap_last,    // the current snapshot is the 48th of its block
   input  logic block_last,   // the current block is the line's last
-  output logic clear,        // line start: clear the counters and banks
-  output logic issue         // a training snapshot at this step
+  output logic clear,        // clear the counters and banks at line start
+  output logic launch         // a training snapshot at this step
 );
 
   typedef enum logic [1:0] {IDLE, WAIT, RUN} state_t;
   state_t state, state_n;
 
+  // WAIT holds a block's first snapshot until its bank is free. The end of a
+  // line returns to IDLE at once, wherever the sequence is.
   always_comb begin
     state_n = state;
     clear   = 1'b0;
-    issue   = 1'b0;
+    launch   = 1'b0;
     if (line_start) begin
       state_n = WAIT;
       clear   = 1'b1;
@@ -33,11 +30,11 @@ module train_fsm (
     end else begin
       unique case (state)
         WAIT: if (step && bank_free) begin
-          issue   = 1'b1;
+          launch   = 1'b1;
           state_n = RUN;
         end
         RUN: if (step) begin
-          issue = 1'b1;
+          launch = 1'b1;
           if (snap_last) state_n = block_last ? IDLE : WAIT;
         end
         default: ;
@@ -45,6 +42,7 @@ module train_fsm (
     end
   end
 
+  // state register
   always_ff @(posedge clk) begin
     if (!rst_n) state <= IDLE;
     else        state <= state_n;

@@ -1,14 +1,4 @@
-// Training cells of each block and the bank wait.
-//
-// Block b of B cells (64, or 32 with cfg_block_small) trains on the 24 cells
-// beyond the guard band G on each side, kB-G-24 .. kB-G-1 and
-// kB+B+G .. kB+B+G+23; a side that runs past cell 0 or 511 takes its missing
-// cells from the other side, continuing outward.  The 48 cells are issued in
-// ascending order, one at each ts_step.  The first snapshot of block b waits
-// until bank b mod 2 is free: both banks are free at a line start, a bank
-// becomes busy when a block's first snapshot is issued, and bank_release
-// frees it.  train_block_first / train_block_last pulse in the cycle the
-// block's first / 48th snapshot enters the tiles.
+// Training cells and bank wait
 
 module train_seq
   import stap_pkg::*;
@@ -36,8 +26,9 @@ module train_seq
   logic [3:0] block;
   logic [5:0] k;
   logic [1:0] busy;
-  logic       clear, issue, snap_last, block_last, bank_free;
+  logic       clear, launch, snap_last, block_last, bank_free;
 
+  // block and bank status
   assign snap_last  = (k == 6'(TRAIN - 1));
   assign block_last = cfg_block_small ? (block == 4'd15) : (block == 4'd7);
   assign bank_free  = !busy[block[0]];
@@ -52,24 +43,25 @@ module train_seq
     .snap_last  (snap_last),
     .block_last (block_last),
     .clear      (clear),
-    .issue      (issue)
+    .launch      (launch)
   );
 
-  // cell of snapshot k of the block (bits 11:9 are zero for a valid cell)
-  logic signed [11:0] base, lo_end, hi_start, avail_r, nl, cell_k;
+  // Find the cell of snapshot k. A side that runs past cell 0 or 511 takes
+  // its missing cells from the other side. Bits 11:9 are zero for a valid cell.
+  logic signed [11:0] base, lo_end, hi_start, right_room, left_count, cell_k;
   always_comb begin
-    base     = cfg_block_small ? 12'(block) * 12'sd32 : 12'(block) * 12'sd64;
-    lo_end   = base - 12'(cfg_guard);                       // left side ends below
-    hi_start = base + (cfg_block_small ? 12'sd32 : 12'sd64) + 12'(cfg_guard);
-    avail_r  = 12'sd512 - hi_start;
+    base       = cfg_block_small ? 12'(block) * 12'sd32 : 12'(block) * 12'sd64;
+    lo_end     = base - 12'(cfg_guard);                       // left side ends below
+    hi_start   = base + (cfg_block_small ? 12'sd32 : 12'sd64) + 12'(cfg_guard);
+    right_room = 12'sd512 - hi_start;
     if (lo_end < 12'sd24)
-      nl = (lo_end < 0) ? 12'sd0 : lo_end;
-    else if (avail_r < 12'sd24)
-      nl = 12'sd48 - ((avail_r < 0) ? 12'sd0 : avail_r);
+      left_count = (lo_end < 0) ? 12'sd0 : lo_end;
+    else if (right_room < 12'sd24)
+      left_count = 12'sd48 - ((right_room < 0) ? 12'sd0 : right_room);
     else
-      nl = 12'sd24;
-    if (12'(k) < nl) cell_k = lo_end - nl + 12'(k);
-    else             cell_k = hi_start + 12'(k) - nl;
+      left_count = 12'sd24;
+    if (12'(k) < left_count) cell_k = lo_end - left_count + 12'(k);
+    else                     cell_k = hi_start + 12'(k) - left_count;
   end
 
   always_ff @(posedge clk) begin
@@ -84,24 +76,31 @@ module train_seq
       train_block_first <= 1'b0;
       train_block_last  <= 1'b0;
     end else begin
+      // advance snapshot and block
       if (clear) begin
         block <= '0;
         k     <= '0;
-      end else if (issue) begin
+      end else if (launch) begin
         k <= snap_last ? 6'd0 : k + 6'd1;
         if (snap_last) block <= block + 4'd1;
       end
+
+      // A bank is busy from its block's first snapshot until bank_release.
       if (clear) busy <= '0;
       else begin
         if (bank_release) busy[bank_release_id] <= 1'b0;
-        if (issue && k == 6'd0) busy[block[0]] <= 1'b1;
+        if (launch && k == 6'd0) busy[block[0]] <= 1'b1;
       end
+
+      // hand the snapshot to sched_ctrl
       if (ts_step) begin
-        ts_valid <= issue;
+        ts_valid <= launch;
         ts_first <= (k == 6'd0);
         ts_last  <= snap_last;
         ts_cell  <= cell_k[CELL_BITS-1:0];
       end
+
+      // mark block start and end
       train_block_first <= ts_enter && ts_valid && ts_first;
       train_block_last  <= ts_enter && ts_valid && ts_last;
     end

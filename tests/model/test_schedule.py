@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Checks of the schedule generator model/schedule.py: it passes at D = 23 and
-writes the package, and it fails, naming the cycle, at D = 24 (rows 0 and 3
-collide) and D = 21 (rows 0 and 6 collide).  Prints progress and ends with
-"N passed, N failed"; exit status non-zero on a failure."""
+# Schedule generator test
 
 import os
 import re
@@ -28,12 +25,14 @@ def check(ok, what):
 
 
 def run(*args):
+    # run the generator
     return subprocess.run([sys.executable, GEN, *args], capture_output=True,
                           text=True)
 
 
 def main():
     with tempfile.TemporaryDirectory() as tmp:
+        # generate at D = 23 and check the budgets
         out = os.path.join(tmp, "stap_sched_pkg.sv")
         print("D = 23")
         r = run("--row-cycles", "23", "--out", out)
@@ -52,10 +51,13 @@ def main():
         wr = [int(x) for x in re.findall(r"writes max (\d+)", r.stdout)]
         check(rd and max(rd) <= 3 and max(wr) <= 2,
               f"at most 3 reads and 2 writes a cycle ({rd}, {wr})")
+
+        # compare with the committed package
         committed = os.path.join(ROOT, "rtl", "stap_sched_pkg.sv")
         check(os.path.exists(committed) and open(committed).read() == text,
               "rtl/stap_sched_pkg.sv is what the generator writes")
 
+        # Rows 0 and 3 collide at D = 24, rows 0 and 6 at D = 21.
         for D, rows, cyc in ((24, (0, 3), 0), (21, (0, 6), 0)):
             print(f"D = {D}")
             o2 = os.path.join(tmp, f"d{D}.sv")

@@ -1,5 +1,8 @@
 `verilator_config
-// stap_pkg holds the sizes of the whole design; a tile uses a few of them
+// Rotation lint waivers
+
+// Each unit uses a few of the design-wide sizes in stap_pkg.
 lint_off -rule UNUSEDPARAM -file "*stap_pkg.sv"
-// the harness's clock-gate stand-in is named after the cell it replaces
+
+// The clock-gate model is named after the cell it replaces.
 lint_off -rule DECLFILENAME -file "*clk_gate_sim.sv"

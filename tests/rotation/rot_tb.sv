@@ -1,15 +1,4 @@
-// Rotation subsystem harness: sched_ctrl + train_seq + boundary + four
-// stap_tile + r_drain + two sram_256x48 (kit model), with a behavioral feeder
-// and a behavioral solver that reads each drained bank and releases it.
-//
-// Lines are read from +lines=<file>: one per line, "is_small guard loading
-// release_delay hexfile".  The feeder returns, for cell c, line c of the hex
-// file (N elements of 36 bits, element k in bits 36k+35..36k).  The harness
-// writes to +out=<file>:
-//   req <line> <cycle> <cell>
-//   snap <line> <cycle> first|last
-//   word <line> <bank> <addr> <hex>
-//   done <line> <block> <bank> <cycle>
+// Rotation subsystem testbench
 
 `timescale 1ns/1ps
 
@@ -26,7 +15,7 @@ module rot_tb;
   logic [17:0] cfg_loading = '0;
   logic bank_release = 1'b0, bank_release_id = 1'b0;
 
-  // ----------------------------------------------------------------- DUT
+  // design under test
   logic ts_step, ts_enter, ts_valid, ts_first, ts_last;
   logic [CELL_BITS-1:0] ts_cell, train_cell;
   logic train_req;
@@ -51,9 +40,8 @@ module rot_tb;
   logic [1:0][47:0] sr_din, sr_bm, sr_dout;
   logic train_block_first, train_block_last;
 
-  // Gaps: in a period chosen at random (gap_pct percent), train_seq does not
-  // see the step and sched_ctrl sees no training snapshot, so ctl_valid is
-  // low in the middle of a block.
+  // In gap_pct percent of the periods, train_seq misses the step and
+  // sched_ctrl sees no snapshot, so ctl_valid drops inside a block.
   int gap_pct = 0;
   logic gap_now, gap_q = 1'b0;
   logic ts_valid_seq;
@@ -112,7 +100,7 @@ module rot_tb;
       .din(sr_din[b]), .bm(sr_bm[b]), .dout(sr_dout[b]));
   end
 
-  // -------------------------------------------------------------- feeder
+  // feeder, cell c is line c of the hex file
   logic [N*CW-1:0] feed_mem [512];
   logic [3:1] rq;
   logic [3:1][CELL_BITS-1:0] rc;
@@ -122,7 +110,7 @@ module rot_tb;
     if (rq[3]) train_x <= feed_mem[rc[3]];
   end
 
-  // -------------------------------------------------------------- logging
+  // log requests, periods and block marks
   int fo;
   int line_no = 0;
   longint cyc = 0;
@@ -142,18 +130,25 @@ module rot_tb;
     end
     if (ctl_sync && line_active)
       $fwrite(fo, "per %0d %0d %0d %0d\n", line_no, ctl_valid, ctl_first, ctl_last);
-    if (train_block_first) begin $fwrite(fo, "snap %0d %0d first\n", line_no, cyc); n_first++; end
-    if (train_block_last)  begin $fwrite(fo, "snap %0d %0d last\n", line_no, cyc); n_last++; end
+    if (train_block_first) begin
+      $fwrite(fo, "snap %0d %0d first\n", line_no, cyc);
+      n_first++;
+    end
+    if (train_block_last) begin
+      $fwrite(fo, "snap %0d %0d last\n", line_no, cyc);
+      n_last++;
+    end
   end
 
-  // debug trace (+trace): boundary input register and diagonal writes
+  // trace with +trace
   bit trace_on = 1'b0;
   initial trace_on = $test$plusargs("trace");
   always_ff @(posedge clk) begin
     if (trace_on && line_active) begin
       $fwrite(fo, "bin %0d %0d %09h\n", cyc, u_bnd.u_sched.gc, u_bnd.in_q);
-      if (u_drain.wv)
-        $fwrite(fo, "drw %0d %0d %0d %09h\n", cyc, u_drain.bank, u_drain.wa, u_drain.wd);
+      if (u_drain.write_valid)
+        $fwrite(fo, "drw %0d %0d %0d %09h\n", cyc, u_drain.bank, u_drain.write_addr,
+                u_drain.write_data);
       if (rb_rd_en) $fwrite(fo, "rbr %0d %0d %0d\n", cyc, rb_rd_bank, rb_rd_addr);
       $fwrite(fo, "rbd %0d %012h\n", cyc, rb_rd_data);
       if (u_bnd.wr_v)
@@ -161,10 +156,7 @@ module rot_tb;
     end
   end
 
-  // --------------------------------------------------------------- solver
-  // On drain_done: wait, read the block's 78 words back to back (each
-  // sampled exactly RB_LATENCY cycles after its rb_rd_en), wait the release
-  // delay, release the bank.
+  // solver model
   int release_delay = 0;
   int block_no = 0;
   logic [7:0] addrs [78];
@@ -172,14 +164,17 @@ module rot_tb;
     int n;
     n = 0;
     for (int i = 0; i < N; i++)
-      for (int j = i; j < N; j++) begin addrs[n] = 8'(16 * i + j); n++; end
+      for (int j = i; j < N; j++) begin
+        addrs[n] = 8'(16 * i + j);
+        n++;
+      end
   end
 
+  // read a drained bank back to back, then release it
   task automatic solve_bank(input logic bank, input int blk);
     repeat (5) @(negedge clk);
     for (int k = 0; k < 78 + RB_LATENCY; k++) begin
-      // at the middle of cycle k: sample the data answering the read of
-      // cycle k - RB_LATENCY, then drive the read of cycle k
+      // sample the read of cycle k - RB_LATENCY, drive cycle k
       @(negedge clk);
       if (k >= RB_LATENCY)
         $fwrite(fo, "word %0d %0d %0d %0d %012h\n", line_no, blk, bank,
@@ -197,7 +192,7 @@ module rot_tb;
     bank_release = 1'b0;
   endtask
 
-  // ---------------------------------------------------------------- lines
+  // run the lines
   initial begin
     string lines_file, out_file, hexfile;
     int fl, is_small, guard, loading, rel, gaps, code;
@@ -210,6 +205,7 @@ module rot_tb;
     rst_n = 1'b1;
     repeat (7) @(negedge clk);
     while (!$feof(fl)) begin
+      // read small, guard, loading, release delay, gap percent, hex file
       code = $fscanf(fl, "%d %d %d %d %d %s\n", is_small, guard, loading, rel, gaps, hexfile);
       if (code != 6) break;
       gap_pct = gaps;
@@ -217,13 +213,17 @@ module rot_tb;
       cfg_block_small = is_small[0];
       cfg_guard       = 5'(guard);
       cfg_loading     = 18'(loading);
-      release_delay    = rel;
+      release_delay   = rel;
       nblocks = is_small ? 16 : 8;
+
+      // start the line
       @(negedge clk);
       line_start = 1'b1;
       @(negedge clk);
       line_start  = 1'b0;
       line_active = 1'b1;
+
+      // solve every drained block, the last one before the line ends
       for (int b = 0; b < nblocks; b++) begin
         logic bk;
         @(negedge clk iff drain_done);
@@ -249,6 +249,7 @@ module rot_tb;
     $finish;
   end
 
+  // stop a hung run
   initial begin
     #50ms;
     $display("ERROR: timeout");

@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Rotation subsystem check: builds the Verilator harness rot_tb.sv (sched_ctrl,
-train_seq, boundary, four stap_tile, r_drain, two kit SRAM models, behavioral
-feeder and solver), trains lines of random snapshots and compares every R bank
-word with model/stap_model.py's qr_block, bit for bit, and every training read
-with training_cells.
-
-    python3 tests/rotation/run_rotation.py [--quick] [--seed S]
-
-Build products go to build/rotation/.  Prints progress and ends with
-"N passed, N failed"; exit status non-zero on a failure.
-"""
+# Rotation subsystem test
 
 import argparse
 import os
@@ -47,6 +37,7 @@ def check(ok, what):
 
 
 def build():
+    # build the testbench with Verilator
     obj = os.path.join(BUILD, "obj")
     os.makedirs(obj, exist_ok=True)
     srcs = [os.path.join(ROOT, "rtl", f) for f in RTL]
@@ -69,6 +60,7 @@ def build():
 
 
 def rand_snapshot(rng, mode):
+    # draw one snapshot, full scale, quiet or uniform
     x = []
     for _ in range(N):
         if mode == "full":
@@ -85,6 +77,7 @@ def rand_snapshot(rng, mode):
 
 
 def pack(x):
+    # pack the elements into one hex word, element 0 lowest
     v = 0
     for k, (i, q) in enumerate(x):
         v |= (((i & 0x3FFFF) << 18) | (q & 0x3FFFF)) << (36 * k)
@@ -102,17 +95,18 @@ def main():
     rng = random.Random(a.seed)
     os.makedirs(BUILD, exist_ok=True)
 
-    # line configurations: (small, guard, loading, release_delay,
-    # gap percent, mode)
+    # small, guard, loading, release delay, gap percent, mode
     lines = [
-        (0, 8, 0x00100, 2000, 0, "normal"),  # B=64; long release: bank waits
-        (1, 16, 0x0FFFF, 0, 0, "full"),      # B=32; training sets the pace
+        (0, 8, 0x00100, 2000, 0, "normal"),  # B=64, late release, bank waits
+        (1, 16, 0x0FFFF, 0, 0, "full"),      # B=32, training sets the pace
         (0, 0, 0x00001, 400, 30, "quiet"),   # B=64, G=0, ctl_valid gaps in blocks
     ]
     if a.sweep:
         for small in (0, 1):
             for guard in range(17):
                 lines.append((small, guard, rng.randint(1, 0x0FFFF), 0, 10, "normal"))
+
+    # write the feeder contents and the line list
     feeds = []
     with open(os.path.join(BUILD, "lines.txt"), "w") as lf:
         for n, (small, guard, loading, rel, gaps, mode) in enumerate(lines):
@@ -129,7 +123,10 @@ def main():
     if exe is None:
         print(f"{passed} passed, {failed} failed")
         return 1
+
+    # run the simulation
     out = os.path.join(BUILD, "rot_tb.out")
+    print(f"simulating {len(lines)} lines")
     r = subprocess.run([exe, f"+lines={os.path.join(BUILD, 'lines.txt')}",
                         f"+out={out}"], cwd=BUILD, capture_output=True, text=True)
     with open(os.path.join(BUILD, "rot_tb.log"), "w") as f:
@@ -141,6 +138,7 @@ def main():
           "simulation ran without assertion or harness errors" +
           ("" if not errs else ": " + errs[0]))
 
+    # parse the testbench log
     reqs = {}
     words = {}
     done = {}
@@ -164,11 +162,14 @@ def main():
             ended = True
     check(ended, "harness finished all lines")
 
+    # compare every line with the model
     for ln, (small, guard, loading, rel, gaps, mode) in enumerate(lines):
         B = 32 if small else 64
         nb = 512 // B
         print(f"line {ln}: B={B} G={guard} loading=0x{loading:05x} "
               f"release delay {rel}, {gaps}% gap periods ({mode})")
+
+        # check the training reads and block marks
         cells = [M.training_cells(b, B, guard) for b in range(nb)]
         exp_req = [c for cs in cells for c in cs]
         got = reqs.get(ln, [])
@@ -181,10 +182,12 @@ def main():
         check(sum(1 for s in sn if s[1] == "first") == nb and
               sum(1 for s in sn if s[1] == "last") == nb,
               f"line {ln}: train_block_first/last pulsed for each block")
-        # bank waits: gaps between blocks when the release is late
+
+        # measure the bank waits
         firsts = [s[0] for s in sn if s[1] == "first"]
         gaps_b = [firsts[b + 1] - firsts[b] - 48 * 18 for b in range(len(firsts) - 1)]
-        # periods without a training snapshot, inside blocks and between them
+
+        # count empty periods inside and between blocks
         inside = between = 0
         in_block = False
         nvalid = 0
@@ -203,6 +206,8 @@ def main():
         if rel >= 1000:
             check(any(g > 0 for g in gaps_b),
                   f"line {ln}: blocks wait for their bank (max wait {max(gaps_b)} cycles)")
+
+        # compare the bank words with qr_block
         nchk = 3 if a.quick else nb
         for b in range(nchk):
             snapshots = [feeds[ln][c] for c in cells[b]]
