@@ -146,7 +146,8 @@ Setting                     Meaning
 ``synth_blackboxes``        modules read as black boxes (a hardened block)
 ``extra_lefs``              LEF of macros and hardened blocks
 ``extra_libs(CORNER)``      their Liberty at each corner
-``target_utilization``      cell area over core area at the floorplan
+``target_utilization``      cell and macro area over core area at the
+                            floorplan
 ``utilization_tolerance``   allowed distance from it, as a fraction
 ``die_aspect``              die width over height
 ``min_routing_layer``,      signal routing layers
@@ -275,8 +276,9 @@ exit status is not zero when a check fails or a database is missing.
 ==================  ===========================================================
 Check               Holds when
 ==================  ===========================================================
-``utilization``     cell area over core area at the floorplan is within the
-                    tolerance of the target (tile 62%, top 56%, 2 points)
+``utilization``     cell and macro area over core area at the floorplan is
+                    within the tolerance of the target (tile 62%, top 56%,
+                    2 points)
 ``outline``         the die's aspect is within 1% of the setting
 ``pin_edges``       every signal pin is on the edge that ``pin_edges`` gives
 ``pin_layers``      no signal pin is above ``max_routing_layer``
@@ -305,3 +307,156 @@ It prints ``FAIL pin_edges: 166 of 167 signal pins on their edges {dr_valid on
 south, not north}``, ends with ``9 passed, 1 failed`` and exits with status 2
 from make. ``FLOORPLAN_DB`` points the utilization check at another floorplan
 in the same way.
+
+Top level
+---------
+
+The top ``stap`` holds four tiles, eight echo SRAMs
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 um by 191.34 um) and two R banks
+(``RM_IHPSG13_1P_256x48_c2_bm_bist``, 596.48 um by 118.78 um). Its settings
+are in ``flow/stap``. Signal routing uses Metal2 to Metal5 (Metal1 only for
+pin access), and the grid Metal5 and TopMetal1, with the supply pins on
+TopMetal1. TopMetal2 is left to the chip.
+
+The tile's views are read from ``build/stap_tile`` (``stap_tile.lef`` and
+``stap_tile_slow.lib``, ``_typ.lib`` and ``_fast.lib``). Set ``TILE_VIEWS``
+to another folder with the same file names to run the top on other views.
+The SRAMs' fast Liberty is at -55 C and stands in the -40 C corner.
+
+Outline
+~~~~~~~
+
+The core is a 2.2:1 rectangle sized for 56% utilization, where the
+utilization counts the cells, the SRAMs and the tiles over the core area.
+The cell area is that of the first synthesis of the top at the floorplan,
+after the ABC buffers are removed and the flip-flops are swapped for scan
+flip-flops:
+
+===============================================  ==============
+Item                                             Area (um2)
+===============================================  ==============
+four tiles, 705.6 um square                      1,991,485
+eight echo SRAMs                                 1,200,819
+two R banks                                      141,701
+top cells before the scan swap                   693,492
+scan swap, 6,482 flip-flops at +14.51 each       +94,054
+total at the floorplan                           4,121,551
+core at 56%                                      7,359,912
+===============================================  ==============
+
+A 2.2:1 core of that area is 4,023.9 um by 1,829.0 um. Both sides are
+rounded up to multiples of 30.24 um, which meet the row height and the site
+width: 134 x 30.24 = 4,052.16 um and 61 x 30.24 = 1,844.64 um. With a margin
+of 3.36 um the die is 4,058.88 um by 1,851.36 um (aspect 2.192), and the
+floorplan stage measures 55.3% utilization. The core is also wide enough for
+the SRAM rows, which need 3,588.16 um.
+
+Macros
+~~~~~~
+
+Macros are found by their masters and ordered by instance name. Every macro
+is fixed, carries a halo of 40 um and has the rows within its halo cut, so no
+cell lies within 40 um of a macro. This is the spacing at which ten SRAMs
+routed on this kit. All positions below are in core coordinates.
+
+=========================  ==========================================================
+Macros                     Placement
+=========================  ==========================================================
+tiles 0 to 3               one row on the south edge (y = 0), west to east, 19.68 um
+                           channels, the 2,881.44 um row centred (x = 585.12)
+echo SRAMs 0 to 3          northern row, R0, y = 1,651.86, flush with the north edge
+echo SRAMs 4 to 7          southern row, R0, y = 1,357.02
+both SRAM rows             x = 232.32 + 934.56 k, so three gaps of 150.08 um
+R banks 0 and 1            R0, y = 1,035.72, x = 2,759.04 and 3,455.52 (flush east)
+=========================  ==========================================================
+
+The two SRAM rows share one pitch, so the gaps of the southern row lie under
+the joints of the northern row and every gap runs straight from the north
+edge to the middle of the die. The channel between the rows is 103.5 um. The
+SRAM pins are on their south edges: the northern row's read registers sit in
+the channel and its nets leave through the gaps, and the southern row faces
+the middle band of 651.4 um between it and the tiles. The tile channels are
+narrower than two halos, so they hold no cells.
+
+The R banks stand east in the middle band, 100 um apart, over tile 3 and the
+region east of the tile row. Their pins face south, towards the tiles' drain
+ports and the solver and filter logic beside the detector pins. Above them
+202.5 um are left for the southern row's eastern SRAMs.
+
+Soft blockages cover the three gaps of each SRAM row and the gap between the
+banks, so global placement puts no logic there and repair can still place
+buffers.
+
+Pins
+~~~~
+
+Every port is found by its name and placed in bit order, on Metal3 on the
+west and east edges at a pitch of 2.52 um, and on Metal2 on the north edge.
+
+==================================================  =======  =================================
+Ports                                               Edge     Centre
+==================================================  =======  =================================
+``s_echo_*``                                        west     middle band, y = 1,031.31
+``m_det_*``                                         east     beside tile 3, y = 352.8
+``scan_in``, ``scan_en``, ``test_mode``,            north    western SRAM gap, pitch 2.88 um
+``scan_out``
+``rst_n``, ``clk``, ``axi_clk``, ``axi_rst_n``      north    centre SRAM gap, pitch 5.76 um
+``s_axi_*``                                         north    eastern SRAM gap, pitch 1.44 um
+==================================================  =======  =================================
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails under the rows climb to TopMetal1 straps 3.0 um wide, with VDD
+and VSS alternating every 30.24 um (a pitch of 60.48 um for each net). The
+straps run to the die edge over the SRAMs and the tiles and are the top's
+supply pins. Over each SRAM a macro grid of Metal5 straps 2.0 um wide, every
+10 um, crosses the SRAM's Metal4 supply pins and joins the TopMetal1 straps.
+The 10 um spacing puts straps of each net over the short periphery pins
+(``VDD!``, below 38.8 um) as well as over ``VDDARRAY!`` and ``VSS!``. Over each
+tile, the TopMetal1 straps join the tile's Metal5 supply pins through TopVia1.
+``VDD!`` and ``VDDARRAY!`` both connect to ``VDD``.
+
+Scan
+~~~~
+
+Chains 0 to 7 run through the tiles and are wired to the top's ports in the
+RTL. The top's own flip-flops form chains 8 and 9 on ``clk`` and chain 10 on
+``axi_clk``, so no chain mixes the two domains. ``flow/stap/scan.tcl``
+stitches them after global placement, the flip-flops of each clock split by
+x and ordered in bands as in the tile. No chain ends on the first stage of a
+reset synchronizer.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/stap_func.sdc`` and ``constraints/stap_shift.sdc`` create
+``clk`` and ``axi_clk`` on their ports with aligned rising edges, at 8.68 ns
+and 17.36 ns in ``func`` and both at 40 ns in ``shift``. Every path between
+the two clocks is timed. The chip keeps their pins within 0.15 ns of each
+other, and that skew is added to the setup and hold uncertainty of the paths
+between them (0.41 ns and 0.20 ns).
+
+================  ==========  ==================  ================
+Ports             Clock       func budget (ns)    shift budget (ns)
+================  ==========  ==================  ================
+``s_echo_*``      ``clk``     3.9                 10.0
+``m_det_*``       ``clk``     3.5                 10.0
+``s_axi_*``       ``axi_clk`` 8.7                 10.0
+``scan_in[9:0]``, ``clk``     2.17                10.0
+``scan_out[9:0]``
+``scan_in[10]``,  ``axi_clk`` 4.34                10.0
+``scan_out[10]``
+``rst_n``         ``clk``     bound of 8.68       10.0
+``axi_rst_n``     ``axi_clk`` bound of 8.68       10.0
+================  ==========  ==================  ================
+
+Every budget counts from the mean clock arrival at the registers. The scan
+ports are also timed in ``func``, where a scan output is a functional
+register's output, at a quarter of their clock's period as in ``shift``.
+In ``func`` the resets are asynchronous and reach only the first stage of
+their synchronizers, so each has ``set_max_delay 8.68 -ignore_clock_latency``
+and no hold check. In ``shift`` the synchronizers pass the pins through and
+the tester drives them in step with the shift clock, so they take the shift
+budget. In the flow the test pins are free and get 2.17 ns with four cycles,
+as in the tile.
