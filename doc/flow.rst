@@ -460,3 +460,35 @@ and no hold check. In ``shift`` the synchronizers pass the pins through and
 the tester drives them in step with the shift clock, so they take the shift
 budget. In the flow the test pins are free and get 2.17 ns with four cycles,
 as in the tile.
+
+First placement
+~~~~~~~~~~~~~~~
+
+The first run of the top through placement used the tile's views from its
+placed database and was timed at ``slow_1p08V_125C`` with the SDC's derates
+and uncertainty. Global route used adjustments of 0.65 on Metal2, 0.5 on
+Metal3 and 0.15 on Metal4 and Metal5.
+
+=====================================  ===============  ================
+Figure                                 Placement        Global route
+=====================================  ===============  ================
+cells (without buffers)                57,546 (48,347)
+cell area, with macros                 870,371 um2,
+                                       56.4% of core
+worst setup slack                      -0.881 ns        -2.079 ns
+total negative setup slack             -10.65 ns        -595.0 ns
+routing overflow, every layer          ..               0
+=====================================  ===============  ================
+
+The worst path at both stages lies inside ``u_boundary``
+(``a_q[17]`` to ``a_q[71]``), a chain of about 60 gates of chained carries
+within one cycle, so it is a matter for the RTL rather than the floorplan.
+The next is in ``u_cmac`` (-0.47 ns at placement). Global route has no
+overflow, so the SRAM gaps and the channel between the rows route. Layer
+usage is 29% on Metal2, 37% on Metal3, 8% on Metal4 and 18% on Metal5.
+
+At the slow corner the echo SRAMs ask for about 0.85 to 1.0 ns of hold on
+``A_DIN`` and ``A_BM`` at the slews seen here, and the registers beside them
+miss it by up to 0.56 ns. The clock tree is meant to clock the SRAM pins
+about 0.7 ns early, with delay cells for the rest, so hold at the macros is
+left to that stage.

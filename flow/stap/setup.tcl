@@ -1,0 +1,59 @@
+# Suppressor top settings
+
+# design
+set top stap
+set sdc_files {constraints/stap_func.sdc}
+set flow_corners {slow_1p08V_125C fast_1p32V_m40C}
+set report_corner slow_1p08V_125C
+
+# macro views
+# The tile's views come from its own flow. TILE_VIEWS points the top at another
+# folder of views with the same names while the tile is not yet hardened.
+set tile_views build/stap_tile
+if {[info exists ::env(TILE_VIEWS)]} {
+  set tile_views $::env(TILE_VIEWS)
+}
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set echo_sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set bank_sram RM_IHPSG13_1P_256x48_c2_bm_bist
+set macro_lefs [list $sram_dir/lef/$echo_sram.lef $sram_dir/lef/$bank_sram.lef $tile_views/stap_tile.lef]
+set extra_lefs $macro_lefs
+
+# The SRAMs' fast view is at -55 C and stands in the -40 C corner.
+set macro_libs {}
+foreach {corner sram_corner role} {slow_1p08V_125C slow_1p08V_125C slow typ_1p20V_25C typ_1p20V_25C typ
+    fast_1p32V_m40C fast_1p32V_m55C fast} {
+  set extra_libs($corner) [list $sram_dir/lib/${echo_sram}_$sram_corner.lib \
+    $sram_dir/lib/${bank_sram}_$sram_corner.lib $tile_views/stap_tile_$role.lib]
+  lappend macro_libs {*}$extra_libs($corner)
+}
+
+# synthesis
+set synth_clock_ps 8680
+set synth_blackboxes {stap_tile}
+
+# floorplan
+set target_utilization 0.56
+set utilization_tolerance 0.02
+set die_aspect 2.2
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set pin_edges {west s_echo_* east m_det_* north *}
+set macro_halo 40.0
+
+# power grid
+set supply_pin_layer TopMetal1
+
+# scan
+# Chains 0 to 7 run through the tiles, which the RTL wires to the top's
+# ports. The top's own flops form chains 8 and 9 on clk and 10 on axi_clk,
+# stitched by flow/stap/scan.tcl.
+set scan_chains 11
+set scan_chain_clocks {8 clk 9 clk 10 axi_clk}
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_first_stages {u_rst_sync.meta* u_axi_rst_sync.meta*}
+
+# placement
+set place_density 0.62

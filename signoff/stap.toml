@@ -1,0 +1,71 @@
+# Suppressor top level
+include = "signoff/stap.limits.toml"
+design = "design.json"
+
+# The top holds about 16,000 cells, four tiles and ten SRAMs, so each tool gets longer than a block's time-out.
+patience = 3
+
+# axi_clk is a synchronous half of clk from the same source, with aligned rising edges.
+related_clocks = [["clk", "axi_clk"]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stap_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stap_shift.sdc"]
+
+# Scan ports in functional mode keep a quarter of their clock's period outside, as in shift.
+[[timing.port]]
+name = ["scan_in[10]", "scan_out[10]"]
+modes = ["func"]
+input_ns = [0.0, 4.34]
+output_ns = [0.0, 4.34]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.17]
+output_ns = [0.0, 2.17]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "stap_tile"
+lef = "build/stap_tile/stap_tile.lef"
+gds = "build/stap_tile/6_final.gds"
+lib = { slow = "build/stap_tile/stap_tile_slow.lib", typical = "build/stap_tile/stap_tile_typ.lib", fast = "build/stap_tile/stap_tile_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside pin, asynchronous to clk, through the two-flop synchronizer of rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "outside pin, asynchronous to axi_clk, through the two-flop synchronizer of rst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes both reset pins around their synchronizers, and the tester drives them in step with the shift clock"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops at the floorplan and stitches the chains after global placement"
+
+[files]
+synth = "build/stap/1_synth.v"
+odb = "build/stap/6_final.odb"
+gds = "build/stap/6_final.gds"
