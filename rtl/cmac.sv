@@ -33,30 +33,35 @@ module cmac
   localparam int P_W = 37;
   localparam int DIGITS = 10;
   localparam int ROWS = DIGITS + 1;
+  localparam int P_LOW = 19;
+  localparam int A_LOW = 24;
 
-  // radix-4 Booth row of x for one digit of the second operand
-  function automatic logic [P_W-1:0] booth_row(logic signed [W-1:0] x, logic [2:0] triplet);
+  // sign of a Booth digit, or of its negative when flip is set
+  function automatic logic booth_negative(logic [2:0] triplet, logic flip);
+    if (flip) begin
+      return ~triplet[2] & (triplet[1] | triplet[0]);
+    end
+    return triplet[2] & ~(triplet[1] & triplet[0]);
+  endfunction
+
+  // radix-4 Booth row of x for one digit
+  function automatic logic [P_W-1:0] booth_row(logic signed [W-1:0] x, logic [2:0] triplet,
+                                               logic flip);
     logic              one;
     logic              two;
-    logic              negative;
     logic signed [W:0] magnitude;
     one = triplet[1] ^ triplet[0];
     two = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
-    negative = triplet[2] & ~(triplet[1] & triplet[0]);
     magnitude = '0;
     if (one) begin
       magnitude = (W+1)'(x);
     end else if (two) begin
       magnitude = {x, 1'b0};
     end
-    if (negative) begin
+    if (booth_negative(triplet, flip)) begin
       magnitude = ~magnitude;
     end
     return P_W'(magnitude);
-  endfunction
-
-  function automatic logic booth_negative(logic [2:0] triplet);
-    return triplet[2] & ~(triplet[1] & triplet[0]);
   endfunction
 
   function automatic logic [P_W-1:0] csa_sum(logic [P_W-1:0] a, logic [P_W-1:0] b,
@@ -102,26 +107,12 @@ module cmac
     end
   end
 
-  // Fold the sign of the cross terms into the second operand, so the rows only add.
-  // PI = aI bI + aQ c and PQ = aI bQ + aQ d, with c = -bQ, d = bI, or c = bQ, d = -bI
-  // for the conjugate.
-  logic signed [W:0] in_bi;
-  logic signed [W:0] in_bq;
-  logic signed [W:0] neg_bi;
-  logic signed [W:0] neg_bq;
-
-  assign in_bi = (W+1)'($signed(in_b[CW-1:W]));
-  assign in_bq = (W+1)'($signed(in_b[W-1:0]));
-  assign neg_bi = -in_bi;
-  assign neg_bq = -in_bq;
-
   // stage 1: operands
   logic signed [W-1:0] s1_ai;
   logic signed [W-1:0] s1_aq;
-  logic signed [W:0]   s1_bi;
-  logic signed [W:0]   s1_bq;
-  logic signed [W:0]   s1_c;
-  logic signed [W:0]   s1_d;
+  logic signed [W-1:0] s1_bi;
+  logic signed [W-1:0] s1_bq;
+  logic                s1_conj;
   logic                s1_valid;
   logic                s1_owner;
   logic [5:0]          s1_shift;
@@ -132,10 +123,9 @@ module cmac
   always_ff @(posedge clk) begin
     s1_ai <= $signed(in_a[CW-1:W]);
     s1_aq <= $signed(in_a[W-1:0]);
-    s1_bi <= in_bi;
-    s1_bq <= in_bq;
-    s1_c <= in_conj ? in_bq : neg_bq;
-    s1_d <= in_conj ? neg_bi : in_bi;
+    s1_bi <= $signed(in_b[CW-1:W]);
+    s1_bq <= $signed(in_b[W-1:0]);
+    s1_conj <= in_conj;
     s1_owner <= sv_valid;
     s1_shift <= in_shift;
     s1_load <= in_load;
@@ -166,7 +156,8 @@ module cmac
   endfunction
 
   logic signed [W-1:0] multiplicand [4];
-  logic signed [W:0]   multiplier [4];
+  logic signed [W-1:0] multiplier [4];
+  logic                flip [4];
   logic [P_W-1:0]      s2_sum [2];
   logic [P_W-1:0]      s2_carry [2];
   logic                s2_valid;
@@ -176,28 +167,34 @@ module cmac
   logic                s2_sub;
   logic                s2_last;
 
-  // PI from products 0 and 1, PQ from products 2 and 3
+  // PI = aI bI - aQ bQ and PQ = aI bQ + aQ bI, with the signs of the aQ terms
+  // swapped for the conjugate. A minus is taken by negating the Booth digits of
+  // the multiplier, so no operand is negated.
   assign multiplicand[0] = s1_ai;
   assign multiplicand[1] = s1_aq;
   assign multiplicand[2] = s1_ai;
   assign multiplicand[3] = s1_aq;
   assign multiplier[0] = s1_bi;
-  assign multiplier[1] = s1_c;
+  assign multiplier[1] = s1_bq;
   assign multiplier[2] = s1_bq;
-  assign multiplier[3] = s1_d;
+  assign multiplier[3] = s1_bi;
+  assign flip[0] = 1'b0;
+  assign flip[1] = ~s1_conj;
+  assign flip[2] = 1'b0;
+  assign flip[3] = s1_conj;
 
   for (genvar p = 0; p < 4; p++) begin : gen_product
     logic [2*DIGITS:0] digits;
     logic [P_W-1:0]    rows [ROWS];
 
     // form the rows, the negation ones in a row of their own
-    assign digits = {multiplier[p][W], multiplier[p], 1'b0};
+    assign digits = {multiplier[p][W-1], multiplier[p][W-1], multiplier[p], 1'b0};
 
     always_comb begin
       rows[DIGITS] = '0;
       for (int j = 0; j < DIGITS; j++) begin
-        rows[j] = booth_row(multiplicand[p], digits[2*j +: 3]) << (2 * j);
-        rows[DIGITS][2*j] = booth_negative(digits[2*j +: 3]);
+        rows[j] = booth_row(multiplicand[p], digits[2*j +: 3], flip[p]) << (2 * j);
+        rows[DIGITS][2*j] = booth_negative(digits[2*j +: 3], flip[p]);
       end
     end
   end
@@ -249,19 +246,35 @@ module cmac
     end
   end
 
-  // stage 3: final add of each component
-  logic signed [P_W-1:0] s3_pi;
-  logic signed [P_W-1:0] s3_pq;
-  logic                  s3_valid;
-  logic                  s3_owner;
-  logic [5:0]            s3_shift;
-  logic                  s3_load;
-  logic                  s3_sub;
-  logic                  s3_last;
+  // Add the carry-save pair over two stages, low bits first, with the carry
+  // between the halves registered. One carry chain over all 37 bits does not fit
+  // a cycle once the wires are placed.
+  logic [P_LOW-1:0]     s3_low [2];
+  logic                 s3_carry [2];
+  logic [P_W-P_LOW-1:0] s3_high_sum [2];
+  logic [P_W-P_LOW-1:0] s3_high_carry [2];
+  logic                 s3_valid;
+  logic                 s3_owner;
+  logic [5:0]           s3_shift;
+  logic                 s3_load;
+  logic                 s3_sub;
+  logic                 s3_last;
+
+  // stage 3: low half of the product add
+  for (genvar part = 0; part < 2; part++) begin : gen_low_add
+    logic [P_LOW:0] low_total;
+
+    assign low_total = {1'b0, s2_sum[part][P_LOW-1:0]} + {1'b0, s2_carry[part][P_LOW-1:0]};
+
+    always_ff @(posedge clk) begin
+      s3_low[part] <= low_total[P_LOW-1:0];
+      s3_carry[part] <= low_total[P_LOW];
+      s3_high_sum[part] <= s2_sum[part][P_W-1:P_LOW];
+      s3_high_carry[part] <= s2_carry[part][P_W-1:P_LOW];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    s3_pi <= s2_sum[0] + s2_carry[0];
-    s3_pq <= s2_sum[1] + s2_carry[1];
     s3_owner <= s2_owner;
     s3_shift <= s2_shift;
     s3_load <= s2_load;
@@ -277,29 +290,25 @@ module cmac
     end
   end
 
-  // stage 4: shift the product, clamped at its own width
-  logic [5:0]            limited_shift;
-  logic signed [P_W-1:0] s4_pi;
-  logic signed [P_W-1:0] s4_pq;
+  // stage 4: high half of the product add
+  logic signed [P_W-1:0] s4_product [2];
   logic                  s4_valid;
   logic                  s4_owner;
+  logic [5:0]            s4_shift;
   logic                  s4_load;
   logic                  s4_sub;
   logic                  s4_last;
 
-  assign limited_shift = (s3_shift > 6'(P_W - 1)) ? 6'(P_W - 1) : s3_shift;
-
-  // Invert a subtracted term here, so the accumulate stage holds only the adder.
-  logic signed [P_W-1:0] shifted_pi;
-  logic signed [P_W-1:0] shifted_pq;
-
-  assign shifted_pi = s3_pi >>> limited_shift;
-  assign shifted_pq = s3_pq >>> limited_shift;
+  for (genvar part = 0; part < 2; part++) begin : gen_high_add
+    always_ff @(posedge clk) begin
+      s4_product[part] <= {s3_high_sum[part] + s3_high_carry[part]
+                           + (P_W-P_LOW)'(s3_carry[part]), s3_low[part]};
+    end
+  end
 
   always_ff @(posedge clk) begin
-    s4_pi <= s3_sub ? ~shifted_pi : shifted_pi;
-    s4_pq <= s3_sub ? ~shifted_pq : shifted_pq;
     s4_owner <= s3_owner;
+    s4_shift <= s3_shift;
     s4_load <= s3_load;
     s4_sub <= s3_sub;
     s4_last <= s3_last;
@@ -313,31 +322,121 @@ module cmac
     end
   end
 
-  // stage 5: accumulate
-  logic signed [ACC_W-1:0] term_i;
-  logic signed [ACC_W-1:0] term_q;
-  logic signed [ACC_W-1:0] base_i;
-  logic signed [ACC_W-1:0] base_q;
+  // stage 5: shift the product, clamped at its own width
+  logic [5:0]            limited_shift;
+  logic signed [P_W-1:0] s5_pi;
+  logic signed [P_W-1:0] s5_pq;
+  logic                  s5_valid;
+  logic                  s5_owner;
+  logic                  s5_load;
+  logic                  s5_sub;
+  logic                  s5_last;
 
-  assign term_i = ACC_W'(s4_pi);
-  assign term_q = ACC_W'(s4_pq);
-  assign base_i = s4_load ? '0 : acc_i;
-  assign base_q = s4_load ? '0 : acc_q;
+  assign limited_shift = (s4_shift > 6'(P_W - 1)) ? 6'(P_W - 1) : s4_shift;
+
+  // Invert a subtracted term here, so the accumulate stages hold only the adders.
+  logic signed [P_W-1:0] shifted_pi;
+  logic signed [P_W-1:0] shifted_pq;
+
+  assign shifted_pi = s4_product[0] >>> limited_shift;
+  assign shifted_pq = s4_product[1] >>> limited_shift;
 
   always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      acc_i <= base_i + term_i + ACC_W'(s4_sub);
-      acc_q <= base_q + term_q + ACC_W'(s4_sub);
+    s5_pi <= s4_sub ? ~shifted_pi : shifted_pi;
+    s5_pq <= s4_sub ? ~shifted_pq : shifted_pq;
+    s5_owner <= s4_owner;
+    s5_load <= s4_load;
+    s5_sub <= s4_sub;
+    s5_last <= s4_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
     end
   end
+
+  // Accumulate over two stages, the low half a cycle ahead of the high half with
+  // its carry registered. The running low half is copied to the output with the
+  // high half, because the next operation may overwrite it in the same cycle.
+  localparam int A_HIGH = ACC_W - A_LOW;
+
+  logic [A_LOW-1:0]        low_i;
+  logic [A_LOW-1:0]        low_q;
+  logic [A_LOW-1:0]        out_low_i;
+  logic [A_LOW-1:0]        out_low_q;
+  logic [A_HIGH-1:0]       high_i;
+  logic [A_HIGH-1:0]       high_q;
+  logic                    s6_carry_i;
+  logic                    s6_carry_q;
+  logic [P_W-A_LOW-1:0]    s6_term_i;
+  logic [P_W-A_LOW-1:0]    s6_term_q;
+  logic                    s6_valid;
+  logic                    s6_owner;
+  logic                    s6_load;
+  logic                    s6_last;
+
+  // stage 6: low half
+  logic [A_LOW-1:0] low_base_i;
+  logic [A_LOW-1:0] low_base_q;
+  logic [A_LOW:0]   low_total_i;
+  logic [A_LOW:0]   low_total_q;
+
+  assign low_base_i = s5_load ? '0 : low_i;
+  assign low_base_q = s5_load ? '0 : low_q;
+  assign low_total_i = {1'b0, low_base_i} + {1'b0, s5_pi[A_LOW-1:0]} + (A_LOW+1)'(s5_sub);
+  assign low_total_q = {1'b0, low_base_q} + {1'b0, s5_pq[A_LOW-1:0]} + (A_LOW+1)'(s5_sub);
+
+  always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      low_i <= low_total_i[A_LOW-1:0];
+      low_q <= low_total_q[A_LOW-1:0];
+    end
+    s6_carry_i <= low_total_i[A_LOW];
+    s6_carry_q <= low_total_q[A_LOW];
+    s6_term_i <= s5_pi[P_W-1:A_LOW];
+    s6_term_q <= s5_pq[P_W-1:A_LOW];
+    s6_owner <= s5_owner;
+    s6_load <= s5_load;
+    s6_last <= s5_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s6_valid <= 1'b0;
+    end else begin
+      s6_valid <= s5_valid;
+    end
+  end
+
+  // stage 7: high half
+  logic [A_HIGH-1:0] high_base_i;
+  logic [A_HIGH-1:0] high_base_q;
+
+  assign high_base_i = s6_load ? '0 : high_i;
+  assign high_base_q = s6_load ? '0 : high_q;
+
+  always_ff @(posedge clk) begin
+    if (s6_valid) begin
+      high_i <= high_base_i + A_HIGH'($signed(s6_term_i)) + A_HIGH'(s6_carry_i);
+      high_q <= high_base_q + A_HIGH'($signed(s6_term_q)) + A_HIGH'(s6_carry_q);
+      out_low_i <= low_i;
+      out_low_q <= low_q;
+    end
+  end
+
+  assign acc_i = {high_i, out_low_i};
+  assign acc_q = {high_q, out_low_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sv_done <= 1'b0;
       fl_done <= 1'b0;
     end else begin
-      sv_done <= s4_valid & s4_last & s4_owner;
-      fl_done <= s4_valid & s4_last & ~s4_owner;
+      sv_done <= s6_valid & s6_last & s6_owner;
+      fl_done <= s6_valid & s6_last & ~s6_owner;
     end
   end
 

@@ -37,13 +37,16 @@ module solve_ctrl
 );
 
   // Fixed offsets within a step of T terms, counted from the cycle that loads the
-  // first operation: the accumulator is seen 6 cycles after the last load, the
-  // product 6 cycles after its load, and the next step starts 15 cycles after T.
-  localparam int AT_N1 = 6;
-  localparam int AT_N2 = 7;
-  localparam int AT_N1P = 13;
-  localparam int AT_N2P = 14;
-  localparam int AT_NEXT_READ = 12;
+  // first operation. The multiply-accumulate unit shows a sum MAC_SEEN cycles
+  // after the load of its last operation, so the accumulator is seen at T + 8,
+  // the normalizing product at T + 17, and the next step starts at T + 19.
+  // MAC_SEEN must follow the pipeline depth of cmac.
+  localparam int MAC_SEEN = 8;
+  localparam int AT_N1 = MAC_SEEN;
+  localparam int AT_N2 = AT_N1 + 1;
+  localparam int AT_N1P = AT_N2 + MAC_SEEN;
+  localparam int AT_N2P = AT_N1P + 1;
+  localparam int AT_NEXT_READ = AT_N2P - 2;
   localparam int READ_AHEAD = 3;
 
   typedef enum logic [1:0] {
@@ -115,16 +118,17 @@ module solve_ctrl
   end
 
   // Read each term three cycles ahead of its load. The first three terms of a
-  // step are read in the last cycles of the step before.
-  logic [4:0] read_term;
+  // step are read in the last cycles of the step before. read_term is a bit wider
+  // than c, so that it does not wrap to a term at the end of a long step.
+  logic [5:0] read_term;
   logic [4:0] next_read_term;
   logic       read_now;
   logic       read_next;
 
   always_comb begin
-    read_term = c + 5'(READ_AHEAD);
+    read_term = 6'(c) + 6'(READ_AHEAD);
     next_read_term = c - terms - 5'(AT_NEXT_READ);
-    read_now = (state == STEP) && (read_term < terms);
+    read_now = (state == STEP) && (read_term < 6'(terms));
     read_next = (state == STEP) && has_next && (c >= terms + 5'(AT_NEXT_READ))
               && (next_read_term < next_terms);
     term_rd_req = read_now || read_next;
