@@ -414,6 +414,9 @@ every flop sees a synchronous reset. A reset must last at least four cycles of
 its own clock while that clock runs: two cycles fill the synchronizer and the
 rest clear the logic, in which every control flop has a synchronous reset. The
 tiles take the top's synchronized ``rst_n`` through one port register.
+The synchronizer starts in an unknown state, so the synchronized reset can read
+high for the first two cycles after power-up. The RTL assertions therefore check
+nothing until they have seen the reset asserted.
 
 =========  ===================================  ===========================
 Mode       Case analysis                        Clocks

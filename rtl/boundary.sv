@@ -38,10 +38,17 @@ module boundary
   // together.
   logic ctl_sync_q, ctl_valid_q, ctl_first_q, ctl_last_q;
   always_ff @(posedge clk) begin
-    ctl_sync_q  <= ctl_sync;
-    ctl_valid_q <= ctl_valid;
-    ctl_first_q <= ctl_first;
-    ctl_last_q  <= ctl_last;
+    if (!rst_n) begin
+      ctl_sync_q  <= 1'b0;
+      ctl_valid_q <= 1'b0;
+      ctl_first_q <= 1'b0;
+      ctl_last_q  <= 1'b0;
+    end else begin
+      ctl_sync_q  <= ctl_sync;
+      ctl_valid_q <= ctl_valid;
+      ctl_first_q <= ctl_first;
+      ctl_last_q  <= ctl_last;
+    end
   end
 
   logic [2:0] in_src;

@@ -440,9 +440,14 @@ module cmac
     end
   end
 
-  // the sequencers never start an operation together
+  // The sequencers never start an operation together. Check only once a reset
+  // has been seen, because the flops start at random in a gate-level run and
+  // rst_n can be high before any reset has acted.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) reset_seen <= reset_seen | !rst_n;
+
   always_comb begin
-    assert (!(rst_n && sv_valid && fl_valid));
+    assert (!(reset_seen && rst_n && sv_valid && fl_valid));
   end
 
 endmodule

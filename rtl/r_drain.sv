@@ -106,9 +106,17 @@ module r_drain
   end
 
 `ifndef SYNTHESIS
+  // Check only once a reset has been seen. The reset synchronizer starts at
+  // random in a gate-level run, so rst_n can be high before any reset has
+  // cleared in_valid.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) reset_seen <= reset_seen | !rst_n;
+  /* verilator lint_on PROCASSINIT */
+
   // check one word a cycle, no read clash
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       a_one_word: assert ($countones(in_valid) <= 1)
         else $error("r_drain: %0d drained words in one cycle", $countones(in_valid));
       a_no_clash: assert (!(write_valid && rd_q && rd_bank_q == bank))

@@ -13,7 +13,7 @@ module rot_unit
   // R element at E+9, zero when seeded
   input  logic [35:0]           r_rf,
   input  logic                  r_seed,
-  // delay tags to rot_hist
+  // delay tags of the next cycle to rot_hist
   output logic [DLY_W-1:0]      dly_q,
   output logic [7:0][DLY_W-1:0] dly_p,
   output logic [7:0][DLY_W-1:0] dly_a,
@@ -53,9 +53,10 @@ module rot_unit
     in_dly_q <= in_dly;
   end
 
-  // The delay tag travels with the element, and rot_hist picks the direction
-  // bits of every stage by it.
-  assign dly_q = in_dly_q;
+  // The delay tag travels with the element. rot_hist registers the direction
+  // bits of every stage a cycle ahead, so it takes the tag that each stage will
+  // hold in the next cycle.
+  assign dly_q = in_dly;
 
   // quadrant correction at E
   logic [17:0] qc, qd;
@@ -92,12 +93,12 @@ module rot_unit
       p_q[k+1]   <= m1;
       p_dly[k+1] <= p_dly[k];
     end
-    assign dly_p[k] = p_dly[k];
   end
+  assign dly_p = {p_dly[6:0], in_dly_q};
 
   // phase compensation and R element at E+9
   logic [8:0][71:0]      a_q;
-  logic [7:0][DLY_W-1:0] a_dly;
+  logic [6:0][DLY_W-1:0] a_dly;
   always_ff @(posedge clk) begin
     a_q[0]   <= {r_in[35:18], r_in[17:0], comp(p_q[8][35:18]), comp(p_q[8][17:0])};
     a_dly[0] <= p_dly[8];
@@ -111,11 +112,11 @@ module rot_unit
     assign f0 = micro(a_q[k][53:36], a_q[k][17:0], 2 * k, a_bits[2 * k]);
     assign f1 = micro(f0[35:18], f0[17:0], 2 * k + 1, a_bits[2 * k + 1]);
     always_ff @(posedge clk) a_q[k+1] <= {e1[35:18], f1[35:18], e1[17:0], f1[17:0]};
-    if (k < 7) begin : g_dly
+    if (k < 6) begin : g_dly
       always_ff @(posedge clk) a_dly[k+1] <= a_dly[k];
     end
-    assign dly_a[k] = a_dly[k];
   end
+  assign dly_a = {a_dly, p_dly[8]};
 
   // compensation at E+18
   always_ff @(posedge clk) begin

@@ -40,17 +40,29 @@ module stap_tile
   logic        ctl_sync_q, ctl_valid_q, ctl_first_q, ctl_last_q;
 
   always_ff @(posedge clk) begin
-    rst_n_q     <= rst_n;
-    tile_id_q   <= tile_id;
-    sn_valid_q  <= sn_valid;
-    sn_data_q   <= sn_data;
-    bc_quad_q   <= bc_quad;
-    bc_phase_q  <= bc_phase;
-    bc_angle_q  <= bc_angle;
-    ctl_sync_q  <= ctl_sync;
-    ctl_valid_q <= ctl_valid;
-    ctl_first_q <= ctl_first;
-    ctl_last_q  <= ctl_last;
+    rst_n_q    <= rst_n;
+    tile_id_q  <= tile_id;
+    sn_data_q  <= sn_data;
+    bc_quad_q  <= bc_quad;
+    bc_phase_q <= bc_phase;
+    bc_angle_q <= bc_angle;
+  end
+
+  // clear the valid and control registers in reset
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      sn_valid_q  <= 1'b0;
+      ctl_sync_q  <= 1'b0;
+      ctl_valid_q <= 1'b0;
+      ctl_first_q <= 1'b0;
+      ctl_last_q  <= 1'b0;
+    end else begin
+      sn_valid_q  <= sn_valid;
+      ctl_sync_q  <= ctl_sync;
+      ctl_valid_q <= ctl_valid;
+      ctl_first_q <= ctl_first;
+      ctl_last_q  <= ctl_last;
+    end
   end
 
   // units
@@ -159,13 +171,21 @@ module stap_tile
   end
 
 `ifndef SYNTHESIS
+  // Check only once a reset has been seen. The flops start at random in a
+  // gate-level run, rst_n_q among them, so rst_n_q alone can pass a check
+  // before any reset has acted.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) reset_seen <= reset_seen | !rst_n_q;
+  /* verilator lint_on PROCASSINIT */
+
   // check the R element loop
   int unsigned cyc;
   int unsigned rd_at [32];
   always_ff @(posedge clk) begin
     cyc <= cyc + 1;
     if (rr_v) rd_at[rr_ad] <= cyc;
-    if (rst_n_q && wb_rv)
+    if (reset_seen && rst_n_q && wb_rv)
       a_r_loop: assert (cyc - rd_at[wb_rad] <= R_LOOP_MAX)
         else $error("stap_tile %0d: R entry %0d written %0d cycles after its read",
                     tile_id_q, wb_rad, cyc - rd_at[wb_rad]);
