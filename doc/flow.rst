@@ -20,26 +20,41 @@ or ``stap``.
 Target                     What it does
 =========================  ======================================================
 ``B-synth``                synthesis into ``build/B/1_synth.v``
-``B-floorplan``            outline, pins, scan flip-flops, ``2_floorplan.odb``
+``B-floorplan``            outline, pins, macros, scan flip-flops,
+                           ``2_floorplan.odb``
 ``B-pdn``                  power grid, ``3_pdn.odb``
 ``B-global-place``         global placement and scan stitching, ``4_1_gpl.odb``
 ``B-place``                port buffers, repair and detailed placement,
                            ``4_place.odb``
 ``stap_tile-views``        abstract LEF and Liberty of the tile for the top
 ``check-floorplan-B``      floorplan and scan targets, on the placed database
+``check-faults-B``         the stage checks on broken copies of a database
 ``early-B``                early sign-off on ``build/B/4_place.odb``
-``quick-B``                sign-off groups ``lock``, ``design`` and ``bench``
-``ci``                     everything that CI runs, for both levels
+``early-synth-B``          early sign-off on ``build/B/1_synth.v``
+``quick-B``                sign-off checks ``lock``, ``design`` and ``bench``
+``mutants-B``              sign-off check ``mutants``
+``signoff-lock``           ``signoff lock``
+``design-files``           file lists of ``design.json`` and
+                           ``designs/stap_tile.json`` against the RTL
+``model-tests``            the reference model's tests
+``ci``                     everything that CI runs, in the order below
 ``clean-B``                removes ``build/B``
 =========================  ======================================================
+
+The top's stages make the tile's views first. Each sign-off target writes
+to a folder of its own under ``build/signoff`` (``B.early``,
+``B.early_synth``, ``B.quick`` and ``B.mutants``).
 
 Each target makes the stages before it. A stage runs again only when the hash
 of its inputs changes: its scripts, the block's settings and every file they
 name, the SDC, the database of the stage before, the kit files and the tool
 versions. The hashes are kept in ``build/B/stamps``, so a fresh checkout, whose
 files all carry the same date, rebuilds only what is missing. Every stage
-saves its database and the next one starts from it. OpenROAD runs with four
-threads, and Yosys and ABC with one.
+saves its database and the next one starts from it. Every OpenROAD session
+and every sign-off run takes ``THREADS`` threads (4 unless you set it on the
+command line, for example ``make stap-place THREADS=2``), and Yosys and ABC
+take one. The thread count is part of each stage's command, so a change
+reruns the stages.
 
 To run the tile flow on other RTL, for example while a unit is being written,
 name the files on the command line::
@@ -65,6 +80,7 @@ Path under ``build/B``                    Contents
 ``reports/scan_chains.txt``               flip-flops of each chain in shift
                                           order
 ``reports/stage_times.txt``               run time of each stage in seconds
+``faults/``                               logs of ``check-faults-B``
 ========================================  ======================================
 
 The summaries give setup slack at ``slow_1p08V_125C`` and hold slack at every
@@ -84,26 +100,29 @@ drive.
 
 The floorplan stage removes the buffers that ABC left (about one for every
 logic cell), swaps every flip-flop for its scan equivalent, makes the outline
-and the pins from the block's ``floorplan.tcl``, and makes routing tracks at
-pitches of 0.48 um across and 0.42 um up on Metal1 to Metal5. The scan swap
-must come before the power grid, because ``scan_replace`` crashes on this kit
-once the grid exists.
+the pins and the macros from the block's ``floorplan.tcl``, and makes routing
+tracks at pitches of 0.48 um across and 0.42 um up on Metal1 to Metal5. It
+fails when a macro is not fixed, lies outside the core, is off the row and
+site grid or overlaps another macro, because ``check_placement`` judges only
+the standard cells. The scan swap must come before the power grid, because
+``scan_replace`` crashes on this kit once the grid exists.
 
 The power grid stage connects the cell supplies, builds the block's grid from
 its ``pdn.tcl`` and fails if any supply pin is left unconnected.
 
-Global placement is timing driven. The chains are then stitched by location
-(below), and the pins that the RTL ties high or low are shared out so that
+Global placement is timing driven, and it keeps the buffers that its repair
+puts on long nets, port nets among them. The chains are then stitched by the
+procedure that ``scan_stitch`` names (below), and the pins that the RTL ties high or low are shared out so that
 each tie cell drives at most eight nearby pins. Every flop of this kit has a
 reset pin, which is tied high where the RTL has no asynchronous reset, so a
 tie cell for each pin would add a cell for every flop.
 
 The placement stage buffers every port, repairs slew, capacitance and fanout,
-and legalizes. It fails on an illegal placement, an unconnected supply pin, or
-any finding of ``check_setup`` (an unclocked register, an unconstrained
-endpoint, a loop or a missing port delay). Every stage also fails when the SDC
-raises a warning, because OpenSTA only warns about a name that matches
-nothing.
+and legalizes. It fails on an illegal cell or macro placement, an unconnected
+supply pin, or any finding of ``check_setup`` (an unclocked register, an
+unconstrained endpoint, a loop or a missing port delay). Every stage also
+fails when the SDC raises a warning, because OpenSTA only warns about a name
+that matches nothing.
 
 The views stage writes the abstract LEF and one Liberty view a corner from the
 most advanced database of the tile (``6_final.odb``, ``5_route.odb``,
@@ -128,8 +147,9 @@ File               Contents
 ``floorplan.tcl``  ``initialize_floorplan``, ``make_routing_tracks``, pins and
                    macros
 ``pdn.tcl``        voltage domain, grid and ``pdngen``
-``scan.tcl``       optional, replaces ``stitch_scan_chains`` where a block's chains
-                   need more than a split by location
+``scan.tcl``       optional, defines the procedure that ``scan_stitch`` names,
+                   where a block's chains need more than a split by
+                   location
 =================  ============================================================
 
 The clock tree and ECO scripts (``clock.tcl`` and ``eco.tcl``) are added with
@@ -158,6 +178,9 @@ Setting                     Meaning
                             wins (optional)
 ``macro_halo``              halo in um that every macro must have (optional)
 ``scan_chains``             number of chains
+``scan_stitch``             procedure that stitches the chains after global
+                            placement (default ``stitch_scan_chains``)
+``scan_chain_clocks``       chain and clock pairs of the top's own chains
 ``scan_enable``,            scan enable port, and the bus names of the chain
 ``scan_in_port``,           inputs and outputs
 ``scan_out_port``
@@ -308,6 +331,51 @@ south, not north}``, ends with ``9 passed, 1 failed`` and exits with status 2
 from make. ``FLOORPLAN_DB`` points the utilization check at another floorplan
 in the same way.
 
+Stage checks
+------------
+
+The stages stop on the faults below. ``make check-faults-B`` shows each of
+them at work: it plants every fault in a database of the block, in an
+OpenROAD session of its own, and expects the stage checks to stop with the
+check's own message. A first session on the database as built must pass
+every check, so a check that always fails is caught too.
+
+====================  ==================  ===================================  ========================
+Check                 Stages              Stops on                             Fault
+====================  ==================  ===================================  ========================
+SDC warnings          every stage that    any warning while the SDC is read,   ``unmatched_name``
+                      reads the SDC       such as a name that matches nothing
+``check_setup``       place               an unconstrained endpoint, an        ``unconstrained_output``
+                                          unclocked register, a loop or a
+                                          missing port delay
+``check_supplies``    pdn, place          a supply pin on no net               ``unconnected_supply``
+``check_placement``   place               overlapping or misaligned cells      ``overlapping_cells``
+``check_macros``      floorplan, place    a macro that is not fixed, lies      ``overlapping_macros``
+                                          outside the core, is off the row
+                                          and site grid or overlaps another
+====================  ==================  ===================================  ========================
+
+The tile takes the first four faults on ``4_place.odb``. The top takes the
+SDC, supply and macro faults on ``3_pdn.odb``, where ``check_setup`` is left
+out because the chains are not yet stitched. The SDC fault adds a file with
+``set_input_delay 1.0 -clock clk [get_ports no_such_port]``, and the timing
+fault reads a copy of the SDC without its ``set_output_delay`` lines. Note
+that ``unset_output_delay`` would not serve, because ``check_setup`` stays
+clean after it. The other faults disconnect the ``VDD`` pin of one cell,
+move one cell onto another, and move the second macro onto the first. A run
+on the tile prints::
+
+    PASS  clean: setup supplies placement macros pass on build/stap_tile/4_place.odb (3 s)
+    PASS  unmatched_name: the checks stop with 'Error: flow_faults.tcl, 97 1 warnings while reading ...'
+    PASS  unconstrained_output: the checks stop with 'Error: flow_faults.tcl, 106 check_setup found problems, ...'
+    PASS  unconnected_supply: the checks stop with 'Error: flow_faults.tcl, 106 1 supply pins are unconnected'
+    PASS  overlapping_cells: the checks stop with 'Error: flow_faults.tcl, 106 DPL-0033'
+    check_faults stap_tile: 5 passed, 0 failed
+
+and the top ends with ``1 illegal macro placements`` for the macro fault and
+``check_faults stap: 4 passed, 0 failed``. Logs and scratch SDC files are in
+``build/B/faults``.
+
 Top level
 ---------
 
@@ -346,8 +414,13 @@ core at 56%                                      7,359,912
 
 A 2.2:1 core of that area is 4,023.9 um by 1,829.0 um. Both sides are
 rounded up to multiples of 30.24 um, which meet the row height and the site
-width: 134 x 30.24 = 4,052.16 um and 61 x 30.24 = 1,844.64 um. With a margin
-of 3.36 um the die is 4,058.88 um by 1,851.36 um (aspect 2.192), and the
+width: 134 x 30.24 = 4,052.16 um and 61 x 30.24 = 1,844.64 um. The margins
+are 3.36 um east and west and 3.78 um north and south, so the die is
+4,058.88 um by 1,852.20 um (aspect 2.191), a multiple of both track pitches.
+The north and south margins must be a whole row, because
+``initialize_floorplan`` starts the rows on a multiple of the row height: with
+3.36 um the core moved up by 0.42 um, the tiles hung below it and the
+northern SRAMs 1.92 um above it, and every macro lay off the row grid. The
 floorplan stage measures 55.3% utilization. The core is also wide enough for
 the SRAM rows, which need 3,588.16 um.
 
@@ -422,10 +495,36 @@ Scan
 
 Chains 0 to 7 run through the tiles and are wired to the top's ports in the
 RTL. The top's own flip-flops form chains 8 and 9 on ``clk`` and chain 10 on
-``axi_clk``, so no chain mixes the two domains. ``flow/stap/scan.tcl``
+``axi_clk``, so no chain mixes the two domains. ``stitch_top_chains`` in
+``flow/stap/scan.tcl`` (the ``scan_stitch`` of ``flow/stap/setup.tcl``)
 stitches them after global placement, the flip-flops of each clock split by
 x and ordered in bands as in the tile. No chain ends on the first stage of a
 reset synchronizer.
+
+Before it stitches, the procedure checks that each of chains 0 to 7 enters a
+tile at ``scan_in[j]`` and leaves the same tile at ``scan_out[j]``, following
+the buffers that global placement puts on the port nets, and it fails
+otherwise. The stock ``stitch_scan_chains`` fails on any chain whose port
+reaches a hardened block, so that it can never join a tile's chain to the
+top's flip-flops. ``reports/scan_chains.txt`` names the tile of each chain
+through a tile.
+
+To see the floorplan check fail on a chain through a tile, move ``scan_out[2]``
+onto the net of ``scan_out[3]`` in a copy of the placed database::
+
+    openroad -exit <<'EOF'
+    read_db build/stap/4_place.odb
+    set block [ord::get_db_block]
+    set port [$block findBTerm {scan_out[2]}]
+    $port disconnect
+    $port connect [[$block findBTerm {scan_out[3]}] getNet]
+    write_db build/stap/bad_tile_chain.odb
+    EOF
+    make check-floorplan-stap PLACE_DB=build/stap/bad_tile_chain.odb
+
+It prints ``FAIL chain_ends: 9 of 11 chains run from scan_in[k] to
+scan_out[k] {chain 2 ends at nothing after 0 flops} {chain 3 ends at nothing
+after 0 flops}`` and ends with ``10 passed, 1 failed``.
 
 Constraints
 ~~~~~~~~~~~
@@ -437,19 +536,19 @@ the two clocks is timed. The chip keeps their pins within 0.15 ns of each
 other, and that skew is added to the setup and hold uncertainty of the paths
 between them (0.41 ns and 0.20 ns).
 
-================  ==========  ==================  ================
-Ports             Clock       func budget (ns)    shift budget (ns)
-================  ==========  ==================  ================
-``s_echo_*``      ``clk``     3.9                 10.0
-``m_det_*``       ``clk``     3.5                 10.0
-``s_axi_*``       ``axi_clk`` 8.7                 10.0
-``scan_in[9:0]``, ``clk``     2.17                10.0
+===================  ============  ==================  =================
+Ports                Clock         func budget (ns)    shift budget (ns)
+===================  ============  ==================  =================
+``s_echo_*``         ``clk``       3.9                 10.0
+``m_det_*``          ``clk``       3.5                 10.0
+``s_axi_*``          ``axi_clk``   8.7                 10.0
+``scan_in[9:0]``,    ``clk``       2.17                10.0
 ``scan_out[9:0]``
-``scan_in[10]``,  ``axi_clk`` 4.34                10.0
+``scan_in[10]``,     ``axi_clk``   4.34                10.0
 ``scan_out[10]``
-``rst_n``         ``clk``     bound of 8.68       10.0
-``axi_rst_n``     ``axi_clk`` bound of 8.68       10.0
-================  ==========  ==================  ================
+``rst_n``            ``clk``       bound of 8.68       10.0
+``axi_rst_n``        ``axi_clk``   bound of 8.68       10.0
+===================  ============  ==================  =================
 
 Every budget counts from the mean clock arrival at the registers. The scan
 ports are also timed in ``func``, where a scan output is a functional
@@ -461,34 +560,87 @@ the tester drives them in step with the shift clock, so they take the shift
 budget. In the flow the test pins are free and get 2.17 ns with four cycles,
 as in the tile.
 
-First placement
-~~~~~~~~~~~~~~~
+Placement
+~~~~~~~~~
 
-The first run of the top through placement used the tile's views from its
-placed database and was timed at ``slow_1p08V_125C`` with the SDC's derates
-and uncertainty. Global route used adjustments of 0.65 on Metal2, 0.5 on
-Metal3 and 0.15 on Metal4 and Metal5.
+The top runs through the shared targets (``make stap-place``) with the
+tile's views from its placed database, timed at ``slow_1p08V_125C`` with the
+SDC's derates and uncertainty. The first run, made with scripts of its own
+before the top joined the shared flow, is kept for comparison. Its global
+route used adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4
+and Metal5. The shared flow has no global route stage yet.
 
-=====================================  ===============  ================
-Figure                                 Placement        Global route
-=====================================  ===============  ================
-cells (without buffers)                57,546 (48,347)
-cell area, with macros                 870,371 um2,
-                                       56.4% of core
-worst setup slack                      -0.881 ns        -2.079 ns
-total negative setup slack             -10.65 ns        -595.0 ns
-routing overflow, every layer          ..               0
-=====================================  ===============  ================
+=====================================  ================  ================  ================
+Figure                                 First run,        First run,        Shared flow,
+                                       placement         global route      placement
+=====================================  ================  ================  ================
+die                                    4,058.88 x                          4,058.88 x
+                                       1,851.36 um                         1,852.20 um
+cells (without buffers)                57,546 (48,347)                     56,632 (48,127)
+scan flip-flops                        6,482                               6,649
+cell area                              870,371 um2                         877,340 um2
+utilization, with macros               56.4%                               56.3%
+worst setup slack                      -0.881 ns         -2.079 ns         -1.112 ns
+total negative setup slack             -10.65 ns         -595.0 ns         -9.57 ns
+worst hold slack, slow and fast        -24.2, -25.3 ns                     -0.557, -0.231 ns
+routing overflow, every layer          ..                0                 not run
+=====================================  ================  ================  ================
 
-The worst path at both stages lies inside ``u_boundary``
+The shared flow's figures are those of a clean checkout, with the RTL and
+SDC as committed. In the first run the worst path lay inside ``u_boundary``
 (``a_q[17]`` to ``a_q[71]``), a chain of about 60 gates of chained carries
-within one cycle, so it is a matter for the RTL rather than the floorplan.
-The next is in ``u_cmac`` (-0.47 ns at placement). Global route has no
-overflow, so the SRAM gaps and the channel between the rows route. Layer
-usage is 29% on Metal2, 37% on Metal3, 8% on Metal4 and 18% on Metal5.
+within one cycle, and the next in ``u_cmac`` (-0.47 ns). In the shared
+flow's run the worst paths run from ``line_active`` into the 32-bit counter
+``u_perf.line_count`` (-1.112 ns at bit 31, -0.688 ns at bit 28). Both are
+matters for the RTL rather than the floorplan. The first run's hold misses of
+24 ns came from the multicycle paths of the test pins into ``axi_clk``
+registers, and went once the SDC counted them in each capture clock's own
+periods. The first run's global route had no overflow, so the SRAM gaps and
+the channel between the rows route. Layer usage was 29% on Metal2, 37% on
+Metal3, 8% on Metal4 and 18% on Metal5.
 
 At the slow corner the echo SRAMs ask for about 0.85 to 1.0 ns of hold on
 ``A_DIN`` and ``A_BM`` at the slews seen here, and the registers beside them
 miss it by up to 0.56 ns. The clock tree is meant to clock the SRAM pins
 about 0.7 ns early, with delay cells for the rest, so hold at the macros is
 left to that stage.
+
+Continuous integration
+----------------------
+
+``.ci/run`` installs what is missing (make, tcl, git and numpy), checks that
+the machine's own tools are on ``PATH``, makes the build folder (or the
+folder that its link names) and runs ``make ci``. ``make ci`` runs the steps
+below in order, each even when an earlier one has failed, prints
+``ci: [N/16] STEP`` before each step and ``ci: [N/16] STEP passed in S s``
+after it, and ends with a line such as ``ci: 16 of 16 steps passed, 585 s``.
+It exits with status 2 when a step fails, and ``.ci/run`` then prints
+``ci: FAILED``. ``make ci CI_PLACE_TOP=0`` leaves out the last three steps.
+
+====  =============================  ==============================================  ==========
+Step  Target                         What it checks                                  Time (s)
+====  =============================  ==============================================  ==========
+1     ``signoff-lock``               the locked files                                1
+2     ``design-files``               file lists of both design descriptions          1
+3     ``model-tests``                ``tests/model/run_all.py`` and                  5
+                                     ``tests/model/test_schedule.py``
+4     ``quick-stap_tile``            lock, design and bench of the tile              38
+5     ``quick-stap``                 lock, design and bench of the top               39
+6     ``mutants-stap``               the top's mutants                               452
+7     ``stap_tile-place``            the tile's flow through placement               56
+8     ``check-floorplan-stap_tile``  the tile's floorplan and scan targets           2
+9     ``early-stap_tile``            early sign-off on the tile's ``4_place.odb``    18
+10    ``check-faults-stap_tile``     the stage checks on broken tile databases       12
+11    ``stap-synth``                 the tile's views and the top's synthesis        65
+12    ``early-synth-stap``           early sign-off on the top's ``1_synth.v``       49
+13    ``check-faults-stap``          the top's floorplan and power grid, and the     24
+                                     stage checks on broken copies
+14    ``stap-place``                 the top's flow through placement                248
+15    ``check-floorplan-stap``       the top's floorplan and scan targets            9
+16    ``early-stap``                 early sign-off on the top's ``4_place.odb``     53
+====  =============================  ==============================================  ==========
+
+The times are those of a run at ``THREADS=4`` with every stage out of date,
+which took 18 minutes in all, the mutants and the top's placement being
+two thirds of it. A stage that is up to date is not run again, so a second run
+takes little more than the sign-off steps.

@@ -69,7 +69,8 @@ completes and the count is at least ``TAPS``, a line of that pulse becomes
 pending. A line uses the newest pulse as tap 0, the one before as tap 1 and the
 one before that as tap 2. Lines run one at a time. A pending line starts when
 no line runs and the committed configuration is valid with enable set. If the
-core is not enabled at that moment, the pending line is dropped.
+committed copy is not valid or not enabled at that moment, the pending line
+is dropped.
 
 When a line ends, or is dropped, the slot of its oldest pulse is freed, since
 no later line uses it. ``s_echo_ready`` is low while no slot is free for the
@@ -384,9 +385,12 @@ fixed cycles. One multiply-accumulate unit serves the solver and the filter, in
 the order solve 0, filter 0, solve 1, filter 1, and so on. A bank is released
 when the solver has read the last value it needs.
 
-At B = 64 the multiply-accumulate unit sets the pace and the training waits
-for it. At B = 32 the training sets the pace. A line takes under 20,000 cycles
-in both cases, measured by the bench as ``line_cycles``.
+The multiply-accumulate unit sets the pace at both block sizes, and the
+training waits for it between blocks. A solve takes about 600 cycles, a
+block of 64 cells about 780 and a block of 32 about 390, against 864 cycles
+of training a block. A line therefore takes about 12,200 cycles at B = 64 and
+about 17,100 at B = 32, both under 20,000. The bench measures them as
+``line_cycles``.
 
 Clocks, resets and modes
 ------------------------
