@@ -8,8 +8,10 @@ KIT_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
   $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/tapcell.tcl /opt/signoff/sdc.tcl
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# tools, pinned to four threads
-OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+# tools
+# Every OpenROAD run takes THREADS threads. Yosys and ABC run on one.
+THREADS ?= 4
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q -c
 TOOLS := $(shell yosys -V) openroad-$(shell openroad -version)
 STAGE = python3 scripts/run_stage.py $(1) $(2) --setup flow/$(1)/setup.tcl --settings "$(TOOLS)"
@@ -24,16 +26,23 @@ LIB_TCL := flow/lib/common.tcl flow/lib/report.tcl flow/lib/checks.tcl
 latest_db = $$$$(for db in build/$(1)/6_final.odb build/$(1)/5_route.odb build/$(1)/4_cts.odb build/$(1)/4_place.odb; do \
   if [ -f $$$$db ]; then echo $$$$db; break; fi; done)
 
-.PHONY: ci help $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-pdn $(b)-global-place $(b)-place \
-  $(b)-views check-floorplan-$(b) early-$(b) quick-$(b) clean-$(b))
+SIGNOFF := signoff run -j $(THREADS)
+
+.PHONY: ci help signoff-lock design-files model-tests \
+  $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-pdn $(b)-global-place $(b)-place \
+  $(b)-views check-floorplan-$(b) check-faults-$(b) early-$(b) early-synth-$(b) quick-$(b) mutants-$(b) clean-$(b))
 
 help:
 	@echo "targets for each block B in $(BLOCKS):"
 	@echo "  B-synth B-floorplan B-pdn B-global-place B-place   flow stages, outputs in build/B"
 	@echo "  B-views            abstract LEF and Liberty at $(VIEW_CORNERS)"
 	@echo "  check-floorplan-B  floorplan and scan targets on the placed database"
+	@echo "  check-faults-B     stage checks on broken copies of a database"
 	@echo "  early-B            early sign-off on the placed database"
-	@echo "  ci                 everything that CI runs"
+	@echo "  early-synth-B      early sign-off on the synthesized netlist"
+	@echo "  quick-B            sign-off of lock, design and bench"
+	@echo "  mutants-B          sign-off of the bench's mutants"
+	@echo "  ci                 everything that CI runs, THREADS=$(THREADS)"
 
 define block_rules
 RTL_$(1) ?= $$(call rtl_files,$(1))
@@ -79,10 +88,16 @@ check-floorplan-$(1): $(1)-place
 	@BLOCK=$(1) $(OPENROAD) scripts/check_floorplan.tcl
 
 early-$(1): $(1)-place
-	signoff run signoff/$(1).toml --early build/$(1)/4_place.odb --out build/signoff/$(1).early
+	$(SIGNOFF) signoff/$(1).toml --early build/$(1)/4_place.odb --out build/signoff/$(1).early
+
+early-synth-$(1): $(1)-synth
+	$(SIGNOFF) signoff/$(1).toml --early build/$(1)/1_synth.v --out build/signoff/$(1).early_synth
 
 quick-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench --out build/signoff/$(1).quick
+	$(SIGNOFF) signoff/$(1).toml --only lock,design,bench --out build/signoff/$(1).quick
+
+mutants-$(1):
+	$(SIGNOFF) signoff/$(1).toml --only mutants --out build/signoff/$(1).mutants
 
 clean-$(1):
 	rm -rf build/$(1)
@@ -92,5 +107,53 @@ $(foreach b,$(BLOCKS),$(eval $(call block_rules,$(b))))
 # the top reads the tile's views
 stap-synth: stap_tile-views
 
+# stage checks on broken inputs
+# The tile's placed database takes the timing and placement faults, and the
+# top's power grid database the macro fault, since the tile has no macros.
+# check_setup is left out at the top, because its chains are not stitched
+# before global placement.
+check-faults-stap_tile: stap_tile-place
+	@python3 scripts/check_faults.py stap_tile build/stap_tile/4_place.odb --threads $(THREADS) \
+	  --checks setup supplies placement macros \
+	  --faults unmatched_name unconstrained_output unconnected_supply overlapping_cells
+
+check-faults-stap: stap-pdn
+	@python3 scripts/check_faults.py stap build/stap/3_pdn.odb --threads $(THREADS) \
+	  --checks supplies macros \
+	  --faults unmatched_name unconnected_supply overlapping_macros
+
+# checks without a flow
+signoff-lock:
+	signoff lock
+
+design-files:
+	python3 scripts/design_files.py --check design.json
+	python3 scripts/design_files.py --check designs/stap_tile.json
+
+model-tests:
+	python3 tests/model/run_all.py
+	python3 tests/model/test_schedule.py
+
 # continuous integration
-ci: stap_tile-place check-floorplan-stap_tile early-stap_tile quick-stap_tile stap-place check-floorplan-stap early-stap quick-stap
+# Each step runs even when an earlier one fails, and the last line counts
+# them. CI_PLACE_TOP=0 leaves out the top's placement and its checks, about
+# five minutes.
+CI_PLACE_TOP ?= 1
+CI_STEPS := signoff-lock design-files model-tests quick-stap_tile quick-stap mutants-stap \
+  stap_tile-place check-floorplan-stap_tile early-stap_tile check-faults-stap_tile \
+  stap-synth early-synth-stap check-faults-stap
+ifeq ($(CI_PLACE_TOP),1)
+CI_STEPS += stap-place check-floorplan-stap early-stap
+endif
+
+ci:
+	@start=$$(date +%s); total=$(words $(CI_STEPS)); index=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	  index=$$((index + 1)); step_start=$$(date +%s); \
+	  echo "ci: [$$index/$$total] $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
+	  echo "ci: [$$index/$$total] $$step $$result in $$(( $$(date +%s) - step_start )) s"; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "ci: $$((total - count)) of $$total steps passed$${failed:+, failed:$$failed}, $$(( $$(date +%s) - start )) s"; \
+	[ -z "$$failed" ]

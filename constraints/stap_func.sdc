@@ -92,8 +92,11 @@ if {[info exists ::flow_context]} {
     set test_pins [get_ports {scan_en test_mode}]
     set_input_delay {*}$clk_outside -max 2.17 $test_pins
     set_input_delay {*}$clk_outside -min 0.0 $test_pins
-    set_multicycle_path -setup 4 -end -from $test_pins
-    set_multicycle_path -hold 3 -end -from $test_pins
+    # count the four clk cycles in each capture clock's own periods
+    set_multicycle_path -setup 4 -end -from $test_pins -to [get_clocks clk]
+    set_multicycle_path -hold 3 -end -from $test_pins -to [get_clocks clk]
+    set_multicycle_path -setup 2 -end -from $test_pins -to [get_clocks axi_clk]
+    set_multicycle_path -hold 1 -end -from $test_pins -to [get_clocks axi_clk]
     set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
     set_input_delay {*}$axi_outside 0.0 [get_ports axi_rst_n]
 }

@@ -188,7 +188,7 @@ if {$macros > 0} {
       [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}] [$inst getName]]
   }
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isCoreAutoPlaceable]} continue
+    if {![[$inst getMaster] isCoreAutoPlaceable] || [[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     foreach zone $zones {
       lassign $zone x0 y0 x1 y1 macro
@@ -204,70 +204,99 @@ if {$macros > 0} {
 # A chain runs from its scan input through the scan data pins, across any
 # buffers that repair put on the way, to its scan output. A hardened block's
 # chain, which its own check traces, is passed from its scan input to the
-# scan output of the same bit.
-proc sinks {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
-    foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend found [list port [$bterm getName]]
+# scan output of the same bit. Each scan data pin, scan output and block scan
+# input is traced back to its source once, which keeps the check linear.
+proc source_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
       }
     }
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[[$inst getMaster] isBlock]} {
-        if {[regexp {^(.*)\[(\d+)\]$} $pin -> bus bit] && $bus eq $::scan_in_port} {
-          set output [$inst findITerm "${::scan_out_port}\[$bit\]"]
-          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend found [list flop $inst]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
       }
     }
+    if {$driver eq ""} {
+      return [list none ""]
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      continue
+    }
+    if {[$master isBlock]} {
+      return [list block "[$inst getName]/[[$driver getMTerm] getName]"]
+    }
+    if {[$master findMTerm SCD] ne "NULL" && [[$driver getMTerm] getName] eq "Q"} {
+      return [list flop [$inst getName]]
+    }
+    return [list cell "[$inst getName]/[[$driver getMTerm] getName]"]
   }
-  return $found
+  return [list none ""]
 }
 
 set scan_flops 0
+set successors [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL"} {
     incr scan_flops
+    dict lappend successors [source_of [[$inst findITerm SCD] getNet]] [list flop $inst]
+  } elseif {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^(.*)\[(\d+)\]$} [[$iterm getMTerm] getName] -> bus bit] && $bus eq $scan_in_port} {
+        dict lappend successors [source_of [$iterm getNet]] [list block "[$inst getName]/$scan_out_port\[$bit\]"]
+      }
+    }
   }
 }
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [string match "$scan_out_port\\\[*" [$bterm getName]]} {
+    dict lappend successors [source_of [$bterm getNet]] [list port [$bterm getName]]
+  }
+}
+
 set chained 0
 set chain_errors {}
 set chain_ports 0
 for {set chain 0} {[$block findBTerm "$scan_in_port\[$chain\]"] ne "NULL"} {incr chain} {
   incr chain_ports
-  set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+  set source [list port "$scan_in_port\[$chain\]"]
   set length 0
   set end ""
   set last ""
-  while {$net ne "NULL" && $length <= $scan_flops} {
-    set next [sinks $net]
+  set through {}
+  while {$length <= $scan_flops} {
+    set next {}
+    if {[dict exists $successors $source]} {
+      set next [dict get $successors $source]
+    }
     set flops [lsearch -all -inline -index 0 $next flop]
+    set blocks [lsearch -all -inline -index 0 $next block]
     set ports [lsearch -all -inline -index 0 $next port]
-    if {[llength $flops] > 1} {
+    if {[llength $flops] + [llength $blocks] > 1} {
       set end "a branch after $length flops"
       break
     }
     if {[llength $flops] == 1} {
       set last [lindex $flops 0 1]
       incr length
-      set net [[$last findITerm Q] getNet]
+      set source [list flop [$last getName]]
+      continue
+    }
+    if {[llength $blocks] == 1} {
+      set source [list block [lindex $blocks 0 1]]
+      lappend through [file dirname [lindex $blocks 0 1]]
       continue
     }
     set end [expr {[llength $ports] == 1 ? [lindex $ports 0 1] : "nothing"}]
@@ -284,7 +313,7 @@ for {set chain 0} {[$block findBTerm "$scan_in_port\[$chain\]"] ne "NULL"} {incr
       }
     }
   }
-  puts "      chain $chain: $scan_in_port\[$chain\] to $end through $length flops"
+  puts "      chain $chain: $scan_in_port\[$chain\] to $end through $length flops[join [lmap name $through {string cat " and " $name}] {}]"
 }
 result [expr {$chain_ports == $scan_chains}] chain_count "$chain_ports chains, target $scan_chains"
 result [expr {[llength $chain_errors] == 0}] chain_ends \

@@ -7,8 +7,6 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source flow/$block/setup.tcl
 file mkdir $report_dir
 
-set_thread_count 4
-
 # read the kit
 proc read_libraries {corners} {
   global platform_dir extra_libs

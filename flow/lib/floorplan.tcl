@@ -21,6 +21,7 @@ scan_replace
 
 # place the block
 source flow/$block/floorplan.tcl
+check_macros
 set_block_layers
 source $platform_dir/tapcell.tcl
 

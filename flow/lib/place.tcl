@@ -13,6 +13,7 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_legal_placement
+check_macros
 
 # check and save
 estimate_parasitics -placement

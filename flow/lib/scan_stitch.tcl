@@ -55,6 +55,39 @@ proc move_first_stages {order patterns} {
   return $order
 }
 
+# find the hardened block pin behind a port
+# From an input port the search follows the loads, and from an output port
+# the driver. Timing-driven global placement keeps the buffers that it puts
+# on port nets, so it passes through buffers.
+proc block_on_port {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return ""
+  }
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        return "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+        foreach other [$inst getITerms] {
+          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
 # remove tie cells that drive nothing
 proc remove_idle_ties {block} {
   set removed 0
@@ -74,6 +107,33 @@ proc remove_idle_ties {block} {
     }
   }
   return $removed
+}
+
+# join flops in order from a chain's scan input to its scan output
+proc stitch_chain {block chain order enable report label} {
+  global scan_in_port scan_out_port
+  set previous [port_net $block "$scan_in_port\[$chain\]"]
+  puts $report "chain $chain$label: [llength $order] flops from $scan_in_port\[$chain\] to $scan_out_port\[$chain\]"
+  set serial 0
+  foreach inst $order {
+    set data [$inst findITerm SCD]
+    $data disconnect
+    $data connect $previous
+    set shift [$inst findITerm SCE]
+    $shift disconnect
+    $shift connect $enable
+    set output [$inst findITerm Q]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain${chain}_[incr serial]"]
+      $output connect $previous
+    }
+    puts $report "  [$inst getName]"
+  }
+  set port [$block findBTerm "$scan_out_port\[$chain\]"]
+  $port disconnect
+  $port connect $previous
+  puts "\[flow\] scan chain $chain$label has [llength $order] flops"
 }
 
 proc stitch_scan_chains {} {
@@ -97,34 +157,25 @@ proc stitch_scan_chains {} {
     error "only $count scan flops for $scan_chains chains"
   }
 
+  # refuse chains that run through a hardened block
+  # Stitching them here would cut the block's chain off its ports and join
+  # the ports to this block's flops instead.
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    foreach name [list "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"] {
+      set through [block_on_port $block $name]
+      if {$through ne ""} {
+        error "$name reaches $through, so chain $chain needs the block's own scan_stitch"
+      }
+    }
+  }
+
   # stitch each chain from its scan input to its scan output
   set report [open $report_dir/scan_chains.txt w]
-  set serial 0
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set group [lrange $flops [expr {$chain * $count / $scan_chains}] [expr {($chain + 1) * $count / $scan_chains - 1}]]
     set order [band_order $group [$die yMax] $centre $band_height]
     set order [move_first_stages $order $scan_first_stages]
-    set previous [port_net $block "$scan_in_port\[$chain\]"]
-    puts $report "chain $chain: [llength $order] flops from $scan_in_port\[$chain\] to $scan_out_port\[$chain\]"
-    foreach inst $order {
-      set data [$inst findITerm SCD]
-      $data disconnect
-      $data connect $previous
-      set shift [$inst findITerm SCE]
-      $shift disconnect
-      $shift connect $enable
-      set output [$inst findITerm Q]
-      set previous [$output getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_chain${chain}_[incr serial]"]
-        $output connect $previous
-      }
-      puts $report "  [$inst getName]"
-    }
-    set port [$block findBTerm "$scan_out_port\[$chain\]"]
-    $port disconnect
-    $port connect $previous
-    puts "\[flow\] scan chain $chain has [llength $order] flops"
+    stitch_chain $block $chain $order $enable $report ""
   }
   close $report
   puts "\[flow\] removed [remove_idle_ties $block] idle tie cells"

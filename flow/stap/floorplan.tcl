@@ -2,16 +2,19 @@
 
 # outline
 # The flow document derives the core from the tile's size, the SRAMs and the
-# synthesized area. Both sides are multiples of 30.24 um and the margin is
-# 3.36 um, so that rows, sites and tracks meet the core edges.
+# synthesized area. Both sides are multiples of 30.24 um. The margins are
+# 3.36 um east and west and 3.78 um north and south, because
+# initialize_floorplan starts the rows on a multiple of their height and
+# would otherwise move the core 0.42 um off the macros.
 set core_width 4052.16
 set core_height 1844.64
-set margin 3.36
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set margin_x 3.36
+set margin_y 3.78
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 make_routing_tracks
 
 # find the macros by their masters
@@ -38,10 +41,10 @@ set banks [instances_of $bank_sram 2]
 
 # place a macro by its lower left corner in core coordinates, with its halo
 proc place_at {inst x y orient} {
-  global margin macro_halo
+  global margin_x margin_y macro_halo
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   $inst setOrient $orient
-  $inst setLocation [expr {round(($margin + $x) * $dbu)}] [expr {round(($margin + $y) * $dbu)}]
+  $inst setLocation [expr {round(($margin_x + $x) * $dbu)}] [expr {round(($margin_y + $y) * $dbu)}]
   $inst setPlacementStatus FIRM
   set halo [expr {round($macro_halo * $dbu)}]
   odb::dbBox_create $inst $halo $halo $halo $halo
@@ -103,10 +106,10 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # pass through them. Soft blockages admit only repair buffers. The gap
 # between the banks gets one as well.
 proc soft_blockage {x1 y1 x2 y2} {
-  global margin
+  global margin_x margin_y
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set box {}
-  foreach value [list $x1 $y1 $x2 $y2] {
+  foreach value [list $x1 $y1 $x2 $y2] margin [list $margin_x $margin_y $margin_x $margin_y] {
     lappend box [expr {round(($margin + $value) * $dbu)}]
   }
   set blockage [odb::dbBlockage_create [ord::get_db_block] {*}$box]
@@ -141,13 +144,15 @@ proc ports_like {patterns} {
 }
 
 proc place_row {ports edge centre pitch} {
-  global margin die_width die_height
+  global margin_x margin_y die_width die_height
   if {$edge eq "north"} {
     set layer Metal2
     set size {0.32 0.96}
+    set margin $margin_x
   } else {
     set layer Metal3
     set size {0.96 0.32}
+    set margin $margin_y
   }
   set position [expr {$margin + $centre - ([llength $ports] - 1) * $pitch / 2.0}]
   foreach port $ports {

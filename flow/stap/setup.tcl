@@ -50,6 +50,7 @@ set supply_pin_layer TopMetal1
 # stitched by flow/stap/scan.tcl.
 set scan_chains 11
 set scan_chain_clocks {8 clk 9 clk 10 axi_clk}
+set scan_stitch stitch_top_chains
 set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
