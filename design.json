@@ -4,39 +4,40 @@
     "rtl/stap_pkg.sv",
     "rtl/stap_rot_pkg.sv",
     "rtl/stap_sched_pkg.sv",
-    "rtl/clk_gate.sv",
-    "rtl/rst_sync.sv",
-    "rtl/sram_512x64.sv",
-    "rtl/sram_256x48.sv",
-    "rtl/echo_in.sv",
-    "rtl/line_fsm.sv",
-    "rtl/slot_ctrl.sv",
-    "rtl/cfg_shadow.sv",
-    "rtl/feeder.sv",
-    "rtl/sched_ctrl.sv",
-    "rtl/train_fsm.sv",
-    "rtl/train_seq.sv",
-    "rtl/bnd_sched.sv",
-    "rtl/boundary.sv",
-    "rtl/drain_seq.sv",
-    "rtl/r_drain.sv",
-    "rtl/diag_seq.sv",
-    "rtl/solve_ctrl.sv",
-    "rtl/recip.sv",
-    "rtl/solver.sv",
-    "rtl/cmac.sv",
-    "rtl/filter_ctrl.sv",
-    "rtl/filter.sv",
-    "rtl/det_out.sv",
     "rtl/axi_read_fsm.sv",
     "rtl/axi_write_fsm.sv",
     "rtl/axi_regs.sv",
+    "rtl/bnd_sched.sv",
+    "rtl/boundary.sv",
+    "rtl/cfg_shadow.sv",
+    "rtl/clk_gate.sv",
+    "rtl/cmac.sv",
+    "rtl/det_out.sv",
+    "rtl/diag_seq.sv",
+    "rtl/drain_seq.sv",
+    "rtl/echo_in.sv",
+    "rtl/feeder.sv",
+    "rtl/filter.sv",
+    "rtl/filter_ctrl.sv",
+    "rtl/line_fsm.sv",
+    "rtl/split_counter.sv",
     "rtl/perf.sv",
-    "rtl/tile_sched.sv",
+    "rtl/r_drain.sv",
+    "rtl/recip.sv",
+    "rtl/regfile_3r2w.sv",
     "rtl/rot_hist.sv",
     "rtl/rot_unit.sv",
-    "rtl/regfile_3r2w.sv",
+    "rtl/rst_sync.sv",
+    "rtl/sched_ctrl.sv",
+    "rtl/slot_ctrl.sv",
+    "rtl/solve_ctrl.sv",
+    "rtl/solver.sv",
+    "rtl/sram_256x48.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/tile_sched.sv",
     "rtl/stap_tile.sv",
+    "rtl/train_fsm.sv",
+    "rtl/train_seq.sv",
     "rtl/stap.sv"
   ],
   "inc": [],

@@ -27,33 +27,34 @@
   "bench": {
     "top": "stap_tb",
     "files": [
-      "rtl/rst_sync.sv",
-      "rtl/sram_512x64.sv",
-      "rtl/sram_256x48.sv",
-      "rtl/echo_in.sv",
-      "rtl/line_fsm.sv",
-      "rtl/slot_ctrl.sv",
-      "rtl/cfg_shadow.sv",
-      "rtl/feeder.sv",
-      "rtl/sched_ctrl.sv",
-      "rtl/train_fsm.sv",
-      "rtl/train_seq.sv",
-      "rtl/bnd_sched.sv",
-      "rtl/boundary.sv",
-      "rtl/drain_seq.sv",
-      "rtl/r_drain.sv",
-      "rtl/diag_seq.sv",
-      "rtl/solve_ctrl.sv",
-      "rtl/recip.sv",
-      "rtl/solver.sv",
-      "rtl/cmac.sv",
-      "rtl/filter_ctrl.sv",
-      "rtl/filter.sv",
-      "rtl/det_out.sv",
       "rtl/axi_read_fsm.sv",
       "rtl/axi_write_fsm.sv",
       "rtl/axi_regs.sv",
+      "rtl/bnd_sched.sv",
+      "rtl/boundary.sv",
+      "rtl/cfg_shadow.sv",
+      "rtl/cmac.sv",
+      "rtl/det_out.sv",
+      "rtl/diag_seq.sv",
+      "rtl/drain_seq.sv",
+      "rtl/echo_in.sv",
+      "rtl/feeder.sv",
+      "rtl/filter.sv",
+      "rtl/filter_ctrl.sv",
+      "rtl/line_fsm.sv",
+      "rtl/split_counter.sv",
       "rtl/perf.sv",
+      "rtl/r_drain.sv",
+      "rtl/recip.sv",
+      "rtl/rst_sync.sv",
+      "rtl/sched_ctrl.sv",
+      "rtl/slot_ctrl.sv",
+      "rtl/solve_ctrl.sv",
+      "rtl/solver.sv",
+      "rtl/sram_256x48.sv",
+      "rtl/sram_512x64.sv",
+      "rtl/train_fsm.sv",
+      "rtl/train_seq.sv",
       "rtl/stap.sv",
       "tb/stap_tb.sv"
     ],
@@ -61,11 +62,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=small_blocks",
+      "+test=guard0",
+      "+test=det_stall",
+      "+test=framing",
+      "+test=commit",
+      "+test=resets",
+      "+test=axi",
+      "+test=clutter"
     ]
   },
   "spec": "doc/specification.rst",

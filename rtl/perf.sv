@@ -23,6 +23,10 @@ module perf (
   logic [31:0] block_count;
   logic [31:0] block_longest;
   logic [31:0] block_candidate;
+  logic        upper_greater;
+  logic        upper_equal;
+  logic        lower_greater;
+  logic        block_greater;
 
   // find the rising edge of the clear level from the register clock
   always_ff @(posedge clk) begin
@@ -47,30 +51,32 @@ module perf (
   end
 
   // count the cycles of a line
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      line_count <= '0;
-    end else if (line_start) begin
-      line_count <= 32'd1;
-    end else if (line_active) begin
-      line_count <= line_count + 32'd1;
-    end
-  end
+  split_counter u_line_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .restart(line_start),
+    .enable (line_active),
+    .count  (line_count)
+  );
 
   // time each block from its first to its 48th snapshot
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      block_count <= '0;
-    end else if (train_block_first) begin
-      block_count <= 32'd1;
-    end else begin
-      block_count <= block_count + 32'd1;
-    end
-  end
+  split_counter u_block_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .restart(train_block_first),
+    .enable (1'b1),
+    .count  (block_count)
+  );
+
+  // compare the halves apart to keep the carry chains short
+  assign upper_greater = block_count[31:16] > block_longest[31:16];
+  assign upper_equal = block_count[31:16] == block_longest[31:16];
+  assign lower_greater = block_count[15:0] > block_longest[15:0];
+  assign block_greater = upper_greater || (upper_equal && lower_greater);
 
   always_comb begin
     block_candidate = block_longest;
-    if (train_block_last && block_count > block_longest) begin
+    if (train_block_last && block_greater) begin
       block_candidate = block_count;
     end
   end

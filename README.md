@@ -1,0 +1,74 @@
+# stap: space-time adaptive clutter suppressor
+
+`stap` is the clutter suppressor of a four-channel SAR moving-target processor,
+hardened in IHP SG13G2 at 115.2 MHz. It stores the last four pulses of
+range-compressed echoes in eight 512x64 SRAMs, trains an adaptive filter for
+every range block by a QR update of 12-element snapshots (four channels by
+three pulses), solves for the weights against the programmed steering
+vector, and filters every cell onto the detector stream. The QR rotations run
+in four identical hardened tiles, `stap_tile`, beside the top's boundary unit,
+and the R factors drain into two 256x48 SRAMs. AXI4-Lite at 57.6 MHz sets the
+loading, the steering vector and the block and guard sizes.
+
+![Top level after placement](runs/img/top_place.png)
+
+The picture shows the top after placement, with the SRAMs in grey, the four
+tiles along the south edge and the top's cells coloured by unit.
+
+## Status
+
+The design is not signed off. The RTL, the model and the bench are complete
+at full size, and both levels are placed. Clock trees, routing, GDS and the
+whole sign-off run come next. Figures below are from commit `FIGURES_COMMIT`
+and the run records under `runs/`.
+
+| Target | Value | Measured | Run |
+|---|---|---|---|
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | TILE_WNS (tile), TOP_WNS (top) at placement | r02, r03 |
+| Hold at slow and fast | met | open: no clock tree yet | |
+| AXI4-Lite clock | 17.36 ns | constrained, timed at placement with the top | r03 |
+| Scan shift | 40 ns | constrained; chains stitched at placement | r02, r03 |
+| Snapshot interval | 18 cycles | 18.00 | bench `workload` |
+| Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,058 | bench `workload`, `small_blocks` |
+| R element loop | at most 18 cycles | 10 (generator), held by an assertion | schedule test |
+| Utilization at the floorplan | 62% tile, 56% top | 62.0%, 55.3% | r02, r03 |
+| Channels between tiles | at most 20 um | 19.68 um | r03 |
+| Size | 84,000 placed cells | TOTAL_CELLS (miss, see r01) | r01 |
+| Static IR drop | 3% over both levels | open: needs routing | |
+| Bit-exact outputs | against the model | every output of nine bench runs | bench |
+
+## Using it
+
+You need the tools of this machine's EDA image: `signoff` (the project's
+sign-off command), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK under
+`$PDK_ROOT`. OpenROAD-flow-scripts' platform files are read from
+`$FLOW_HOME/platforms/ihp-sg13g2`.
+
+The test command is
+
+    make ci
+
+which `.ci/run` calls. It checks the sign-off lock and the design files,
+runs the model tests, the bench at both levels and the mutants, takes the
+tile through placement with an early sign-off run and the floorplan check,
+and synthesizes the top for its early sign-off run. `doc/flow.rst` lists
+every target, such as `make stap_tile-place` and `make stap-place`.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/specification.rst` | function, number formats, schedule, clocks, units |
+| `doc/interface.rst` | ports, registers and where requests meet |
+| `doc/design_review.rst` | review findings with their tests and results |
+| `doc/flow.rst` | flow, floorplans, constraints and CI |
+| `tb/README.rst` | bench runs |
+| `runs/README.rst` | table of runs and their records |
+
+## Open items
+
+Open sign-off items stand in `signoff/pending` with their reasons. The main
+ones are the clock trees, routing, GDS and the checks that need them, the
+size against the planned 84,000 cells, and the strong-clutter suppression
+of the 18-bit truncating CORDIC (listed in `tests/model/misses.txt`).
