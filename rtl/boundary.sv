@@ -113,7 +113,7 @@ module boundary
     logic        d0, d1;
     logic [35:0] m0, m1;
     assign d0 = ~p_q[k][17];
-    assign m0 = micro(p_q[k][35:18], p_q[k][17:0], 2 * k, d0);
+    assign m0 = vector_micro(p_q[k][35:18], p_q[k][17:0], 2 * k);
     assign d1 = ~m0[17];
     assign m1 = micro(m0[35:18], m0[17:0], 2 * k + 1, d1);
     always_ff @(posedge clk) begin
@@ -136,7 +136,7 @@ module boundary
     logic        d0, d1;
     logic [35:0] m0, m1;
     assign d0 = ~a_q[k][17];
-    assign m0 = micro(a_q[k][35:18], a_q[k][17:0], 2 * k, d0);
+    assign m0 = vector_micro(a_q[k][35:18], a_q[k][17:0], 2 * k);
     assign d1 = ~m0[17];
     assign m1 = micro(m0[35:18], m0[17:0], 2 * k + 1, d1);
     always_ff @(posedge clk) begin

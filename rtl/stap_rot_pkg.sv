@@ -17,6 +17,47 @@ package stap_rot_pkg;
     return {na, nb};
   endfunction
 
+  // vectoring micro-rotation k, d = (b >= 0)
+  // The sign of b' steers the next micro-rotation, so it is taken from a carry
+  // tree over bits 16:0 instead of from the end of the ripple adder. The result
+  // equals micro(a, b, k, ~b[17]).
+  function automatic logic [35:0] vector_micro(input logic [17:0] a,
+                                               input logic [17:0] b,
+                                               input int unsigned k);
+    logic        d;
+    logic [17:0] sa, sb, y, g, p;
+    logic [17:0] na;
+    logic [16:0] nb;
+    int unsigned width;
+    d  = ~b[17];
+    sa = 18'($signed(a) >>> k);
+    sb = 18'($signed(b) >>> k);
+    y  = sa ^ {18{d}};
+    na = a + (sb ^ {18{~d}}) + {17'b0, ~d};
+    nb = b[16:0] + y[16:0] + {16'b0, d};
+
+    // seed the tree, carry in at position 0
+    g = {b[16:0] & y[16:0], d};
+    p = {b[16:0] ^ y[16:0], 1'b0};
+
+    // merge neighbouring groups until one is left
+    width = 18;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 9; i++) begin
+        if (2 * i + 1 < width) begin
+          g[i] = g[2 * i + 1] | (p[2 * i + 1] & g[2 * i]);
+          p[i] = p[2 * i + 1] & p[2 * i];
+        end else if (2 * i < width) begin
+          g[i] = g[2 * i];
+          p[i] = p[2 * i];
+        end
+      end
+      width = (width + 1) / 2;
+    end
+
+    return {na, b[17] ^ y[17] ^ g[0], nb};
+  endfunction
+
   // gain compensation, (39797 v + 2^15) >>> 16
   function automatic logic [17:0] comp(input logic [17:0] v);
     logic signed [34:0] wide;
