@@ -29,7 +29,7 @@ latest_db = $$$$(for db in build/$(1)/6_final.odb build/$(1)/5_route.odb build/$
 SIGNOFF := signoff run -j $(THREADS)
 
 .PHONY: ci help signoff-lock design-files model-tests \
-  $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-pdn $(b)-global-place $(b)-place \
+  $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-pdn $(b)-global-place $(b)-place $(b)-groute \
   $(b)-views check-floorplan-$(b) check-faults-$(b) early-$(b) early-synth-$(b) quick-$(b) mutants-$(b) clean-$(b))
 
 help:
@@ -72,6 +72,11 @@ $(1)-place: $(1)-global-place
 	@$$(call STAGE,$(1),place) --outputs build/$(1)/4_place.odb \
 	  --inputs build/$(1)/4_1_gpl.odb flow/lib/place.tcl $(LIB_TCL) $(KIT_FILES) \
 	  -- $(OPENROAD) flow/lib/place.tcl
+
+$(1)-groute: $(1)-place
+	@$$(call STAGE,$(1),global_route) --outputs build/$(1)/5_1_grt.odb \
+	  --inputs build/$(1)/4_place.odb flow/lib/global_route.tcl $(LIB_TCL) $(KIT_FILES) \
+	  -- $(OPENROAD) flow/lib/global_route.tcl
 
 $(1)-views: $(1)-place
 	@db=$(call latest_db,$(1)); \

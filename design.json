@@ -85,7 +85,8 @@
       "+test=commit",
       "+test=resets",
       "+test=axi",
-      "+test=clutter"
+      "+test=clutter",
+      "+test=quiet"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,6 +27,10 @@ def case_definitions():
         seed=23, pulses=5, clutter_dbfs=-10.0, noise_dbfs=-60.0, angles=(10.0, 40.0),
         patches=48, spread=0.001, profile_db=(0.0, 0.0),
         targets=[scene.Target(cell=300, doppler=0.20, angle=-20.0, amplitude=10 ** (-40 / 20))])
+    quiet = scene.SceneParams(
+        seed=31, pulses=5, clutter_dbfs=-74.0, noise_dbfs=-88.0, angles=(-60.0, 60.0),
+        patches=48, spread=0.002, silent=(256, 448),
+        targets=[scene.Target(cell=100, doppler=0.25, angle=15.0, amplitude=10 ** (-70 / 20))])
     return {
         "scene": (moderate, [
             model.Config(loading=0x00080, block_small=0, guard=8,
@@ -40,7 +44,17 @@ def case_definitions():
             model.Config(loading=0x00100, block_small=0, guard=8,
                          steer=scene.steering(0.20, -20.0, 0.5)),
         ]),
+        "quiet": (quiet, [
+            model.Config(loading=0x00001, block_small=0, guard=8,
+                         steer=with_zeros(scene.steering(0.25, 15.0, 0.5), (0, 6))),
+        ]),
     }
+
+
+def with_zeros(steer, elements):
+    # Clear the given steering elements. A zero first element leaves u[0] at zero,
+    # so the last back step takes its exponent from the weights alone.
+    return [(0, 0) if k in elements else pair for k, pair in enumerate(steer)]
 
 
 def choose_out_shift(sums, exponents):

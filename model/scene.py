@@ -29,6 +29,7 @@ class SceneParams:
     spread: float = 0.002
     profile_db: tuple = (0.0, 0.0)
     targets: list = field(default_factory=list)
+    silent: tuple = ()
 
 
 @dataclass
@@ -100,8 +101,10 @@ def generate(params):
                  + spatial_phase(item.angle) * channel[None, :])
         target[:, item.cell, :] += item.amplitude * np.exp(1j * phase)
 
-    # quantize to Q1.15 with saturation
+    # clear the silent cells, then quantize to Q1.15 with saturation
     total = clutter + noise + target
+    if params.silent:
+        total[:, params.silent[0]:params.silent[1], :] = 0.0
     i16 = np.clip(np.round(total.real * FULL_SCALE), -32768, 32767).astype(int)
     q16 = np.clip(np.round(total.imag * FULL_SCALE), -32768, 32767).astype(int)
     pulse_list = []

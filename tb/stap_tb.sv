@@ -1463,6 +1463,15 @@ module stap_tb;
     send_pulses(0, 5);
   endtask
 
+  task automatic run_quiet();
+    load_case("quiet", 5, 1);
+    watchdog_limit = 100_000;
+    start_up();
+    program_cfg(0);
+    line_mask = 1 << 0;
+    send_pulses(0, 5);
+  endtask
+
   // main
   initial begin : main
     string test;
@@ -1482,6 +1491,7 @@ module stap_tb;
       "resets": run_resets();
       "axi": run_axi();
       "clutter": run_clutter();
+      "quiet": run_quiet();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
