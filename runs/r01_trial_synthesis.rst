@@ -9,15 +9,15 @@ placed counts come from ``make stap_tile-place stap-place``.
 Figures
 -------
 
-=================================  ============  ============  ============
-Figure                             ``stap_tile``  ``stap`` own   Total
-=================================  ============  ============  ============
-planned cells                      17,000        16,000        84,000
-synthesized, buffers left out      19,244        47,500        124,500
-placed, buffers and ties in        19,739        57,546        136,502
-placed, buffers left out           18,421        48,347        122,031
-flip-flops                         2,186         6,482         15,226
-=================================  ============  ============  ============
+=================================  =============  ============  ============
+Figure                             ``stap_tile``  ``stap`` own  Total
+=================================  =============  ============  ============
+planned cells                      17,000         16,000        84,000
+synthesized, buffers left out      19,244         47,500        124,500
+placed, buffers and ties in        19,739         57,546        136,502
+placed, buffers left out           18,421         48,347        122,031
+flip-flops                         2,186          6,482         15,226
+=================================  =============  ============  ============
 
 The top's own logic is three times its estimate. Most of it does not scale
 with ``TAPS``. The unit counts from their own synthesis (typical Liberty)

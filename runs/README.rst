@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is the worst
+setup slack at slow_1p08V_125C with 5% OCV and 0.26 ns uncertainty, with
+ideal clocks. Hold is the worst at fast_1p32V_m40C with ideal clocks, so it
+says little before the clock tree. Area is the placed cell area. No run has
+reached detailed routing, so there is no DRC count yet.
+
+======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
+Record  Level        Commit     Stage            WNS (ns)  TNS (ns)    Hold (ns)  Overflow  DRC  Area (um2)
+======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
+r01     both         56f4350    synthesis        --        --          --         --        --   --
+r02     stap_tile    22bb86f    placement        +0.029    0           +0.063     --        --   313,109
+r02     stap_tile    c43b9d5    placement        +0.433    0           +0.090     --        --   315,009
+r02     stap_tile    c43b9d5    global route     -0.447    -10.08      +0.092     0         --   315,009
+r03     stap         1c025d8    placement        -0.881    -10.65      --         --        --   870,371
+r03     stap         1c025d8    global route     -2.079    -595        -0.22      0         --   870,371
+r03     stap         6605e95    placement        -1.117    -5.35       -0.232     --        --   --
+r03     stap         c43b9d5    placement        -0.087    -0.37       -0.233     --        --   876,450
+r03     stap         c43b9d5    global route     -0.468    -26.38      -0.227     0         --   876,450
+======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
+
+Records:
+
+- ``r01_trial_synthesis.rst``: cell counts of the first synthesis and the
+  choice of TAPS
+- ``r02_tile_placement.rst``: the tile's floorplan, placement and its worst
+  path
+- ``r03_top_placement.rst``: the top's floorplan, placement, global route and
+  the three RTL fixes they called for

@@ -19,23 +19,24 @@ tiles along the south edge and the top's cells coloured by unit.
 
 The design is not signed off. The RTL, the model and the bench are complete
 at full size, and both levels are placed. Clock trees, routing, GDS and the
-whole sign-off run come next. Figures below are from commit `FIGURES_COMMIT`
+whole sign-off run come next. Figures below are from commit c43b9d5
 and the run records under `runs/`.
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | TILE_WNS (tile), TOP_WNS (top) at placement | r02, r03 |
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | +0.433 ns tile, -0.087 ns top at placement (-0.447 and -0.468 at global route) | r02, r03 |
 | Hold at slow and fast | met | open: no clock tree yet | |
 | AXI4-Lite clock | 17.36 ns | constrained, timed at placement with the top | r03 |
 | Scan shift | 40 ns | constrained; chains stitched at placement | r02, r03 |
 | Snapshot interval | 18 cycles | 18.00 | bench `workload` |
 | Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,058 | bench `workload`, `small_blocks` |
 | R element loop | at most 18 cycles | 10 (generator), held by an assertion | schedule test |
-| Utilization at the floorplan | 62% tile, 56% top | 62.0%, 55.3% | r02, r03 |
+| Utilization at the floorplan | 62% tile, 56% top | 62.4%, 55.3% | r02, r03 |
 | Channels between tiles | at most 20 um | 19.68 um | r03 |
-| Size | 84,000 placed cells | TOTAL_CELLS (miss, see r01) | r01 |
+| Size | 84,000 placed cells | 136,131 placed (miss, see r01) | r01 |
 | Static IR drop | 3% over both levels | open: needs routing | |
-| Bit-exact outputs | against the model | every output of nine bench runs | bench |
+| Bit-exact outputs | against the model | every output of ten bench runs | bench |
+| Global-route overflow at the SRAM gaps | none | 0 on every layer | r03 |
 
 ## Using it
 
