@@ -531,3 +531,36 @@ block's first and 48th snapshots enter the tiles). ``perf`` gives
 framing error is cleared on the rising edge of ``framing_clear``, a level that
 ``axi_regs`` holds for one ``axi_clk`` cycle after a W1C write, and a new error
 in the same cycle wins.
+
+Floorplan and power
+-------------------
+
+=====================  ================================  ================================
+Item                   ``stap``                          ``stap_tile``
+=====================  ================================  ================================
+outline                4,058.88 x 1,852.20 um, 2.19:1    705.6 um square
+utilization            56% (cells, SRAMs and tiles)      62% (cells)
+signal routing         Metal2 to Metal5                  Metal2 to Metal4
+power grid             Metal5 macro grids, TopMetal1     Metal4 and Metal5, pins on
+                       straps as pins                    Metal5
+pins                   echo west, detector east, AXI4-   all on the north edge
+                       Lite, scan, clocks and resets
+                       north
+static IR drop         1.5% of the supply                1.5% of the supply
+=====================  ================================  ================================
+
+The tile's core follows from its synthesized cell area with the scan swap,
+301,468 um2, at 62%. The top's core follows from the four tiles, the ten SRAMs
+and its own cells, 4.12 mm2 in all, at 56% and 2.2:1. The flow guide derives
+both in full. The four tiles stand in a row along the south edge with 19.68 um
+channels. The eight echo SRAMs stand in two rows of four in R0 with their
+pins facing the tiles, with a 103.5 um channel between the rows and 150 um
+gaps in each row, so the northern row's nets reach the tiles through the
+gaps. The boundary unit and the feeder are placed between the SRAM rows and
+the tiles, and the R banks, the solver, the multiply-accumulate unit and the
+filter east beside the detector pins.
+
+The 3% drop allowed over both levels is shared equally, because the drops of
+the top's grid and the tile's grid add at every cell of a tile. The top's
+TopMetal1 straps cross the tiles and join the tiles' Metal5 straps through
+TopVia1, so the tile's drop is judged from those crossings.
