@@ -556,9 +556,9 @@ both in full. The four tiles stand in a row along the south edge with 19.68 um
 channels. The eight echo SRAMs stand in two rows of four in R0 with their
 pins facing the tiles, with a 103.5 um channel between the rows and 150 um
 gaps in each row, so the northern row's nets reach the tiles through the
-gaps. The boundary unit and the feeder are placed between the SRAM rows and
-the tiles, and the R banks, the solver, the multiply-accumulate unit and the
-filter east beside the detector pins.
+gaps. The R banks stand east beside the detector pins. The top's cells are
+placed freely in the band between the SRAM rows and the tiles, with no
+region of their own yet.
 
 The 3% drop allowed over both levels is shared equally, because the drops of
 the top's grid and the tile's grid add at every cell of a tile. The top's
