@@ -9,9 +9,9 @@ KIT_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # tools
-# Every OpenROAD run takes THREADS threads. Yosys and ABC run on one.
+# Every OpenROAD run takes THREADS threads, or THREADS_B for block B, since
+# a stage repeats exactly only at a fixed count. Yosys and ABC run on one.
 THREADS ?= 4
-OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q -c
 TOOLS := $(shell yosys -V) openroad-$(shell openroad -version)
 STAGE = python3 scripts/run_stage.py $(1) $(2) --setup flow/$(1)/setup.tcl --settings "$(TOOLS)"
@@ -29,12 +29,13 @@ latest_db = $$$$(for db in build/$(1)/6_final.odb build/$(1)/5_route.odb build/$
 SIGNOFF := signoff run -j $(THREADS)
 
 .PHONY: ci help signoff-lock design-files model-tests \
-  $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-pdn $(b)-global-place $(b)-place $(b)-groute \
-  $(b)-views check-floorplan-$(b) check-faults-$(b) early-$(b) early-synth-$(b) quick-$(b) mutants-$(b) clean-$(b))
+  $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-pdn $(b)-global-place $(b)-place $(b)-cts $(b)-groute $(b)-route $(b)-final $(b)-gds \
+  $(b)-views check-floorplan-$(b) check-faults-$(b) early-$(b) early-synth-$(b) quick-$(b) mutants-$(b) coverage-$(b) clean-$(b))
 
 help:
 	@echo "targets for each block B in $(BLOCKS):"
-	@echo "  B-synth B-floorplan B-pdn B-global-place B-place   flow stages, outputs in build/B"
+	@echo "  B-synth B-floorplan B-pdn B-global-place B-place B-cts B-groute B-route B-final B-gds"
+	@echo "                     flow stages, outputs in build/B"
 	@echo "  B-views            abstract LEF and Liberty at $(VIEW_CORNERS)"
 	@echo "  check-floorplan-B  floorplan and scan targets on the placed database"
 	@echo "  check-faults-B     stage checks on broken copies of a database"
@@ -42,10 +43,13 @@ help:
 	@echo "  early-synth-B      early sign-off on the synthesized netlist"
 	@echo "  quick-B            sign-off of lock, design and bench"
 	@echo "  mutants-B          sign-off of the bench's mutants"
+	@echo "  coverage-B         sign-off of the bench's line and branch coverage"
 	@echo "  ci                 everything that CI runs, THREADS=$(THREADS)"
 
 define block_rules
 RTL_$(1) ?= $$(call rtl_files,$(1))
+THREADS_$(1) ?= $(THREADS)
+OPENROAD_$(1) = openroad -no_init -no_splash -threads $$(THREADS_$(1)) -exit
 
 $(1)-synth:
 	@$$(call STAGE,$(1),synth) --outputs build/$(1)/1_synth.v \
@@ -55,42 +59,65 @@ $(1)-synth:
 $(1)-floorplan: $(1)-synth
 	@$$(call STAGE,$(1),floorplan) --outputs build/$(1)/2_floorplan.odb \
 	  --inputs build/$(1)/1_synth.v flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl $(LIB_TCL) $(KIT_FILES) \
-	  -- $(OPENROAD) flow/lib/floorplan.tcl
+	  -- $$(OPENROAD_$(1)) flow/lib/floorplan.tcl
 
 $(1)-pdn: $(1)-floorplan
 	@$$(call STAGE,$(1),pdn) --outputs build/$(1)/3_pdn.odb \
 	  --inputs build/$(1)/2_floorplan.odb flow/lib/pdn.tcl flow/$(1)/pdn.tcl $(LIB_TCL) $(KIT_FILES) \
-	  -- $(OPENROAD) flow/lib/pdn.tcl
+	  -- $$(OPENROAD_$(1)) flow/lib/pdn.tcl
 
 $(1)-global-place: $(1)-pdn
 	@$$(call STAGE,$(1),global_place) --outputs build/$(1)/4_1_gpl.odb \
 	  --inputs build/$(1)/3_pdn.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/ties.tcl \
 	    $$(wildcard flow/$(1)/scan.tcl) $(LIB_TCL) $(KIT_FILES) \
-	  -- $(OPENROAD) flow/lib/global_place.tcl
+	  -- $$(OPENROAD_$(1)) flow/lib/global_place.tcl
 
 $(1)-place: $(1)-global-place
 	@$$(call STAGE,$(1),place) --outputs build/$(1)/4_place.odb \
 	  --inputs build/$(1)/4_1_gpl.odb flow/lib/place.tcl $(LIB_TCL) $(KIT_FILES) \
-	  -- $(OPENROAD) flow/lib/place.tcl
+	  -- $$(OPENROAD_$(1)) flow/lib/place.tcl
 
-$(1)-groute: $(1)-place
+$(1)-cts: $(1)-place
+	@$$(call STAGE,$(1),cts) --outputs build/$(1)/4_1_cts.odb \
+	  --inputs build/$(1)/4_place.odb flow/lib/cts.tcl $$(wildcard flow/$(1)/clock.tcl) $(LIB_TCL) $(KIT_FILES) \
+	  -- $$(OPENROAD_$(1)) flow/lib/cts.tcl
+	@$$(call STAGE,$(1),cts_repair) --outputs build/$(1)/4_cts.odb \
+	  --inputs build/$(1)/4_1_cts.odb flow/lib/cts_repair.tcl $$(wildcard flow/$(1)/clock.tcl) $(LIB_TCL) $(KIT_FILES) \
+	  -- $$(OPENROAD_$(1)) flow/lib/cts_repair.tcl
+
+$(1)-groute: $(1)-cts
 	@$$(call STAGE,$(1),global_route) --outputs build/$(1)/5_1_grt.odb \
-	  --inputs build/$(1)/4_place.odb flow/lib/global_route.tcl $(LIB_TCL) $(KIT_FILES) \
-	  -- $(OPENROAD) flow/lib/global_route.tcl
+	  --inputs build/$(1)/4_cts.odb flow/lib/global_route.tcl $$(wildcard flow/$(1)/antenna.tcl) $(LIB_TCL) $(KIT_FILES) \
+	  -- $$(OPENROAD_$(1)) flow/lib/global_route.tcl
+
+$(1)-route: $(1)-groute
+	@$$(call STAGE,$(1),route) --outputs build/$(1)/5_route.odb \
+	  --inputs build/$(1)/5_1_grt.odb flow/lib/route.tcl $(LIB_TCL) $(KIT_FILES) \
+	  -- $$(OPENROAD_$(1)) flow/lib/route.tcl
+
+$(1)-final: $(1)-route
+	@$$(call STAGE,$(1),final) --outputs build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v \
+	  --inputs build/$(1)/5_route.odb flow/lib/final.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/fill.json $(PLATFORM_DIR)/rcx_patterns.rules \
+	  -- $$(OPENROAD_$(1)) flow/lib/final.tcl
+
+$(1)-gds: $(1)-final
+	@$$(call STAGE,$(1),gds) --outputs build/$(1)/6_final.gds \
+	  --inputs build/$(1)/6_final.def scripts/write_gds.sh $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	  -- scripts/write_gds.sh $(1)
 
 $(1)-views: $(1)-place
 	@db=$(call latest_db,$(1)); \
 	$$(call STAGE,$(1),abstract) --outputs build/$(1)/$(1).lef \
 	  --inputs $$$$db flow/lib/abstract.tcl $(LIB_TCL) \
-	  -- env VIEW_DB=$$$$db $(OPENROAD) flow/lib/abstract.tcl && \
+	  -- env VIEW_DB=$$$$db $$(OPENROAD_$(1)) flow/lib/abstract.tcl && \
 	for corner in $(VIEW_CORNERS); do \
-	  $$(call STAGE,$(1),views_$$$$corner) --outputs build/$(1)/$(1)_$$$${corner%%_*}.lib \
-	    --inputs $$$$db flow/lib/views.tcl $(LIB_TCL) $(PLATFORM_DIR)/lib/sg13g2_stdcell_$$$$corner.lib \
-	    -- env VIEW_DB=$$$$db VIEW_CORNER=$$$$corner $(OPENROAD) flow/lib/views.tcl || exit 1; \
+	  $$(call STAGE,$(1),views_$$$$corner) --outputs build/$(1)/$(1)_$$$${corner%%_*}.lib build/$(1)/$(1)_$$$${corner%%_*}.latency \
+	    --inputs $$$$db $$$$(ls $$$${db%.odb}.spef 2>/dev/null) flow/lib/views.tcl $(LIB_TCL) $(PLATFORM_DIR)/lib/sg13g2_stdcell_$$$$corner.lib \
+	    -- env VIEW_DB=$$$$db VIEW_CORNER=$$$$corner $$(OPENROAD_$(1)) flow/lib/views.tcl || exit 1; \
 	done
 
 check-floorplan-$(1): $(1)-place
-	@BLOCK=$(1) $(OPENROAD) scripts/check_floorplan.tcl
+	@BLOCK=$(1) $$(OPENROAD_$(1)) scripts/check_floorplan.tcl
 
 early-$(1): $(1)-place
 	$(SIGNOFF) signoff/$(1).toml --early build/$(1)/4_place.odb --out build/signoff/$(1).early
@@ -103,6 +130,9 @@ quick-$(1):
 
 mutants-$(1):
 	$(SIGNOFF) signoff/$(1).toml --only mutants --out build/signoff/$(1).mutants
+
+coverage-$(1):
+	$(SIGNOFF) signoff/$(1).toml --only coverage --out build/signoff/$(1).coverage
 
 clean-$(1):
 	rm -rf build/$(1)
@@ -139,12 +169,15 @@ model-tests:
 	python3 tests/model/run_all.py
 	python3 tests/model/test_schedule.py
 
+# own checks kept in mk/
+include $(wildcard mk/*.mk)
+
 # continuous integration
 # Each step runs even when an earlier one fails, and the last line counts
 # them. CI_PLACE_TOP=0 leaves out the top's placement and its checks, about
 # five minutes.
 CI_PLACE_TOP ?= 1
-CI_STEPS := signoff-lock design-files model-tests quick-stap_tile quick-stap mutants-stap \
+CI_STEPS := signoff-lock design-files model-tests quick-stap_tile quick-stap mutants-stap coverage-stap xprop \
   stap_tile-place check-floorplan-stap_tile early-stap_tile check-faults-stap_tile \
   stap-synth early-synth-stap check-faults-stap
 ifeq ($(CI_PLACE_TOP),1)

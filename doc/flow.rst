@@ -644,3 +644,118 @@ The times are those of a run at ``THREADS=4`` with every stage out of date,
 which took 18 minutes in all, the mutants and the top's placement being
 two thirds of it. A stage that is up to date is not run again, so a second run
 takes little more than the sign-off steps.
+
+Four-state simulation
+---------------------
+
+The four-state simulation runs the whole top in Icarus Verilog with every
+register, SRAM word and latch starting at X, and checks that no control
+output of ``stap`` is ever unknown (X or Z) once its reset has been released.
+Registers in the data path may lack a reset, and the SRAM contents start
+unknown, so the run shows that neither reaches a control output. The checked
+outputs are the control outputs of the interface document (Top ports):
+
+=================================================================  ===========
+Output                                                             Clock
+=================================================================  ===========
+``s_echo_ready``, ``m_det_valid``, ``m_det_last``                  ``clk``
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,             ``axi_clk``
+``s_axi_bresp``, ``s_axi_arready``, ``s_axi_rvalid``,
+``s_axi_rresp``
+=================================================================  ===========
+
+Icarus cannot read the RTL as written, because it does not support the
+unpacked array parameters of ``stap_sched_pkg``. The RTL files of
+``design.json`` are therefore turned into one plain Verilog module by
+``tests/xprop/convert.tcl``, which runs ``read_slang``, ``proc`` and
+``write_verilog`` in Yosys with no optimization. The module keeps every
+register without an initial value. The flops behind the RTL assertions are
+the only ones with an initial value, and the script removes it. Case
+statements are turned into trees of ``?:`` by ``pmuxtree``, because
+``write_verilog`` would otherwise print them as ``casez`` functions that take
+the default branch on an unknown select. The testbench
+``tests/xprop/xprop_tb.sv`` runs the module with the kit's functional models
+of both SRAMs and its model of the clock gate ``sg13g2_slgcp_1``. The
+synthesized netlist was not used instead, because the top's netlist holds the
+tiles as black boxes, and a gate-level run would need both levels' netlists
+joined and the kit's cell models, whose timing checks Icarus only partly
+reads.
+
+Running the simulation
+~~~~~~~~~~~~~~~~~~~~~~
+
+===================  =================================================  ========
+Target               What it runs                                       Time (s)
+===================  =================================================  ========
+``xprop``            reset, idle inputs and a burst of traffic          5
+``xprop-line``       the same, then three pulses and a whole line       120
+``xprop-fault``      the short run on two modules with a reset removed  8
+===================  =================================================  ========
+
+Each target writes to a folder of its own under ``build/xprop``
+(``short``, ``line``, ``m_det_last`` and ``s_axi_bresp``), which you can move
+with ``XPROP_BUILD``. The folder holds the converted module ``stap.v``, the
+logs of Yosys and Icarus, and the simulation log ``xprop.log``. To run the
+simulation on other RTL files, name them in ``XPROP_RTL``. A missing tool,
+kit model or RTL file, an initial value in the converted module, a compile
+error and a run of more than 120 s (900 s for ``xprop-line``) all fail the
+target.
+
+Both resets are asserted at 0 ns and each is released after four rising edges
+of its own clock, ``rst_n`` at 30.38 ns and ``axi_rst_n`` at 56.42 ns. Every
+control output is sampled on each falling edge of ``clk`` from the edge after
+its reset is released. The inputs are held idle for the first 200 cycles,
+with every valid low and every ready high. A burst of traffic follows, in which
+ten AXI4-Lite reads and writes (among them an SLVERR write, an unmapped read
+and a commit with enable set) run alongside 24 echo samples while
+``m_det_ready`` toggles every cycle, and the run ends with 100 idle cycles.
+Data, address, strobe and last inputs are X whenever their valid is low, so a
+control that takes them unqualified turns unknown as well. ``xprop-line``
+then completes the pulse, sends two more and waits for the 512 outputs of
+the line, with ``m_det_ready`` low one cycle in three.
+
+Every control output must also be unknown before the first clock edge. A
+control that is known there has an initial value, or the run is not
+four-state, and the run then fails as well. The reads of ``ID``, ``LOADING``
+and an unmapped address and every write response are compared with the
+interface document, and every handshake must complete within a set number of
+cycles, so a run whose traffic stalls cannot pass.
+
+The run prints each control output when it first turns unknown and ends with
+one line::
+
+    xprop: PASS, 12 control bits known in all 461 cycles after reset
+
+or, for example, ``xprop: FAIL, m_det_last unknown at cycle 0, 0 traffic
+errors, 0 control bits known at the start``, where cycles count ``clk`` edges
+from the release of ``rst_n``.
+
+Faults
+~~~~~~
+
+``make xprop-fault`` copies one module into the build folder, removes the
+reset branch of one control flop from the copy, and runs the short
+simulation with the copy in place of the module. It passes only when the run
+fails and names that output.
+
+==================  =================  =================================================
+Module              Flop               Result
+==================  =================  =================================================
+``det_out``         ``m_det_last``     unknown from cycle 0 to the end of the run
+``axi_regs``        ``s_axi_bresp``    unknown from cycle 3 until the first write
+==================  =================  =================================================
+
+Limits
+~~~~~~
+
+The converted module is more pessimistic than an RTL simulator, since an
+unknown select of an ``if`` or ``case`` gives X rather than the ``else`` or
+default branch, as gates would. It is not the netlist that the flow builds,
+in which synthesis has set undefined values to zero, swapped the flip-flops
+for scan flip-flops and tied their reset pins. The kit's SRAM models treat an
+unknown ``A_MEN``, ``A_WEN`` or ``A_REN`` as idle, so an unknown enable
+leaves the memory and its output unchanged rather than unknown. The run is
+zero-delay and holds one reset of both domains together. A reset of one
+domain alone, metastability in the synchronizers and the shift mode are not
+covered. The short run starts no line, so the echo SRAMs and the R banks are
+read only in ``xprop-line``.
