@@ -28,9 +28,9 @@ latest_db = $$$$(for db in build/$(1)/6_final.odb build/$(1)/5_route.odb build/$
 
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: ci help signoff-lock design-files model-tests \
+.PHONY: ci signoff help signoff-lock design-files model-tests \
   $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-pdn $(b)-global-place $(b)-place $(b)-cts $(b)-groute $(b)-route $(b)-final $(b)-gds \
-  $(b)-views check-floorplan-$(b) check-faults-$(b) early-$(b) early-synth-$(b) quick-$(b) mutants-$(b) coverage-$(b) clean-$(b))
+  $(b)-views check-floorplan-$(b) check-faults-$(b) early-$(b) early-synth-$(b) quick-$(b) mutants-$(b) coverage-$(b) signoff-$(b) clean-$(b))
 
 help:
 	@echo "targets for each block B in $(BLOCKS):"
@@ -44,7 +44,9 @@ help:
 	@echo "  quick-B            sign-off of lock, design and bench"
 	@echo "  mutants-B          sign-off of the bench's mutants"
 	@echo "  coverage-B         sign-off of the bench's line and branch coverage"
+	@echo "  signoff-B          whole sign-off run of one level"
 	@echo "  ci                 everything that CI runs, THREADS=$(THREADS)"
+	@echo "  signoff            every level to GDS, signed off, and the own checks"
 
 define block_rules
 RTL_$(1) ?= $$(call rtl_files,$(1))
@@ -134,6 +136,9 @@ mutants-$(1):
 coverage-$(1):
 	$(SIGNOFF) signoff/$(1).toml --only coverage --out build/signoff/$(1).coverage
 
+signoff-$(1): $(1)-gds
+	$(SIGNOFF) signoff/$(1).toml --out build/signoff/$(1)
+
 clean-$(1):
 	rm -rf build/$(1)
 endef
@@ -184,14 +189,27 @@ ifeq ($(CI_PLACE_TOP),1)
 CI_STEPS += stap-place check-floorplan-stap early-stap
 endif
 
-ci:
-	@start=$$(date +%s); total=$(words $(CI_STEPS)); index=0; failed=""; \
-	for step in $(CI_STEPS); do \
+# run steps in order, each even when an earlier one fails, and count them
+run_steps = start=$$(date +%s); total=$(words $(2)); index=0; failed=""; \
+	for step in $(2); do \
 	  index=$$((index + 1)); step_start=$$(date +%s); \
-	  echo "ci: [$$index/$$total] $$step"; \
+	  echo "$(1): [$$index/$$total] $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
-	  echo "ci: [$$index/$$total] $$step $$result in $$(( $$(date +%s) - step_start )) s"; \
+	  echo "$(1): [$$index/$$total] $$step $$result in $$(( $$(date +%s) - step_start )) s"; \
 	done; \
 	count=$$(echo $$failed | wc -w); \
-	echo "ci: $$((total - count)) of $$total steps passed$${failed:+, failed:$$failed}, $$(( $$(date +%s) - start )) s"; \
+	echo "$(1): $$((total - count)) of $$total steps passed$${failed:+, failed:$$failed}, $$(( $$(date +%s) - start )) s"; \
 	[ -z "$$failed" ]
+
+ci:
+	@$(call run_steps,ci,$(CI_STEPS))
+
+# whole sign-off
+# Every level is rebuilt to its GDS and signed off, the tile first, and the
+# project's own checks run on the final netlists. It takes hours, so it runs
+# outside CI.
+SIGNOFF_STEPS := stap_tile-gds stap_tile-views signoff-stap_tile stap-gds signoff-stap \
+  scan-flush-stap_tile scan-flush-stap xprop flat-timing
+
+signoff:
+	@$(call run_steps,signoff,$(SIGNOFF_STEPS))

@@ -58,11 +58,17 @@ proc read_constraints {{context implementation}} {
 }
 
 # open a saved stage
+# From the clock tree on, the SDC counts the port budgets from the tree's mean
+# arrival, and every clock is propagated.
 proc open_stage {name} {
   global build_dir flow_corners
   read_libraries $flow_corners
   read_db $build_dir/$name.odb
+  set ::clock_tree_built [regexp {^(4_1_cts|4_cts|[56]_)} $name]
   read_constraints
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {name} {

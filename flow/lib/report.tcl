@@ -79,3 +79,43 @@ proc report_stage {stage} {
   }
   close $stream
 }
+
+# report the clock arrivals
+# Registers are summed up by clock and corner, and every macro clock pin is
+# listed, since the top clocks SRAMs and tiles early on purpose.
+proc report_clock_arrivals {stage} {
+  global report_dir
+  set stream [open $report_dir/${stage}_clock_arrivals.txt w]
+  set registers {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend registers [list $clock $corner] $time
+      }
+    }
+  }
+  puts $stream [format "%-10s %-18s %7s %9s %9s %9s" clock corner sinks min_ns mean_ns max_ns]
+  dict for {key times} $registers {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $stream [format "%-10s %-18s %7d %9.3f %9.3f %9.3f" {*}$key [llength $times] \
+      [expr {1e9 * [tcl::mathfunc::min {*}$times]}] [expr {1e9 * $mean}] [expr {1e9 * [tcl::mathfunc::max {*}$times]}]]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "CLOCK" && ![regexp {^(CLK|A_CLK|clk|axi_clk)$} [[$iterm getMTerm] getName]]} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+        dict for {corner time} $corners {
+          puts $stream [format "%-10s %-18s %s %9.3f" $clock $corner [get_full_name $pin] [expr {1e9 * $time}]]
+        }
+      }
+    }
+  }
+  close $stream
+  set stream [open $report_dir/${stage}_clock_arrivals.txt]
+  foreach line [lrange [split [string trim [read $stream]] "\n"] 0 8] {
+    puts "\[flow\] $line"
+  }
+  close $stream
+}

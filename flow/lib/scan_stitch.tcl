@@ -130,9 +130,21 @@ proc stitch_chain {block chain order enable report label} {
     }
     puts $report "  [$inst getName]"
   }
+  # move the output port onto the chain
+  # The port's old net keeps its other loads, such as the constant outputs
+  # that synthesis merged with it, so it is renamed. Left with the port's name,
+  # the netlist would short it to the chain.
   set port [$block findBTerm "$scan_out_port\[$chain\]"]
+  set released [$port getNet]
   $port disconnect
   $port connect $previous
+  if {$released ne "NULL"} {
+    if {[llength [$released getITerms]] + [llength [$released getBTerms]] == 0} {
+      odb::dbNet_destroy $released
+    } else {
+      $released rename "${scan_out_port}_${chain}_released"
+    }
+  }
   puts "\[flow\] scan chain $chain$label has [llength $order] flops"
 }
 

@@ -1,7 +1,8 @@
 # Tie cell sharing
 
 # share each tie cell among up to eight nearby pins
-# Every flop of this kit has a reset pin, tied high where the RTL has no
+# A tie that drives output ports keeps them, and its other loads move to
+# shared ties. Every flop of this kit has a reset pin, tied high where the RTL has no
 # asynchronous reset. One tie cell per pin would add a cell for every flop,
 # so the tie nets are split by location once the loads are placed.
 proc share_ties {{fanout 8}} {
@@ -20,7 +21,7 @@ proc share_ties {{fanout 8}} {
       }
     }
     set net [$output getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    if {$net eq "NULL"} continue
     set loads {}
     foreach iterm [$net getITerms] {
       if {$iterm ne $output} {
@@ -58,9 +59,12 @@ proc share_ties {{fanout 8}} {
       $tie setPlacementStatus PLACED
       incr created
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
+    # keep the first tie for the ports of a constant output
+    if {[llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
   }
   puts "\[flow\] replaced $removed tie cells with $created shared ones"
 }

@@ -30,3 +30,12 @@ set scan_first_stages {}
 
 # placement
 set place_density 0.70
+
+# clock tree and repair
+# Given the whole list, the tree builder took the 16x buffer for nearly every
+# branch, so the branches are held to the 4x and 8x buffers.
+set cts_args {-sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80
+  -distance_between_buffers 150 -root_buf sg13g2_buf_16
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets}
+set setup_margin 0.05
+set hold_margin 0.08

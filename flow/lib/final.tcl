@@ -1,0 +1,23 @@
+# Metal fill, extraction and final views
+
+source flow/lib/common.tcl
+open_stage 5_route
+set_block_layers
+
+# fill metal to the density rules
+density_fill -rules $platform_dir/fill.json
+global_connect
+check_supplies
+
+# save the database, the DEF for the GDS and the netlist
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_antennanp} $build_dir/6_final.v
+
+# extract and report
+# The kit's extraction rules hold one nominal corner. Sign-off extracts its
+# own corners from the GDS's database.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+report_clock_arrivals final
+report_stage final
