@@ -29,7 +29,7 @@ latest_db = $$$$(for db in build/$(1)/6_final.odb build/$(1)/5_route.odb build/$
 SIGNOFF := signoff run -j $(THREADS)
 
 .PHONY: ci signoff help signoff-lock design-files model-tests \
-  $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-pdn $(b)-global-place $(b)-place $(b)-cts $(b)-groute $(b)-route $(b)-final $(b)-gds \
+  $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-pdn $(b)-global-place $(b)-place $(b)-cts $(b)-groute $(b)-route $(b)-route-fix $(b)-eco $(b)-final $(b)-gds \
   $(b)-views check-floorplan-$(b) check-faults-$(b) early-$(b) early-synth-$(b) quick-$(b) mutants-$(b) coverage-$(b) signoff-$(b) clean-$(b))
 
 help:
@@ -97,9 +97,19 @@ $(1)-route: $(1)-groute
 	  --inputs build/$(1)/5_1_grt.odb flow/lib/route.tcl $(LIB_TCL) $(KIT_FILES) \
 	  -- $$(OPENROAD_$(1)) flow/lib/route.tcl
 
-$(1)-final: $(1)-route
+$(1)-route-fix: $(1)-route
+	@$$(call STAGE,$(1),route_fix) --outputs build/$(1)/5_2_route.odb build/$(1)/5_2_route.spef \
+	  --inputs build/$(1)/5_route.odb build/$(1)/reports/route_drc.rpt flow/lib/route_fix.tcl $(LIB_TCL) $(KIT_FILES) \
+	  -- $$(OPENROAD_$(1)) flow/lib/route_fix.tcl
+
+$(1)-eco: $(1)-route-fix
+	@$$(call STAGE,$(1),eco) --outputs build/$(1)/5_3_eco.odb \
+	  --inputs build/$(1)/5_2_route.odb build/$(1)/5_2_route.spef flow/lib/eco.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
+	  -- $$(OPENROAD_$(1)) flow/lib/eco.tcl
+
+$(1)-final: $(1)-eco
 	@$$(call STAGE,$(1),final) --outputs build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v \
-	  --inputs build/$(1)/5_route.odb flow/lib/final.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/fill.json $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --inputs build/$(1)/5_3_eco.odb flow/lib/final.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/fill.json $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $$(OPENROAD_$(1)) flow/lib/final.tcl
 
 $(1)-gds: $(1)-final

@@ -26,7 +26,17 @@ Target                     What it does
 ``B-global-place``         global placement and scan stitching, ``4_1_gpl.odb``
 ``B-place``                port buffers, repair and detailed placement,
                            ``4_place.odb``
-``stap_tile-views``        abstract LEF and Liberty of the tile for the top
+``B-cts``                  clock tree, ``4_1_cts.odb``, then the early sinks,
+                           setup and hold repair, ``4_cts.odb``
+``B-groute``               antenna diodes at the tiles, global route, repair
+                           and antenna repair, ``5_1_grt.odb``
+``B-route``                filler cells, detailed route and antenna repair,
+                           ``5_route.odb``
+``B-final``                metal fill, ``6_final.odb``, its DEF, netlist and
+                           extracted parasitics
+``B-gds``                  ``6_final.gds``, merged by KLayout
+``stap_tile-views``        abstract LEF and Liberty of the tile for the top,
+                           from its most advanced database
 ``check-floorplan-B``      floorplan and scan targets, on the placed database
 ``check-faults-B``         the stage checks on broken copies of a database
 ``early-B``                early sign-off on ``build/B/4_place.odb``
@@ -53,8 +63,10 @@ files all carry the same date, rebuilds only what is missing. Every stage
 saves its database and the next one starts from it. Every OpenROAD session
 and every sign-off run takes ``THREADS`` threads (4 unless you set it on the
 command line, for example ``make stap-place THREADS=2``), and Yosys and ABC
-take one. The thread count is part of each stage's command, so a change
-reruns the stages.
+take one. ``THREADS_B`` sets the count of one level alone, for example
+``make stap-groute THREADS_stap_tile=8 THREADS_stap=4``. The thread count is
+part of each stage's command, because a stage repeats exactly only at a fixed
+count, so a change reruns the stages.
 
 To run the tile flow on other RTL, for example while a unit is being written,
 name the files on the command line::
@@ -124,9 +136,50 @@ unconstrained endpoint, a loop or a missing port delay). Every stage also
 fails when the SDC raises a warning, because OpenSTA only warns about a name
 that matches nothing.
 
+The clock tree stage runs in two OpenROAD sessions, because the tree builder
+fails with CTS-0065 when it is called a second time in one session. The first
+builds the tree of every clock with leaf clusters of at most eight sinks, since
+the kit's fanout limit of 8 binds clock nets too, on 4x and 8x buffers under a
+16x root. Given the whole buffer list, the builder took the 16x buffer for
+nearly every branch of the tile. A block's ``clock.tcl`` can first take macro
+clock pins off their clock (``set_aside_early_sinks``) and give them trees of
+their own in the second session (``drive_early_sinks``). The second session
+then reads the SDC again, so that the port budgets count from the tree's mean
+arrival, repairs slew, setup (margin 0.05 ns) and hold (margin 0.08 ns) at
+both corners, and legalizes. ``reports/cts_clock_arrivals.txt`` gives the
+registers' arrivals at each corner and the arrival at every macro clock pin.
+
+At the top the SRAMs and the tiles are the early sinks. Each group gets a 16x
+root buffer on the ``clk`` port and a tree of its own. The SRAMs must arrive
+0.70 ns before the top's registers (the review's R10), and each tile by its
+own registers' mean latency, which its slow view gives in
+``stap_tile_slow.latency``, so that the tile's registers see ``clk`` with the
+top's. Where a group cannot be that early, the registers' tree is delayed
+behind a root buffer and delay cells. The ``axi_clk`` tree is then delayed to
+the mean arrival of ``clk``, and each group to its target, within 0.03 ns.
+
+Global routing first puts a diode beside each tile input and each top gate
+that a tile output drives, because the tile's abstract carries no antenna
+values, so the router cannot see the gates behind its pins. Metal2 gets 0.65
+of its capacity removed, Metal3 0.5 (0.15 where Metal4 is the top layer) and
+the layers above 0.15. After the route the stage repairs slew, setup and hold
+with the routed estimate, reroutes incrementally and repairs antennas.
+
+The route stage fills the rows with filler cells (no decap cells, which break
+Metal1 rules beside some cells once routed), routes in detail and repairs
+antennas in up to three rounds, each with the fillers taken out, new diodes
+placed, the rows filled again and the design rerouted. The final stage adds
+metal fill to the kit's density rules, writes ``6_final.odb``, its DEF, a
+netlist without fill and diodes, and parasitics extracted with the kit's
+nominal rules in ``6_final.spef``. ``scripts/write_gds.sh`` merges the DEF with
+the cells' GDS in KLayout, and fails on a missing view, an empty cell or a lost
+via.
+
 The views stage writes the abstract LEF and one Liberty view a corner from the
 most advanced database of the tile (``6_final.odb``, ``5_route.odb``,
-``4_cts.odb`` or ``4_place.odb``), each in an OpenROAD session of its own.
+``4_cts.odb`` or ``4_place.odb``), each in an OpenROAD session of its own,
+with the extracted parasitics of ``6_final.spef`` once the tile is final. It
+also writes the mean clock latency of the tile's registers at each corner.
 With several corners loaded, every view would get the slow corner's
 clock-to-output and hide hold misses at the top. Views made from
 ``4_place.odb`` have ideal clocks and estimated wires, so timing at the top
@@ -152,8 +205,8 @@ File               Contents
                    location
 =================  ============================================================
 
-The clock tree and ECO scripts (``clock.tcl`` and ``eco.tcl``) are added with
-the clock tree stage.
+The top also has ``clock.tcl`` (its early sinks) and ``antenna.tcl`` (the
+diodes at the tiles).
 
 ==========================  ===================================================
 Setting                     Meaning
@@ -187,6 +240,11 @@ Setting                     Meaning
 ``scan_first_stages``       instance patterns that no chain may end on (a
                             synchronizer's first stage)
 ``place_density``           target density of global placement
+``cts_args``                options of the tree builder
+``setup_margin``,           slack that timing repair aims for after the tree
+``hold_margin``             and at global route, in ns
+``tile_latency_file``       the tile's mean clock latency at the slow corner
+                            (top only)
 ==========================  ===================================================
 
 Constraints
@@ -759,3 +817,297 @@ zero-delay and holds one reset of both domains together. A reset of one
 domain alone, metastability in the synchronizers and the shift mode are not
 covered. The short run starts no line, so the echo SRAMs and the R banks are
 read only in ``xprop-line``.
+
+Flat timing
+-----------
+
+Sign-off times the top with the tile's Liberty view, so it leaves out the
+paths inside the tiles and takes the view's arcs at the tile's pins. The flat
+timing check times the top with its four tiles as netlists, from the final
+netlist and extracted parasitics of both levels, in OpenSTA. A path that
+crosses a tile's pins is then timed through the tile's own cells, wires and
+clock tree.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+Run a whole sign-off of the tile and of the top first, with ``--out``
+naming the folders below. Each folder must hold ``layout/final.v`` and
+``parasitics/CORNER.spef`` for both corners. Then run::
+
+    make flat-timing
+
+which times both modes (``func`` and ``shift``) at ``slow_1p08V_125C`` and
+``fast_1p32V_m40C`` with ``scripts/flat_timing.sh``, one OpenSTA session for
+each pair, and prints one verdict line for each pair at the end.
+
+==================  ===================================  ==========================================
+Variable            Default                              Meaning
+==================  ===================================  ==========================================
+``FLAT_TOP``        ``build/signoff/stap``               the top's sign-off folder
+``FLAT_TILE``       ``build/signoff/stap_tile``          the tile's sign-off folder
+``FLAT_MODES``      ``func shift``                       modes, each read from ``constraints/stap_MODE.sdc``
+``FLAT_CORNERS``    ``slow_1p08V_125C fast_1p32V_m40C``  corners
+``FLAT_WORK``       ``build/flat_timing``                output folder
+==================  ===================================  ==========================================
+
+Each session reads one corner, because with several corners loaded the
+generated clocks and views mix their latencies. It reads the standard cell
+Liberty and both SRAMs' Liberty at that corner (the SRAMs' ``fast_1p32V_m55C``
+view stands in for -40 C), the tile's netlist and then the top's, and links
+``stap``. It then reads the top's SPEF, and the tile's SPEF once for each of
+``g_tile[0].u_tile`` to ``g_tile[3].u_tile`` with ``read_spef -path``. The
+top's SDC is read last, with ``::clock_tree_built`` set to 1 and
+``::flow_context`` unset, as sign-off reads it, and every clock is
+propagated. The tile's SDC is not read, since the tile's ports are internal
+pins of the flat netlist.
+
+A run takes about a minute and writes ``build/flat_timing/MODE/CORNER/``:
+
+=====================  ===============================================================
+File                   Contents
+=====================  ===============================================================
+``report.txt``         inputs, annotation counts, mean clock arrivals, worst slacks,
+                       violating endpoints, and the worst setup and hold paths across
+                       the boundary and overall, with clock paths expanded
+``unannotated.txt``    OpenSTA's list of drivers without parasitics
+``sta.log``            the whole session
+``verdict.txt``        the verdict line
+=====================  ===============================================================
+
+A path crosses the tile boundary when it passes through a pin of a tile
+instance. The report gives the worst slack of these rows:
+
+=======================  ===================================================
+Row                      Paths
+=======================  ===================================================
+overall                  every timed path
+across the boundary      through any pin of a tile
+into a tile              through an input pin of a tile, from the top or
+                         from another tile
+out of a tile            through an output pin of a tile
+tile to tile             out of one tile and into a tile through the top's
+                         logic (``no path`` when there is none)
+=======================  ===================================================
+
+Each section of worst paths holds the worst path of every path group, worst
+first. Setup includes recovery, and hold includes removal.
+
+Verdicts
+~~~~~~~~
+
+Each pair ends with a line such as::
+
+    flat_timing func slow_1p08V_125C: PASS setup 0.120 hold 0.085, boundary setup 2.434 hold 0.443, violating endpoints setup 0 hold 0
+
+=========  ===========  ========================================================
+Verdict    Exit status  When
+=========  ===========  ========================================================
+``PASS``   0            every slack is met
+``FAIL``   1            a slack is negative, which is a timing result
+``ERROR``  2            the run is broken: a missing or empty file, a tile
+                        instance that is not found or not linked, a loaded
+                        driver without parasitics or a partly annotated one, a
+                        warning while the SDC is read, an empty report
+                        section, an unparsed line, a crash, or more than
+                        1800 s
+=========  ===========  ========================================================
+
+``make flat-timing`` runs all four pairs even after a failure and exits with
+the highest status, so make reports ``Error 1`` for a timing miss and
+``Error 2`` for a broken run. Note that sta also exits with 1 on a Tcl error,
+so the driver takes a status only together with the verdict line that
+matches it.
+
+A driver whose net has no load, such as a dummy clock load of the tree, is
+counted in the report but needs no parasitics. Warnings while the SPEF files
+are read are counted and listed in the report without failing the run,
+because a net's missing instance pin leaves the net annotated.
+
+The SDC counts the port budgets from the mean clock arrival of every
+register. In the flat run that mean takes in the tiles' flip-flops and the
+SRAMs, which the top's sign-off leaves out as macros, so the budgets of the
+top's ports move by the difference. The report gives both means for each
+clock and the difference between them.
+
+Faults
+~~~~~~
+
+``make flat-timing-faults`` runs the check on broken inputs at
+``FLAT_FAULT_MODE`` and ``FLAT_FAULT_CORNER`` (``func`` and
+``slow_1p08V_125C``), in ``build/flat_timing/faults``. It passes only when
+every run ends with the verdict below, and with exit status 2 for an
+``ERROR``.
+
+==================  ====================================  ==============================================
+Fault               Input                                 Verdict
+==================  ====================================  ==============================================
+``missing_spef``    the tile's folder without parasitics  ``ERROR missing or empty file ...``
+``removed_net``     the tile's SPEF without its first     ``ERROR 4 loaded drivers without parasitics``
+                    loaded net
+``wrong_instance``  ``g_tile[4].u_tile`` in place of      ``ERROR tile instance g_tile[4].u_tile not found``
+                    ``g_tile[3].u_tile``
+``unmatched_name``  the SDC with a delay on a port that   ``ERROR 1 warnings while reading ...``
+                    does not exist
+``cut_boundary``    the SDC with a false path through     ``ERROR no constrained path across the boundary``
+                    every tile pin
+``timing_miss``     the SDC with 50 ns of setup           ``FAIL setup -49.620 ...``, exit status 1
+                    uncertainty
+==================  ====================================  ==============================================
+
+To try the check on one level alone, give ``none`` for the tile's folder and
+name the design, for example
+``scripts/flat_timing.sh --design stap_tile build/signoff/stap_tile none func
+slow_1p08V_125C``. The level is then timed with its own SDC, and its ports
+take the place of the tile pins in the rows above.
+
+Scan shift simulation
+---------------------
+
+The scan shift simulation checks that every chain of a final netlist shifts.
+``make scan-flush-stap_tile`` runs ``scripts/scan_flush.py`` on
+``build/stap_tile/6_final.v``, and ``make scan-flush-stap`` runs it on
+``build/stap/6_final.v`` together with the tile's netlist, because the top's
+netlist holds the four tiles as modules. The script first traces the chains
+in the netlist and then shifts a pattern through all of them at once in
+Icarus Verilog, in four states, with the kit's cell models and the functional
+models of the SRAMs.
+
+Chain trace
+~~~~~~~~~~~
+
+Each chain is followed from ``scan_in[k]`` through the scan flip-flops, from
+``Q`` to the next ``SCD``, until it reaches a ``scan_out`` bit. Buffers, delay
+cells, inverters and latches on the way are passed, and the inverters are
+counted. The clock pin of every flip-flop is followed back through buffers,
+inverters and clock gates to a port, and its ``SCE`` pin to ``scan_en``. The
+check fails on any of these findings before it simulates:
+
+==============  ===============================================================
+Finding         Fails when
+==============  ===============================================================
+broken          the output of a flip-flop reaches no scan input and no
+                ``scan_out`` bit
+fork            it reaches more than one
+wrong end       chain k ends at a ``scan_out`` bit other than k
+two chains      a flip-flop is reached a second time
+drivers         a net on a chain has more than one driver
+clocks          a chain holds flip-flops of more than one clock port or clock
+                polarity, or a clock comes from a cell or from a port that the
+                shift SDC does not clock
+enable          an ``SCE`` pin is not driven from ``scan_en`` through buffers
+cover           a scan flip-flop is on no chain
+==============  ===============================================================
+
+The shift order of each chain is written to ``chains.txt`` in the work folder,
+in the form of ``reports/scan_chains.txt`` of the flow, with the tile
+instance in front of the tile's flip-flops at the top.
+
+Flush
+~~~~~
+
+The testbench holds the pins that the shift SDC sets by case analysis
+(``scan_en`` and ``test_mode`` at 1) and both resets inactive, ties the other
+inputs low, and runs every clock of the shift SDC from one source at its
+period of 40 ns, so ``clk`` and ``axi_clk`` have aligned edges. Each chain
+gets a pattern of 0011 repeated past the longest chain, 64 random bits of its
+own and the marker 11101101. A bit is driven on ``scan_in[k]`` at a falling
+clock edge, and ``scan_out[k]`` must show it at the falling edge exactly L
+cycles later, where L is the traced length of chain k, inverted if the chain
+has an odd number of inverters. Every bit must match, and none may be X or Z.
+
+Icarus evaluates the kit's zero-delay flip-flops in an order in which a
+flip-flop's output can change before the same clock edge has reached a
+flip-flop behind more clock buffers. That flip-flop then takes the new bit,
+and the chain loses one. The script therefore writes a copy of the kit's cell
+models into its work folder, in which every flip-flop and data latch has a
+clock-to-output delay of ``SCAN_FLUSH_Q_DELAY``, 0.1 ns unless you give
+``--q-delay``. The clock gates keep zero delay.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+=====================  ==============================  ===========================
+Variable               Default                         Meaning
+=====================  ==============================  ===========================
+``SCAN_TILE_NETLIST``  ``build/stap_tile/6_final.v``   tile netlist, both targets
+``SCAN_TOP_NETLIST``   ``build/stap/6_final.v``        top netlist
+``SCAN_DIR``           ``build/scan``                  work folder, one
+                                                       subfolder a level
+=====================  ==============================  ===========================
+
+For example, to check a netlist of the placed tile, write it from the database
+with ``write_verilog`` in OpenROAD and run::
+
+    make scan-flush-stap_tile SCAN_TILE_NETLIST=/tmp/stap_tile_place.v SCAN_DIR=/tmp/scan
+
+The work folder holds the bench ``scan_flush_bench.v``, the patterns
+``patterns.mem``, the copied cell models, ``chains.txt``, ``compile.log`` and
+``simulate.log``. The script prints the chains as it traces them and the
+bench's progress, and ends with one line::
+
+    scan_flush stap_tile: PASS, 2 chains of lengths 1100 1101, 1176 bits each, 2279 cycles, simulated in 21 s (23 s)
+
+A missing netlist, SDC or tool, a line that cannot be parsed, a cell without a
+model, a compile error and a simulation that does not finish within four
+hours all fail the target. The check needs Icarus Verilog 13. Version 12
+leaves the delayed clock and data signals of the models' timing checks
+undriven, so every flip-flop stays unknown, and the script stops on its
+compile warning.
+
+The netlists written from the placed and clock tree databases gave these
+results, the top with the net fault below repaired in a copy. The top's
+run is 136,051 cells for 6,215 cycles.
+
+=========  ===================================================  ==========
+Level      Chain lengths                                        Time (s)
+=========  ===================================================  ==========
+tile       1,100 and 1,101                                      23 to 30
+top        1,100 and 1,101 in each tile, 3,069, 3,069 and 511   826 to 917
+=========  ===================================================  ==========
+
+Faults
+~~~~~~
+
+Each fault below was made in a copy of a netlist written from the placed
+database, and each made the check fail.
+
+===============================  ======================================================
+Fault                            Result
+===============================  ======================================================
+``SCD`` on an undriven net       ``chain 0: broken after u_rot.a_q[593]$_DFF_P_``, and
+                                 601 scan flip-flops on no chain
+``SCD`` of neighbours swapped    one flip-flop on no chain, and chain 1 of 1,100
+``SCE`` tied low                 ``scan enable of u_rot.p_q[255]$_DFF_P_ comes from
+                                 scan_fault_tie (sg13g2_tielo), not scan_en``
+``RESET_B`` tied low             592 of 1,176 bits of chain 0 wrong
+clock behind four buffers        586 of 1,176 bits of chain 1 wrong at
+                                 ``--q-delay 0``, and a pass at 0.1 ns
+tile 0's ``scan_out`` crossed    ``chain 0: ends at scan_out[1], not at scan_out[0]``
+one chain 8 flop on ``axi_clk``  ``chain 8: mixes clocks, 3068 on clk (...), 1 on
+                                 axi_clk (...)``
+===============================  ======================================================
+
+The first five faults are in the tile and the last two at the top.
+
+Netlists of the top written from the current databases fail on chain 8.
+Scan stitching disconnects ``scan_out[8]`` from its net and connects the port
+to the chain, but the old net keeps the name ``scan_out[8]``. That net is the
+tie-low of the RTL's constant outputs and holds tile 0's ``tile_id``, the
+SRAMs' BIST pins, ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``. The two nets are
+separate in the database, but ``write_verilog`` writes the old net under the
+port's name, so the netlist shorts the tie cell to the chain's output buffer.
+The trace stops on ``net s_axi_bresp[0] = s_axi_rresp[0] = scan_out[8] ...
+has 2 drivers``, and the flush alone gives X on 1,577 of 3,144 bits of chain
+8, once for every 1 that the chain shifts out against the tie.
+
+Limits
+~~~~~~
+
+The simulation has zero delay apart from the clock-to-output delay, so it
+shows the chains' connections and not their timing, which the shift SDC
+covers. The clock trees of the runs above are those of the clock tree
+databases, not of the routed design. Capture, the functional path through
+``D``, is not simulated. Four clock buffers in front of one flip-flop lost
+bits at zero delay, but the clock tree netlists above passed at zero delay as
+well.

@@ -1,5 +1,5 @@
 # Rotation tile
-include = "signoff/stap_tile.limits.toml"
+include = ["signoff/stap_tile.limits.toml", "signoff/stap_tile.power.toml"]
 design = "designs/stap_tile.json"
 
 [[mode]]

@@ -1,7 +1,7 @@
 # Metal fill, extraction and final views
 
 source flow/lib/common.tcl
-open_stage 5_route
+open_stage 5_3_eco
 set_block_layers
 
 # fill metal to the density rules
@@ -19,5 +19,6 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_antennanp} $buil
 # own corners from the GDS's database.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
 report_clock_arrivals final
 report_stage final

@@ -1,0 +1,73 @@
+# Timing repair on the routed database
+
+source flow/lib/common.tcl
+open_stage 5_2_route
+set_block_layers
+set block [ord::get_db_block]
+
+# time with the parasitics extracted after the route
+read_spef $build_dir/5_2_route.spef
+
+# note every cell's place and master
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# repair hold, then setup, with the fillers out of the rows
+# The margin is below the earlier stages' 0.08 ns, since the parasitics are
+# now extracted.
+set eco_hold_margin 0.05
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+detailed_placement
+global_connect
+
+# free the wires of every net whose cells were added, moved or resized
+set nets {}
+foreach inst [$block getInsts] {
+  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+puts "\[flow\] rerouting [dict size $nets] nets"
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# fill the rows again and route
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+check_legal_placement
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# repair antennas on the rerouted nets
+for {set round 1} {$round <= 3 && [check_antennas -report_file $report_dir/eco_antennas.txt] > 0} {incr round} {
+  puts "\[flow\] antenna repair round $round"
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
+  check_legal_placement
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $report_dir/eco_antennas.txt
+
+# check and save
+check_supplies
+save_stage 5_3_eco
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco.spef
+read_spef $build_dir/5_3_eco.spef
+report_stage eco
