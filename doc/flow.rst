@@ -670,8 +670,8 @@ Continuous integration
 the machine's own tools are on ``PATH``, makes the build folder (or the
 folder that its link names) and runs ``make ci``. ``make ci`` runs the steps
 below in order, each even when an earlier one has failed, prints
-``ci: [N/16] STEP`` before each step and ``ci: [N/16] STEP passed in S s``
-after it, and ends with a line such as ``ci: 16 of 16 steps passed, 585 s``.
+``ci: [N/18] STEP`` before each step and ``ci: [N/18] STEP passed in S s``
+after it, and ends with a line such as ``ci: 18 of 18 steps passed, 640 s``.
 It exits with status 2 when a step fails, and ``.ci/run`` then prints
 ``ci: FAILED``. ``make ci CI_PLACE_TOP=0`` leaves out the last three steps.
 
@@ -685,17 +685,19 @@ Step  Target                         What it checks                             
 4     ``quick-stap_tile``            lock, design and bench of the tile              38
 5     ``quick-stap``                 lock, design and bench of the top               39
 6     ``mutants-stap``               the top's mutants                               452
-7     ``stap_tile-place``            the tile's flow through placement               56
-8     ``check-floorplan-stap_tile``  the tile's floorplan and scan targets           2
-9     ``early-stap_tile``            early sign-off on the tile's ``4_place.odb``    18
-10    ``check-faults-stap_tile``     the stage checks on broken tile databases       12
-11    ``stap-synth``                 the tile's views and the top's synthesis        65
-12    ``early-synth-stap``           early sign-off on the top's ``1_synth.v``       49
-13    ``check-faults-stap``          the top's floorplan and power grid, and the     24
+7     ``coverage-stap``              line and branch coverage of the bench           50
+8     ``xprop``                      the four-state simulation                       5
+9     ``stap_tile-place``            the tile's flow through placement               56
+10    ``check-floorplan-stap_tile``  the tile's floorplan and scan targets           2
+11    ``early-stap_tile``            early sign-off on the tile's ``4_place.odb``    18
+12    ``check-faults-stap_tile``     the stage checks on broken tile databases       12
+13    ``stap-synth``                 the tile's views and the top's synthesis        65
+14    ``early-synth-stap``           early sign-off on the top's ``1_synth.v``       49
+15    ``check-faults-stap``          the top's floorplan and power grid, and the     24
                                      stage checks on broken copies
-14    ``stap-place``                 the top's flow through placement                248
-15    ``check-floorplan-stap``       the top's floorplan and scan targets            9
-16    ``early-stap``                 early sign-off on the top's ``4_place.odb``     53
+16    ``stap-place``                 the top's flow through placement                248
+17    ``check-floorplan-stap``       the top's floorplan and scan targets            9
+18    ``early-stap``                 early sign-off on the top's ``4_place.odb``     53
 ====  =============================  ==============================================  ==========
 
 The times are those of a run at ``THREADS=4`` with every stage out of date,

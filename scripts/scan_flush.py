@@ -784,7 +784,7 @@ def flush(args, start):
     primitives = library / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v"
     macro_dir = library / "sg13g2_sram" / "verilog"
     sdc = args.sdc or ROOT / "constraints" / f"{level}_shift.sdc"
-    work = args.work or ROOT / "build" / "scan" / level
+    work = (args.work or ROOT / "build" / "scan" / level).resolve()
     for path in [*args.netlists, sdc, cell_models, primitives]:
         if not path.is_file():
             raise Failure(f"{path} is missing")
