@@ -74,7 +74,8 @@ First review
        150 um between the southern macros.
      - First top placement: global route with no overflow on any layer,
        gaps and channel included. Floorplan check of the top: see the run
-       records.
+       records. The top with its clock tree routed globally with no overflow
+       and in detail with no marker (run r05).
    * - R8
      - medium
      - A row-to-row time of 24 makes rows 0 and 3 collide in the boundary
@@ -94,9 +95,12 @@ First review
        and mask inputs, and a register beside the macro gives about 0.37 ns.
      - Hold is met at both corners, the SRAM clock pins are clocked about
        0.7 ns early, and delay cells cover the rest.
-     - Open: needs the clock tree and routing. At the first placement the
-       registers beside the SRAMs miss the slow-corner hold by up to
-       0.56 ns with ideal clocks.
+     - The tree clocks every SRAM 0.70 ns before the top's registers at the
+       slow corner (run r05). With extracted wires the routed top missed
+       hold by 0.35 ns (slow) and 0.31 ns (fast), mostly at the SRAM
+       inputs, and one ECO round left -0.038 ns (slow) and +0.009 ns (fast)
+       in the flow's timing. Sign-off's hold on the top is open until its
+       whole run.
 
 Second review
 -------------

@@ -3,9 +3,12 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is the worst
 setup slack at slow_1p08V_125C with 5% OCV and 0.26 ns uncertainty, with
-ideal clocks. Hold is the worst at fast_1p32V_m40C with ideal clocks, so it
-says little before the clock tree. Area is the placed cell area. No run has
-reached detailed routing, so there is no DRC count yet.
+ideal clocks before the clock tree and propagated clocks after it. Hold is
+the worst at fast_1p32V_m40C, so it says little before the clock tree. The
+flow's rows use estimated wires up to global route and the kit's nominal
+extraction after detailed route. Rows marked sign-off are from the whole
+sign-off run, with its own extraction at each corner. Area is the cell area
+without fill. DRC is the router's marker count.
 
 ======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
 Record  Level        Commit     Stage            WNS (ns)  TNS (ns)    Hold (ns)  Overflow  DRC  Area (um2)
@@ -19,6 +22,10 @@ r03     stap         1c025d8    global route     -2.079    -595        -0.22    
 r03     stap         6605e95    placement        -1.117    -5.35       -0.232     --        --   --
 r03     stap         c43b9d5    placement        -0.087    -0.37       -0.233     --        --   876,450
 r03     stap         c43b9d5    global route     -0.468    -26.38      -0.227     0         --   876,450
+r04     stap_tile    24dc1bb    clock tree       +0.318    0           +0.071     --        --   331,569
+r04     stap_tile    24dc1bb    global route     +0.035    0           +0.080     0         --   --
+r04     stap_tile    bb5a76c    ECO, extracted   +0.158    0           +0.056     0         0    332,580
+r04     stap_tile    bb5a76c    sign-off         -0.379    -2.53       +0.051     --        0    332,580
 ======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
 
 Records:
@@ -29,3 +36,7 @@ Records:
   path
 - ``r03_top_placement.rst``: the top's floorplan, placement, global route and
   the three RTL fixes they called for
+- ``r04_tile_route.rst``: the tile's clock tree, route, ECO, GDS and whole
+  sign-off run
+- ``r05_top_route.rst``: the top's clock tree with its early SRAM and tile
+  trees, route and timing ECO

@@ -13,30 +13,34 @@ loading, the steering vector and the block and guard sizes.
 ![Top level after placement](runs/img/top_place.png)
 
 The picture shows the top after placement, with the SRAMs in grey, the four
-tiles along the south edge and the top's cells coloured by unit.
+tiles along the south edge and the top's cells coloured by unit. The routed
+tile is in `runs/img/tile_final.png`.
 
 ## Status
 
-The design is not signed off. The RTL, the model and the bench are complete
-at full size, and both levels are placed. Clock trees, routing, GDS and the
-whole sign-off run come next. Figures below are from commit c43b9d5
-and the run records under `runs/`.
+The design is not signed off. Both levels are routed. The tile has its GDS
+and a whole sign-off run in which every check passes but setup at the slow
+corner. The top is routed with 0 router markers and has had one timing ECO;
+its GDS and whole sign-off run are recorded in `runs/` when they exist. The
+RTL is not frozen yet. Figures below are from commit bb5a76c and the run
+records under `runs/`.
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | +0.433 ns tile, -0.087 ns top at placement (-0.447 and -0.468 at global route) | r02, r03 |
-| Hold at slow and fast | met | open: no clock tree yet | |
-| AXI4-Lite clock | 17.36 ns | constrained, timed at placement with the top | r03 |
-| Scan shift | 40 ns | constrained; chains stitched at placement | r02, r03 |
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile -0.379 ns at sign-off (+0.158 ns with the flow's nominal extraction); top -0.077 ns after its ECO (flow) | r04, r05 |
+| Hold at slow and fast | met | tile +0.051 ns at sign-off; top -0.038 ns slow and +0.009 ns fast after its ECO (flow) | r04, r05 |
+| AXI4-Lite clock | 17.36 ns | balanced to `clk` at the tree, timed with the top | r05 |
+| Scan shift | 40 ns | tile chains flushed on the final netlist; the top's open | r04 |
 | Snapshot interval | 18 cycles | 18.00 | bench `workload` |
 | Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,058 | bench `workload`, `small_blocks` |
 | R element loop | at most 18 cycles | 10 (generator), held by an assertion | schedule test |
 | Utilization at the floorplan | 62% tile, 56% top | 62.4%, 55.3% | r02, r03 |
 | Channels between tiles | at most 20 um | 19.68 um | r03 |
 | Size | 84,000 placed cells | 136,131 placed (miss, see r01) | r01 |
-| Static IR drop | 3% over both levels | open: needs routing | |
+| Static IR drop | 3% over both levels | tile 0.09% at its TopMetal1 feed points; the top open | r04 |
+| Power of the tile | | 27.2 mW at typical in the bench workload | r04 |
 | Bit-exact outputs | against the model | every output of ten bench runs | bench |
-| Global-route overflow at the SRAM gaps | none | 0 on every layer | r03 |
+| Global-route overflow at the SRAM gaps | none | 0 on every layer | r03, r05 |
 
 ## Using it
 
@@ -51,10 +55,14 @@ The test command is
     make ci
 
 which `.ci/run` calls. It checks the sign-off lock and the design files,
-runs the model tests, the bench at both levels and the mutants, takes the
-tile through placement with an early sign-off run and the floorplan check,
-and synthesizes the top for its early sign-off run. `doc/flow.rst` lists
-every target, such as `make stap_tile-place` and `make stap-place`.
+runs the model tests, the bench at both levels, the mutants, coverage and the
+four-state simulation, takes the tile through placement with an early
+sign-off run and the floorplan check, and takes the top through placement for
+its early sign-off run. `make signoff` rebuilds every level to GDS, runs the
+whole sign-off on each and the project's own checks (scan shift, four-state
+simulation and flat timing). It takes hours and runs outside CI.
+`doc/flow.rst` lists every target, such as `make stap_tile-gds` and
+`make stap-gds`.
 
 ## Documents
 
@@ -70,6 +78,8 @@ every target, such as `make stap_tile-place` and `make stap-place`.
 ## Open items
 
 Open sign-off items stand in `signoff/pending` with their reasons. The main
-ones are the clock trees, routing, GDS and the checks that need them, the
-size against the planned 84,000 cells, and the strong-clutter suppression
-of the 18-bit truncating CORDIC (listed in `tests/model/misses.txt`).
+ones are the tile's setup at sign-off's max-RC extraction, the top's GDS and
+whole sign-off run, flat timing across the tile boundary, the scan flush of
+the top's final netlist, the RTL freeze, the size against the planned 84,000
+cells, and the strong-clutter suppression of the 18-bit truncating CORDIC
+(listed in `tests/model/misses.txt`).
