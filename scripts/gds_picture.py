@@ -24,8 +24,10 @@ def main():
     view.set_config("grid-visible", "false")
 
     # keep the aspect of the die
-    box = view.box()
+    box = view.active_cellview().cell.dbbox()
     height = max(1, round(size * box.height() / box.width()))
+    view.resize(size, height)
+    view.zoom_box(box)
     view.save_image(png_path, size, height)
     print(f"gds_picture: wrote {png_path} ({size} x {height})")
 

@@ -10,11 +10,11 @@ in four identical hardened tiles, `stap_tile`, beside the top's boundary unit,
 and the R factors drain into two 256x48 SRAMs. AXI4-Lite at 57.6 MHz sets the
 loading, the steering vector and the block and guard sizes.
 
-![Top level after placement](runs/img/top_place.png)
+![Top level GDS](runs/img/top_final.png)
 
-The picture shows the top after placement, with the SRAMs in grey, the four
-tiles along the south edge and the top's cells coloured by unit. The routed
-tile is in `runs/img/tile_final.png`.
+The picture shows the top's GDS after routing, with the eight echo SRAMs in
+two rows along the north edge, the two R banks east and the four tiles along
+the south edge. The routed tile is in `runs/img/tile_final.png`.
 
 ## Status
 
