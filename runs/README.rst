@@ -26,6 +26,10 @@ r04     stap_tile    24dc1bb    clock tree       +0.318    0           +0.071   
 r04     stap_tile    24dc1bb    global route     +0.035    0           +0.080     0         --   --
 r04     stap_tile    bb5a76c    ECO, extracted   +0.158    0           +0.056     0         0    332,580
 r04     stap_tile    bb5a76c    sign-off         -0.379    -2.53       +0.051     --        0    332,580
+r05     stap         24dc1bb    clock tree       +0.054    0           +0.060     --        --   927,710
+r05     stap         24dc1bb    global route     +0.007    0           +0.055     0         --   --
+r05     stap         24dc1bb    route, RC        -0.358    -6.35       -0.314     0         0    --
+r05     stap         bb5a76c    ECO, extracted   -0.077    -0.44       +0.008     0         0    --
 ======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
 
 Records:

@@ -53,11 +53,15 @@ from = ["axi_rst_n"]
 modes = ["func"]
 reason = "outside pin, asynchronous to axi_clk, through the two-flop synchronizer of rst_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes both reset pins around their synchronizers, and the tester drives them in step with the shift clock"
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32 bits wide at word addresses, so the byte offset within a word is ignored"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
