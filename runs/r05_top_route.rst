@@ -86,10 +86,38 @@ routed, extracted          -0.358      -6.35       -0.349      -0.314
 after the ECO (first run)  -0.077      -0.28       -0.038      +0.009
 =========================  ==========  ==========  ==========  ==========
 
+Sign-off
+--------
+
+The GDS merged cleanly, and the scan flush of the final netlists passed on
+all eleven chains (1,100 and 1,101 flops in each tile's pair, 3,069, 3,069
+and 511 in the top's own). The whole sign-off run (``signoff run -j 11``)
+passed bench, gatesim, equiv, coverage, mutants, placement, grid, routing,
+power, IR drop and macros. Its open items, each now a row of the pending
+list::
+
+    setup/func/slow_1p08V_125C: -0.69502 ns, dp_k[1]/Q to sv_a[27]/D; 103 of 14822 endpoints miss
+    hold/func/slow_1p08V_125C: -0.002779 ns, echo_din[384]/Q to g_echo[1].u_sram.u_macro/A_DIN[32]
+    hold/shift/fast_1p32V_m40C: -0.060346 ns, axi_rst_n to u_axi_rst_sync.meta/D
+    slew/func/slow_1p08V_125C: 49 pins over; worst g_echo[6].u_sram.u_macro/A_CLK 1.133 ns (at most 0.5952)
+    capacitance/func/slow_1p08V_125C: 52 pins over; worst u_feeder.capture[0][57]/Q 415.9 fF (at most 300)
+    nets: 1 nets break an antenna rule: net23558 on Metal2 (ratio 316.52, at most 200.00)
+    registers: 1048 of 6617 registers' next states differ from the RTL: train_x[0], ...
+
+Setup at sign-off is 0.62 ns worse than the flow's nominal extraction gave,
+in the solver rather than at the SRAMs, so the next ECO round must time with
+sign-off's own parasitics at each corner. The SRAM clock pins have slow slews
+because their trees were not repaired after the delay cells went in, and the
+ECO repaired slew before it added hold buffers in front of the SRAM inputs.
+The RTL comparison disagrees with equiv and with gatesim's bit-exact bench on
+the same netlist, so its register matching is suspected and is still to be
+examined. Three items failed on the configuration alone (constant response
+bit 0, unread byte-offset address bits, and a shift-mode reset crossing that
+the shift SDC times as synchronous), which is now corrected.
+
 Not run or not checked
 ----------------------
 
-The top's GDS and its whole sign-off run follow in this record when they
-exist. The top's scan chains were flushed on its placed and clock-tree
-netlists, not on its final one. No flat timing across the tile boundary has
-been run.
+DRC and LVS of the top had not finished when this record was written. No
+flat timing across the tile boundary has been run, and the top's figures
+here come from a build that ``make`` does not repeat exactly (see above).

@@ -18,27 +18,28 @@ the south edge. The routed tile is in `runs/img/tile_final.png`.
 
 ## Status
 
-The design is not signed off. Both levels are routed. The tile has its GDS
-and a whole sign-off run in which every check passes but setup at the slow
-corner. The top is routed with 0 router markers and has had one timing ECO;
-its GDS and whole sign-off run are recorded in `runs/` when they exist. The
-RTL is not frozen yet. Figures below are from commit bb5a76c and the run
-records under `runs/`.
+The design is not signed off. Both levels are routed and have their GDS. The
+tile's whole sign-off run is OPEN with every check passed but setup at the
+slow corner. The top's first whole run passes the bench, gate simulation,
+equivalence, routing, power and IR drop, and leaves setup, slew and
+capacitance, one antenna net and the RTL comparison open, with DRC and LVS
+still to finish (run r05). The RTL is not frozen yet. Figures below are from
+commits bb5a76c to f3fef14 and the run records under `runs/`.
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile -0.379 ns at sign-off (+0.158 ns with the flow's nominal extraction); top -0.077 ns after its ECO (flow) | r04, r05 |
-| Hold at slow and fast | met | tile +0.051 ns at sign-off; top -0.038 ns slow and +0.009 ns fast after its ECO (flow) | r04, r05 |
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile -0.379 ns, top -0.695 ns at sign-off (+0.158 and -0.077 ns with the flow's nominal extraction) | r04, r05 |
+| Hold at slow and fast | met | tile +0.051 ns; top -0.003 ns in func and -0.060 ns in shift, at sign-off | r04, r05 |
 | AXI4-Lite clock | 17.36 ns | balanced to `clk` at the tree, timed with the top | r05 |
-| Scan shift | 40 ns | tile chains flushed on the final netlist; the top's open | r04 |
+| Scan shift | 40 ns | all eleven chains flushed on the final netlists | r04, r05 |
 | Snapshot interval | 18 cycles | 18.00 | bench `workload` |
 | Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,058 | bench `workload`, `small_blocks` |
 | R element loop | at most 18 cycles | 10 (generator), held by an assertion | schedule test |
 | Utilization at the floorplan | 62% tile, 56% top | 62.4%, 55.3% | r02, r03 |
 | Channels between tiles | at most 20 um | 19.68 um | r03 |
 | Size | 84,000 placed cells | 136,131 placed (miss, see r01) | r01 |
-| Static IR drop | 3% over both levels | tile 0.09% at its TopMetal1 feed points; the top open | r04 |
-| Power of the tile | | 27.2 mW at typical in the bench workload | r04 |
+| Static IR drop | 3% over both levels | tile 0.09% at its TopMetal1 feed points; top 0.10% on VDD, fed over all its TopMetal1 pins | r04, r05 |
+| Power at typical in the bench workload | | tile 27.2 mW; top 175 mW with its four tiles | r04, r05 |
 | Bit-exact outputs | against the model | every output of ten bench runs | bench |
 | Global-route overflow at the SRAM gaps | none | 0 on every layer | r03, r05 |
 
