@@ -170,7 +170,7 @@ Metal1 rules beside some cells once routed), routes in detail and repairs
 antennas in up to three rounds, each with the fillers taken out, new diodes
 placed, the rows filled again and the design rerouted. The final stage adds
 metal fill to the kit's density rules, writes ``6_final.odb``, its DEF, a
-netlist without fill and diodes, and parasitics extracted with the kit's
+netlist without fill cells, and parasitics extracted with the kit's
 nominal rules in ``6_final.spef``. ``scripts/write_gds.sh`` merges the DEF with
 the cells' GDS in KLayout, and fails on a missing view, an empty cell or a lost
 via.
@@ -898,9 +898,9 @@ first. Setup includes recovery, and hold includes removal.
 Verdicts
 ~~~~~~~~
 
-Each pair ends with a line such as::
+Each pair ends with a line in this form, slacks in ns::
 
-    flat_timing func slow_1p08V_125C: PASS setup 0.120 hold 0.085, boundary setup 2.434 hold 0.443, violating endpoints setup 0 hold 0
+    flat_timing MODE CORNER: VERDICT setup S hold S, boundary setup S hold S, violating endpoints setup N hold N
 
 =========  ===========  ========================================================
 Verdict    Exit status  When
@@ -923,8 +923,11 @@ matches it.
 
 A driver whose net has no load, such as a dummy clock load of the tree, is
 counted in the report but needs no parasitics. Warnings while the SPEF files
-are read are counted and listed in the report without failing the run,
-because a net's missing instance pin leaves the net annotated.
+are read are counted and listed in the report without failing the run. Note
+that the netlist must hold every cell that its SPEF names. The extraction
+keeps the antenna diodes as nodes of each net, so a netlist written without
+them, such as the flow's ``6_final.v``, splits those nets' RC networks, and
+the run stops on the partly annotated drivers.
 
 The SDC counts the port budgets from the mean clock arrival of every
 register. In the flat run that mean takes in the tiles' flip-flops and the
@@ -953,7 +956,7 @@ Fault               Input                                 Verdict
                     does not exist
 ``cut_boundary``    the SDC with a false path through     ``ERROR no constrained path across the boundary``
                     every tile pin
-``timing_miss``     the SDC with 50 ns of setup           ``FAIL setup -49.620 ...``, exit status 1
+``timing_miss``     the SDC with 50 ns of setup           ``FAIL setup -50...``, exit status 1
                     uncertainty
 ==================  ====================================  ==============================================
 

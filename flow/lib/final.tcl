@@ -12,7 +12,7 @@ check_supplies
 # save the database, the DEF for the GDS and the netlist
 save_stage 6_final
 write_def $build_dir/6_final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_antennanp} $build_dir/6_final.v
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build_dir/6_final.v
 
 # extract and report
 # The kit's extraction rules hold one nominal corner. Sign-off extracts its
