@@ -118,6 +118,10 @@ the shift SDC times as synchronous), which is now corrected.
 Not run or not checked
 ----------------------
 
-DRC and LVS of the top had not finished when this record was written. No
-flat timing across the tile boundary has been run, and the top's figures
-here come from a build that ``make`` does not repeat exactly (see above).
+LVS of the top passed. DRC had not finished when this record was written.
+Flat timing of both levels' sign-off outputs (``make flat-timing``) finds
+every path across the tile boundary met, at worst +1.872 ns setup
+(``g_tile[3].u_tile/sd_data[32]`` to ``u_boundary.in_q[32]``) and +0.103 ns
+hold at fast (``g_tile[2].u_tile/dr_data[31]`` to ``u_r_drain.in_data[103]``),
+and repeats the top's own misses. The top's figures here come from a build
+that ``make`` does not repeat exactly (see above).

@@ -40,6 +40,7 @@ commits bb5a76c to f3fef14 and the run records under `runs/`.
 | Size | 84,000 placed cells | 136,131 placed (miss, see r01) | r01 |
 | Static IR drop | 3% over both levels | tile 0.09% at its TopMetal1 feed points; top 0.10% on VDD, fed over all its TopMetal1 pins | r04, r05 |
 | Power at typical in the bench workload | | tile 27.2 mW; top 175 mW with its four tiles | r04, r05 |
+| Paths across the tile boundary, flat | met | setup +1.872 ns, hold +0.103 ns (`make flat-timing`) | r05 |
 | Bit-exact outputs | against the model | every output of ten bench runs | bench |
 | Global-route overflow at the SRAM gaps | none | 0 on every layer | r03, r05 |
 
@@ -79,8 +80,8 @@ simulation and flat timing). It takes hours and runs outside CI.
 ## Open items
 
 Open sign-off items stand in `signoff/pending` with their reasons. The main
-ones are the tile's setup at sign-off's max-RC extraction, the top's GDS and
-whole sign-off run, flat timing across the tile boundary, the scan flush of
-the top's final netlist, the RTL freeze, the size against the planned 84,000
-cells, and the strong-clutter suppression of the 18-bit truncating CORDIC
-(listed in `tests/model/misses.txt`).
+ones are setup at sign-off's max-RC extraction at both levels, slew and
+capacitance at the top's SRAM pins, the top's RTL comparison and DRC, a
+`make signoff` run from a clean checkout, the RTL freeze, the size against
+the planned 84,000 cells, and the strong-clutter suppression of the 18-bit
+truncating CORDIC (listed in `tests/model/misses.txt`).
