@@ -99,8 +99,9 @@ First review
        slow corner (run r05). With extracted wires the routed top missed
        hold by 0.35 ns (slow) and 0.31 ns (fast), mostly at the SRAM
        inputs, and one ECO round left -0.038 ns (slow) and +0.009 ns (fast)
-       in the flow's timing. Sign-off's hold on the top is open until its
-       whole run.
+       in the flow's timing. The top's first whole sign-off run misses hold
+       by 0.003 ns at slow on one SRAM data input and meets it at fast
+       (+0.036 ns).
 
 Second review
 -------------
@@ -130,7 +131,9 @@ Second review
      - The chip must keep the pin skew within 0.15 ns, and the constraints
        add it to the uncertainty of the paths between the clocks.
      - The constraints add the skew to the inter-clock uncertainty (0.41 ns
-       setup, 0.20 ns hold). Sign-off timing is open until routing.
+       setup, 0.20 ns hold). The routed top's first whole sign-off run
+       times the paths between the clocks with it, and none of them misses
+       in functional mode (run r05).
    * - S3
      - medium
      - After ``rst_n`` alone the core kept running on reset values of its
