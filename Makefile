@@ -7,6 +7,8 @@ KIT_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
   $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/tapcell.tcl /opt/signoff/sdc.tcl
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# the extracted parasitics of a stage, one SPEF a corner
+corner_spefs = $(foreach corner,$(VIEW_CORNERS),build/$(1)/$(2).$(corner).spef)
 
 # tools
 # Every OpenROAD run takes THREADS threads, or THREADS_B for block B, since
@@ -98,17 +100,17 @@ $(1)-route: $(1)-groute
 	  -- $$(OPENROAD_$(1)) flow/lib/route.tcl
 
 $(1)-route-fix: $(1)-route
-	@$$(call STAGE,$(1),route_fix) --outputs build/$(1)/5_2_route.odb build/$(1)/5_2_route.spef \
+	@$$(call STAGE,$(1),route_fix) --outputs build/$(1)/5_2_route.odb $$(call corner_spefs,$(1),5_2_route) \
 	  --inputs build/$(1)/5_route.odb build/$(1)/reports/route_drc.rpt flow/lib/route_fix.tcl $(LIB_TCL) $(KIT_FILES) \
 	  -- $$(OPENROAD_$(1)) flow/lib/route_fix.tcl
 
 $(1)-eco: $(1)-route-fix
 	@$$(call STAGE,$(1),eco) --outputs build/$(1)/5_3_eco.odb \
-	  --inputs build/$(1)/5_2_route.odb build/$(1)/5_2_route.spef flow/lib/eco.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --inputs build/$(1)/5_2_route.odb $$(call corner_spefs,$(1),5_2_route) flow/lib/eco.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $$(OPENROAD_$(1)) flow/lib/eco.tcl
 
 $(1)-final: $(1)-eco
-	@$$(call STAGE,$(1),final) --outputs build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v \
+	@$$(call STAGE,$(1),final) --outputs build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v $$(call corner_spefs,$(1),6_final) \
 	  --inputs build/$(1)/5_3_eco.odb flow/lib/final.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/fill.json $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $$(OPENROAD_$(1)) flow/lib/final.tcl
 
@@ -124,7 +126,7 @@ $(1)-views: $(1)-place
 	  -- env VIEW_DB=$$$$db $$(OPENROAD_$(1)) flow/lib/abstract.tcl && \
 	for corner in $(VIEW_CORNERS); do \
 	  $$(call STAGE,$(1),views_$$$$corner) --outputs build/$(1)/$(1)_$$$${corner%%_*}.lib build/$(1)/$(1)_$$$${corner%%_*}.latency \
-	    --inputs $$$$db $$$$(ls $$$${db%.odb}.spef 2>/dev/null) flow/lib/views.tcl $(LIB_TCL) $(PLATFORM_DIR)/lib/sg13g2_stdcell_$$$$corner.lib \
+	    --inputs $$$$db $$$$(ls $$$${db%.odb}.$$$$corner.spef 2>/dev/null) flow/lib/views.tcl $(LIB_TCL) $(PLATFORM_DIR)/lib/sg13g2_stdcell_$$$$corner.lib \
 	    -- env VIEW_DB=$$$$db VIEW_CORNER=$$$$corner $$(OPENROAD_$(1)) flow/lib/views.tcl || exit 1; \
 	done
 

@@ -76,18 +76,21 @@ set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[10]}]
 
 # The reset pins are asynchronous and reach only the first stage of their own synchronizer.
 # Bound the wire to that stage by one clk period and drop the hold check, which has no meaning for an asynchronous input.
+# The flow keeps the hold check with the zero input delay below: scan shift drives the resets in step with the
+# shift clock and checks their hold, which the flow can repair only in this mode's file.
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 # axi_rst_n takes the same bound, the longest that the limits allow, into the axi_clk synchronizer.
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports axi_rst_n]
-set_false_path -hold -from [get_ports axi_rst_n]
+if {![info exists ::flow_context]} {
+    set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+}
 
 # test pins and resets in the flow
 # With the test pins free, the flow times them like the scan inputs, so that
 # repair builds their trees and fixes hold on the shift paths. They change
 # only between shift and capture at the 40 ns shift clock, so their paths get
 # four cycles of clk. The resets get a zero input delay, which leaves their
-# bound as above and only tells check_setup that they are meant.
+# setup bound as above and gives them the hold check of scan shift.
 if {[info exists ::flow_context]} {
     set test_pins [get_ports {scan_en test_mode}]
     set_input_delay {*}$clk_outside -max 2.17 $test_pins

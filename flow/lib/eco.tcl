@@ -5,8 +5,8 @@ open_stage 5_2_route
 set_block_layers
 set block [ord::get_db_block]
 
-# time with the parasitics extracted after the route
-read_spef $build_dir/5_2_route.spef
+# time with the parasitics extracted after the route, at each corner
+read_corner_spefs 5_2_route
 
 # note every cell's place and master
 set before {}
@@ -14,15 +14,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-# repair hold, then setup, with the fillers out of the rows
-# The margin is below the earlier stages' 0.08 ns, since the parasitics are
-# now extracted.
+# repair slew and load, setup, hold, and slew and load again, with the
+# fillers out of the rows
+# The margins are below the earlier stages', since the parasitics are now
+# extracted at each corner as sign-off extracts them. Hold comes after setup,
+# so that setup repair can't undo it, and the last repair_design sizes the
+# delay cells that hold repair puts before long wires (slews of 1.12 ns at
+# SRAM data pins in run r05, where repair_design came first).
 set eco_hold_margin 0.05
+set eco_setup_margin 0.02
 remove_fillers
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+repair_design
 detailed_placement
 global_connect
 
@@ -53,7 +59,8 @@ check_legal_placement
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # repair antennas on the rerouted nets
-for {set round 1} {$round <= 3 && [check_antennas -report_file $report_dir/eco_antennas.txt] > 0} {incr round} {
+# Three rounds left one net of the top over the ratio in run r05.
+for {set round 1} {$round <= 5 && [check_antennas -report_file $report_dir/eco_antennas.txt] > 0} {incr round} {
   puts "\[flow\] antenna repair round $round"
   remove_fillers
   repair_antennas sg13g2_antennanp -ratio_margin 10
@@ -67,7 +74,5 @@ check_antennas -report_file $report_dir/eco_antennas.txt
 # check and save
 check_supplies
 save_stage 5_3_eco
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.spef
-read_spef $build_dir/5_3_eco.spef
+extract_corners 5_3_eco
 report_stage eco

@@ -15,10 +15,8 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build_dir/6_final.v
 
 # extract and report
-# The kit's extraction rules hold one nominal corner. Sign-off extracts its
-# own corners from the GDS's database.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+# The kit's extraction rules hold one nominal corner, which each corner's copy
+# scales as sign-off does.
+extract_corners 6_final
 report_clock_arrivals final
 report_stage final

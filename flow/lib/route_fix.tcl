@@ -70,7 +70,5 @@ save_stage 5_2_route
 # extract for the timing repair
 # Extraction drops the router's patches from the wires in memory, so it comes
 # after the database is saved, and the repair session reads the SPEF.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_route.spef
-read_spef $build_dir/5_2_route.spef
+extract_corners 5_2_route
 report_stage route_fix

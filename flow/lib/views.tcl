@@ -16,9 +16,12 @@ if {$::clock_tree_built} {
 }
 
 # take the extracted parasitics where the block is routed
-set spef [file rootname $::env(VIEW_DB)].spef
+# A routed database without its corner's SPEF stops the session.
+set spef [file rootname $::env(VIEW_DB)].$corner.spef
 if {[file exists $spef]} {
   read_spef $spef
+} elseif {[regexp {[56]_[^/]*\.odb$} $::env(VIEW_DB)]} {
+  error "routed database $::env(VIEW_DB) without its SPEF $spef"
 } else {
   estimate_parasitics -placement
 }
