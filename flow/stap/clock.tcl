@@ -80,33 +80,58 @@ proc delay_net {net master_name} {
   }
   [$cell findITerm A] connect $net
   [$cell findITerm X] connect $delayed
-  return $delayed
+  return $cell
 }
 
 # delay a net's loads until a measure reaches its target
+# Each new delay cell starts as the longest and steps down through shorter
+# ones while the arrival overshoots the target.
 proc delay_until {label net measure target} {
   global early_tolerance_ns
   set arrival [{*}$measure]
   set added 0
   while {$arrival < $target - $early_tolerance_ns} {
-    set gap [expr {$target - $arrival}]
-    if {$gap > 0.45} {
-      set master sg13g2_dlygate4sd3_1
-    } elseif {$gap > 0.2} {
-      set master sg13g2_dlygate4sd1_1
-    } else {
-      set master sg13g2_buf_2
-    }
-    set net [delay_net $net $master]
+    set cell [delay_net $net sg13g2_dlygate4sd3_1]
+    set net [[$cell findITerm X] getNet]
     incr added
     if {$added > 40} {
       error "$label: no convergence towards [format %.3f $target] ns"
     }
     global_connect
-    estimate_parasitics -placement
-    set arrival [{*}$measure]
+    foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set arrival [{*}$measure]
+      if {$arrival <= $target + $early_tolerance_ns} break
+    }
   }
   puts [format "\[flow\] %s: %d delay cells, mean arrival %.3f ns, target %.3f ns" $label $added $arrival $target]
+}
+
+# drive each SRAM clock pin from a buffer of its own
+# The tree builder ends the SRAM tree on two leaves of five SRAMs each, whose
+# long wires gave slews up to 1.13 ns at A_CLK against the SRAMs' 0.60 ns
+# limit (run r05). The buffer sits just outside the SRAM, at the pin.
+proc buffer_sram_clock_pins {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach iterm [early_pins sram] {
+    set inst [$iterm getInst]
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    set units [$block getDbUnitsPerMicron]
+    set pin_box [$iterm getBBox]
+    set sram_box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+    if {[$pin_box yMin] - [$sram_box yMin] < [$sram_box yMax] - [$pin_box yMax]} {
+      set y [expr {[$sram_box yMin] / double($units) - 5.0}]
+    } else {
+      set y [expr {[$sram_box yMax] / double($units) + 5.0}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins $name]] -load_pins [get_pins $name] \
+      -location [list $x $y] -buffer_name clk_sram_pin_$count -net_name clk_sram_pin_net_$count
+    incr count
+  }
+  puts "\[flow\] $count SRAM clock pins buffered"
 }
 
 # give the early sinks their trees and delays
@@ -141,6 +166,7 @@ proc drive_early_sinks {} {
   }
   global_connect
   clock_tree_synthesis {*}$cts_args -clk_nets $nets
+  buffer_sram_clock_pins
   global_connect
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
