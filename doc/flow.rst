@@ -32,6 +32,10 @@ Target                     What it does
                            and antenna repair, ``5_1_grt.odb``
 ``B-route``                filler cells, detailed route and antenna repair,
                            ``5_route.odb``
+``B-route-fix``            reroute of the nets at the router's last markers,
+                           ``5_2_route.odb`` and its parasitics
+``B-eco``                  timing repair on the routed database, reroute and
+                           antenna repair, ``5_3_eco.odb``
 ``B-final``                metal fill, ``6_final.odb``, its DEF, netlist and
                            extracted parasitics
 ``B-gds``                  ``6_final.gds``, merged by KLayout
@@ -80,7 +84,9 @@ Outputs
 Path under ``build/B``                    Contents
 ========================================  ======================================
 ``1_synth.v``                             netlist from Yosys
-``2_floorplan.odb`` to ``4_place.odb``    database of each stage
+``2_floorplan.odb`` to ``6_final.odb``    database of each stage
+``STAGE.spef``, ``STAGE.CORNER.spef``     extracted parasitics of a routed
+                                          stage, nominal and at each corner
 ``B.lef``                                 abstract of a hardened block
 ``B_slow.lib``, ``B_typ.lib``,            its Liberty at ``slow_1p08V_125C``,
 ``B_fast.lib``                            ``typ_1p20V_25C`` and
@@ -98,6 +104,15 @@ Path under ``build/B``                    Contents
 The summaries give setup slack at ``slow_1p08V_125C`` and hold slack at every
 corner that the flow loads, with the SDC's 5% derates and uncertainty, and
 the cell counts with and without buffers.
+
+Every stage times the slow corner with wire capacitance 1.12 times the kit's
+nominal figure and the fast corner with 0.88 times it, as sign-off does with
+its maximum and minimum RC. Estimated wires take the scaled layer and wire RC
+of the platform, and each extraction writes the nominal SPEF and one copy a
+corner whose ``C_UNIT`` is scaled, the form in which sign-off writes its own.
+With nominal wires throughout, the tile's final stage read +0.158 ns of setup
+where sign-off read -0.379 ns on the same layout (run r04). Read with the
+scaled copies, the flow gives sign-off's figure exactly.
 
 Stages
 ------
@@ -157,6 +172,11 @@ own registers' mean latency, which its slow view gives in
 top's. Where a group cannot be that early, the registers' tree is delayed
 behind a root buffer and delay cells. The ``axi_clk`` tree is then delayed to
 the mean arrival of ``clk``, and each group to its target, within 0.03 ns.
+Each delay cell starts as ``dlygate4sd3`` and steps down to ``dlygate4sd2``,
+``dlygate4sd1`` and ``buf_2`` while the arrival overshoots. The tree builder
+ends the SRAM tree on leaves of five SRAMs each, so a ``buf_8`` beside every
+SRAM clock pin drives it alone, to keep its slew under the SRAMs' limit of
+0.60 ns.
 
 Global routing first puts a diode beside each tile input and each top gate
 that a tile output drives, because the tile's abstract carries no antenna
@@ -168,17 +188,24 @@ with the routed estimate, reroutes incrementally and repairs antennas.
 The route stage fills the rows with filler cells (no decap cells, which break
 Metal1 rules beside some cells once routed), routes in detail and repairs
 antennas in up to three rounds, each with the fillers taken out, new diodes
-placed, the rows filled again and the design rerouted. The final stage adds
-metal fill to the kit's density rules, writes ``6_final.odb``, its DEF, a
-netlist without fill cells, and parasitics extracted with the kit's
-nominal rules in ``6_final.spef``. ``scripts/write_gds.sh`` merges the DEF with
+placed, the rows filled again and the design rerouted. The route-fix stage
+destroys the wires of the nets named in the router's remaining markers and
+routes them again, in up to three rounds, and extracts the parasitics. The
+ECO stage reads them at each corner, repairs slew and capacitance, setup
+(margin 0.02 ns) and hold (margin 0.05 ns), and slew and capacitance again,
+so that the delay cells of hold repair are sized for their wires. It then
+frees the wires of every net whose cells were added, moved or resized, routes
+them, and repairs antennas in up to five rounds. The final stage adds metal
+fill to the kit's density rules, writes ``6_final.odb``, its DEF, a netlist
+without fill cells, and its parasitics at each corner. ``scripts/write_gds.sh`` merges the DEF with
 the cells' GDS in KLayout, and fails on a missing view, an empty cell or a lost
 via.
 
 The views stage writes the abstract LEF and one Liberty view a corner from the
 most advanced database of the tile (``6_final.odb``, ``5_route.odb``,
 ``4_cts.odb`` or ``4_place.odb``), each in an OpenROAD session of its own,
-with the extracted parasitics of ``6_final.spef`` once the tile is final. It
+with the extracted parasitics of the view's corner (``6_final.CORNER.spef``)
+once the tile is final, and fails on a routed database without them. It
 also writes the mean clock latency of the tile's registers at each corner.
 With several corners loaded, every view would get the slow corner's
 clock-to-output and hide hold misses at the top. Views made from
@@ -616,7 +643,9 @@ their synchronizers, so each has ``set_max_delay 8.68 -ignore_clock_latency``
 and no hold check. In ``shift`` the synchronizers pass the pins through and
 the tester drives them in step with the shift clock, so they take the shift
 budget. In the flow the test pins are free and get 2.17 ns with four cycles,
-as in the tile.
+as in the tile, and the resets keep their hold check with a zero input delay,
+so that the flow repairs the hold that ``shift`` checks (0.060 ns short at
+``axi_rst_n`` in run r05, where the flow had no hold check on them).
 
 Placement
 ~~~~~~~~~
