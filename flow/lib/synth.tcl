@@ -36,13 +36,25 @@ yosys read_slang {*}$slang_args {*}$::env(RTL_FILES)
 yosys setattr -unset init
 yosys hierarchy -check -top $top
 
+# map register arrays to flip-flops
+# Map arrays here, ahead of the memory passes in synth. Those join neighbouring
+# elements into wider words and number the flip-flops by word, which puts RTL
+# names on the wrong bits (u_feeder.capture[1] held elements 2 and 3).
+yosys memory_map
+
 # keep the kit cells that the RTL instantiates
 yosys setattr -set keep 1 t:sg13g2_*
 
 # elaborate and flatten
 yosys synth -flatten -top $top -run :fine
-yosys synth -top $top -run fine:
-yosys opt -purge
+yosys synth -top $top -noabc -run fine:
+yosys abc
+
+# Clean up with -keepdc. ABC shows that some flip-flops without a reset always
+# load a constant (recip_er[5]), and a plain opt would replace them with it,
+# although the RTL register holds that value only after its first load.
+yosys opt -fast -keepdc
+yosys opt -purge -keepdc
 
 # map flip-flops
 # Registers are named after the nets they drive, so that equivalence
