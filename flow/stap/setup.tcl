@@ -60,11 +60,13 @@ set scan_first_stages {u_rst_sync.meta* u_axi_rst_sync.meta*}
 set place_density 0.62
 
 # clock tree and repair
-# Given the whole list, the tree builder took the 16x buffer for nearly every
-# branch, so the branches are held to the 4x and 8x buffers.
+# On 4x and 8x buffers a buffer every 150 um took 18 to 19 levels and 3.4 ns
+# at slow across the 4 mm die (run r05). With 8x and 16x buffers every 400 um
+# the same placement got 2.3 ns, 1,052 clock buffers against 1,212, and the
+# registers' arrivals spread over 0.44 ns against 0.33 ns.
 set cts_args {-sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80
-  -distance_between_buffers 150 -root_buf sg13g2_buf_16
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets}
+  -distance_between_buffers 400 -root_buf sg13g2_buf_16
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets}
 set setup_margin 0.05
 set hold_margin 0.08
 set tile_latency_file $tile_views/stap_tile_slow.latency
