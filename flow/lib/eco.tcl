@@ -1,6 +1,7 @@
 # Timing repair on the routed database
 
 source flow/lib/common.tcl
+source flow/lib/repair.tcl
 open_stage 5_2_route
 set_block_layers
 set block [ord::get_db_block]
@@ -8,10 +9,18 @@ set block [ord::get_db_block]
 # time with the parasitics extracted after the route, at each corner
 read_corner_spefs 5_2_route
 
-# note every cell's place and master
+# note every cell's place, master and nets
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # repair slew and load, setup, hold, and slew and load again, with the
@@ -26,16 +35,16 @@ set eco_setup_margin 0.02
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+repair_setup $eco_setup_margin {}
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 repair_design
 detailed_placement
 global_connect
 
-# free the wires of every net whose cells were added, moved or resized
+# free the wires of every net whose cells were added, moved, resized or rewired
 set nets {}
 foreach inst [$block getInsts] {
-  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  set now [cell_state $inst]
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   foreach iterm [$inst getITerms] {

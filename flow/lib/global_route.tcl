@@ -1,6 +1,7 @@
 # Global route
 
 source flow/lib/common.tcl
+source flow/lib/repair.tcl
 if {[file exists flow/$block/antenna.tcl]} {
   source flow/$block/antenna.tcl
 }
@@ -40,7 +41,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_setup $setup_margin {estimate_parasitics -global_routing}
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
