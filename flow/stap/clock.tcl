@@ -167,33 +167,49 @@ proc drive_early_sinks {} {
   global_connect
   clock_tree_synthesis {*}$cts_args -clk_nets $nets
   buffer_sram_clock_pins
+
+  # put the group roots back on the clk port's net
+  # The tree builder's wire repair can put a repeater between the port and the
+  # roots. The register tree's delay cells then went in ahead of the roots too
+  # and delayed them by as much as the registers.
+  set clk_net [[$block findBTerm clk] getNet]
+  foreach group [dict keys $early_groups] {
+    set input [[$block findInst clk_${group}_root] findITerm A]
+    if {[$input getNet] ne $clk_net} {
+      $input disconnect
+      $input connect $clk_net
+      puts "\[flow\] clk_${group}_root moved back to the clk port"
+    }
+  }
   global_connect
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
+  # hang the register tree on a root buffer of its own below the port
+  # The port then drives only the three roots beside it. Left on the port, the
+  # register tree's long first wire slowed every group by about 0.3 ns.
+  set main_net [odb::dbNet_create $block clk_registers]
+  $main_net setSigType CLOCK
+  set splitter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_registers_root]
+  $splitter setLocation [$port_box xMin] [expr {[$port_box yMin] - 40000}]
+  $splitter setPlacementStatus PLACED
+  foreach iterm [$clk_net getITerms] {
+    if {[string match clk_*_root [[$iterm getInst] getName]]} continue
+    $iterm disconnect
+    $iterm connect $main_net
+  }
+  [$splitter findITerm A] connect $clk_net
+  [$splitter findITerm X] connect $main_net
+  global_connect
+  estimate_parasitics -placement
+
   # delay the register tree where a group or axi_clk arrives too late
-  # The register tree's loads on the clk port move behind the delay cells,
-  # and the group roots stay on the port.
   set clk_mean [register_arrival clk]
   set late [expr {[register_arrival axi_clk] - $clk_mean}]
   dict for {group amount} $early {
     set late [expr {max($late, [group_arrival $group] - ($clk_mean - $amount))}]
   }
   if {$late > $early_tolerance_ns} {
-    set main_net [odb::dbNet_create $block clk_registers]
-    $main_net setSigType CLOCK
-    set splitter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_registers_root]
-    $splitter setLocation [$port_box xMin] [expr {[$port_box yMin] - 40000}]
-    $splitter setPlacementStatus PLACED
-    foreach iterm [$clk_net getITerms] {
-      if {[string match clk_*_root [[$iterm getInst] getName]]} continue
-      $iterm disconnect
-      $iterm connect $main_net
-    }
-    [$splitter findITerm A] connect $clk_net
-    [$splitter findITerm X] connect $main_net
-    global_connect
-    estimate_parasitics -placement
     delay_until registers $main_net {register_arrival clk} [expr {$clk_mean + $late}]
     set clk_mean [register_arrival clk]
   }
