@@ -35,10 +35,27 @@ set eco_setup_margin 0.02
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_setup $eco_setup_margin {}
+# The chain removal edits the nets outside the resizer, so the global route
+# is brought up to date before the next repair reads it.
+repair_setup $eco_setup_margin {apply {{} {global_route -end_incremental; global_route -start_incremental}}}
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 repair_design
+
+# legalize only the new and changed cells
+# Every other cell stays where it is, so that the clock tree and the routed
+# neighbourhood keep their places.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 # free the wires of every net whose cells were added, moved, resized or rewired
