@@ -106,7 +106,7 @@ $(1)-route-fix: $(1)-route
 
 $(1)-eco: $(1)-route-fix
 	@$$(call STAGE,$(1),eco) --outputs build/$(1)/5_3_eco.odb \
-	  --inputs build/$(1)/5_2_route.odb $$(call corner_spefs,$(1),5_2_route) flow/lib/eco.tcl flow/lib/repair.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --inputs build/$(1)/5_2_route.odb $$(call corner_spefs,$(1),5_2_route) flow/lib/eco.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $$(OPENROAD_$(1)) flow/lib/eco.tcl
 
 $(1)-final: $(1)-eco

@@ -1,7 +1,6 @@
 # Timing repair on the routed database
 
 source flow/lib/common.tcl
-source flow/lib/repair.tcl
 open_stage 5_2_route
 set_block_layers
 set block [ord::get_db_block]
@@ -35,9 +34,7 @@ set eco_setup_margin 0.02
 remove_fillers
 global_route -start_incremental
 repair_design
-# The chain removal edits the nets outside the resizer, so the global route
-# is brought up to date before the next repair reads it.
-repair_setup $eco_setup_margin {apply {{} {global_route -end_incremental; global_route -start_incremental}}}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 repair_design
 
