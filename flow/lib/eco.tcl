@@ -22,13 +22,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-# repair slew and load, setup, hold, and slew and load again, with the
-# fillers out of the rows
+# repair slew and load, setup and hold, with the fillers out of the rows
 # The margins are below the earlier stages', since the parasitics are now
 # extracted at each corner as sign-off extracts them. Hold comes after setup,
-# so that setup repair can't undo it, and the last repair_design sizes the
-# delay cells that hold repair puts before long wires (slews of 1.12 ns at
-# SRAM data pins in run r05, where repair_design came first).
+# so that setup repair can't undo it. A second repair_design after them
+# stopped with RSZ-0074 on a resized cell's net, whose incremental global
+# route it could not read.
 set eco_hold_margin 0.05
 set eco_setup_margin 0.02
 remove_fillers
@@ -36,7 +35,6 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
-repair_design
 
 # legalize only the new and changed cells
 # Every other cell stays where it is, so that the clock tree and the routed
