@@ -183,7 +183,11 @@ that a tile output drives, because the tile's abstract carries no antenna
 values, so the router cannot see the gates behind its pins. Metal2 gets 0.65
 of its capacity removed, Metal3 0.5 (0.15 where Metal4 is the top layer) and
 the layers above 0.15. After the route the stage repairs slew, setup and hold
-with the routed estimate, reroutes incrementally and repairs antennas.
+with the routed estimate, reroutes incrementally and repairs antennas. Setup
+repair can string rebuffer cells one after another on a net (17 on the
+tile's worst path), so every rebuffer cell that drives only another one is
+taken out, and a second setup repair sizes the paths again without new
+buffers.
 
 The route stage fills the rows with filler cells (no decap cells, which break
 Metal1 rules beside some cells once routed), routes in detail and repairs
@@ -192,10 +196,10 @@ placed, the rows filled again and the design rerouted. The route-fix stage
 destroys the wires of the nets named in the router's remaining markers and
 routes them again, in up to three rounds, and extracts the parasitics. The
 ECO stage reads them at each corner, repairs slew and capacitance, setup
-(margin 0.02 ns) and hold (margin 0.05 ns), and slew and capacitance again,
-so that the delay cells of hold repair are sized for their wires. It then
-frees the wires of every net whose cells were added, moved or resized, routes
-them, and repairs antennas in up to five rounds. The final stage adds metal
+(margin 0.02 ns) and hold (margin 0.05 ns), and legalizes the new and changed
+cells with every other cell locked in place. It then frees the wires of every
+net whose cells were added, moved, resized or rewired, routes them, and
+repairs antennas in up to five rounds. The final stage adds metal
 fill to the kit's density rules, writes ``6_final.odb``, its DEF, a netlist
 without fill cells, and its parasitics at each corner. ``scripts/write_gds.sh`` merges the DEF with
 the cells' GDS in KLayout, and fails on a missing view, an empty cell or a lost
