@@ -108,10 +108,13 @@ $(1)-eco: $(1)-route-fix
 	@$$(call STAGE,$(1),eco) --outputs build/$(1)/5_3_eco.odb \
 	  --inputs build/$(1)/5_2_route.odb $$(call corner_spefs,$(1),5_2_route) flow/lib/eco.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $$(OPENROAD_$(1)) flow/lib/eco.tcl
+	@$$(call STAGE,$(1),eco_sizing) --outputs build/$(1)/5_4_eco.odb $$(call corner_spefs,$(1),5_4_eco) \
+	  --inputs build/$(1)/5_3_eco.odb $$(call corner_spefs,$(1),5_3_eco) flow/lib/eco_sizing.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
+	  -- $$(OPENROAD_$(1)) flow/lib/eco_sizing.tcl
 
 $(1)-final: $(1)-eco
 	@$$(call STAGE,$(1),final) --outputs build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v $$(call corner_spefs,$(1),6_final) \
-	  --inputs build/$(1)/5_3_eco.odb flow/lib/final.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/fill.json $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --inputs build/$(1)/5_4_eco.odb flow/lib/final.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/fill.json $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $$(OPENROAD_$(1)) flow/lib/final.tcl
 
 $(1)-gds: $(1)-final

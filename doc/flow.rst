@@ -35,7 +35,9 @@ Target                     What it does
 ``B-route-fix``            reroute of the nets at the router's last markers,
                            ``5_2_route.odb`` and its parasitics
 ``B-eco``                  timing repair on the routed database, reroute and
-                           antenna repair, ``5_3_eco.odb``
+                           antenna repair, ``5_3_eco.odb``, then a second
+                           repair by sizing on its extracted wires,
+                           ``5_4_eco.odb``
 ``B-final``                metal fill, ``6_final.odb``, its DEF, netlist and
                            extracted parasitics
 ``B-gds``                  ``6_final.gds``, merged by KLayout
@@ -123,7 +125,12 @@ Synthesis reads the RTL files of the design description that
 period and the area script of the platform, which gives faster logic on this
 kit than the speed script. Kit cells that the RTL instantiates (the clock gate
 ``sg13g2_slgcp_1``) are kept, and flip-flops are named after the nets they
-drive.
+drive. Register arrays are mapped to flip-flops before the generic passes,
+whose memory steps otherwise join neighbouring elements into wider words and
+name the flip-flops by word, which broke sign-off's register matching at the
+top (1,048 registers, run r05). The clean-up after ABC keeps flip-flops that
+ABC proves constant after their first load, such as ``recip_er[5]``, since
+the RTL register holds that value only once it is loaded.
 
 The floorplan stage removes the buffers that ABC left (about one for every
 logic cell), swaps every flip-flop for its scan equivalent, makes the outline
@@ -199,7 +206,13 @@ ECO stage reads them at each corner, repairs slew and capacitance, setup
 (margin 0.02 ns) and hold (margin 0.05 ns), and legalizes the new and changed
 cells with every other cell locked in place. It then frees the wires of every
 net whose cells were added, moved, resized or rewired, routes them, and
-repairs antennas in up to five rounds. The final stage adds metal
+repairs antennas in up to five rounds. The first round times its new buffers
+on estimated wires, so a second session reads the extracted result, resizes
+cells on the failing paths without adding buffers, repairs hold and reroutes
+the changed nets. Where the first round met timing, the second passes its
+database and parasitics through unchanged, byte for byte, so that the views
+of a met block do not change. On the top's trial the first round ended at
+-0.483 ns and the second at -0.087 ns (run r07). The final stage adds metal
 fill to the kit's density rules, writes ``6_final.odb``, its DEF, a netlist
 without fill cells, and its parasitics at each corner. ``scripts/write_gds.sh`` merges the DEF with
 the cells' GDS in KLayout, and fails on a missing view, an empty cell or a lost

@@ -1,7 +1,7 @@
 # Metal fill, extraction and final views
 
 source flow/lib/common.tcl
-open_stage 5_3_eco
+open_stage 5_4_eco
 set_block_layers
 
 # fill metal to the density rules
