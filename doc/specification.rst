@@ -14,6 +14,14 @@ given in the interface document. This document gives the function, the number
 formats, the rotation schedule, the derived sizes, and the clocking and
 floorplan.
 
+The RTL is frozen at commit 5201d18. The runs of both levels to GDS and their
+sign-off called for changes to synthesis, constraints and the flow, and for
+none to the RTL. A later RTL change needs a reason from a report, a review or
+a failing test, named in its commit. The registers ``recip_er`` and
+``recip_exp`` have no reset, and bits 5 to 7 of ``recip_er`` hold 1 after
+their first load, so synthesis keeps such flip-flops rather than a constant
+(flow guide, Stages).
+
 Sizes
 -----
 

@@ -6,9 +6,10 @@ setup slack at slow_1p08V_125C with 5% OCV and 0.26 ns uncertainty, with
 ideal clocks before the clock tree and propagated clocks after it. Hold is
 the worst at fast_1p32V_m40C, so it says little before the clock tree. The
 flow's rows use estimated wires up to global route and the kit's nominal
-extraction after detailed route. Rows marked sign-off are from the whole
-sign-off run, with its own extraction at each corner. Area is the cell area
-without fill. DRC is the router's marker count.
+extraction after detailed route up to r05, and from r06 on both scaled to
+each corner as sign-off scales its extraction. Rows marked sign-off are from
+the whole sign-off run, with its own extraction at each corner. Area is the
+cell area without fill. DRC is the router's marker count.
 
 ======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
 Record  Level        Commit     Stage            WNS (ns)  TNS (ns)    Hold (ns)  Overflow  DRC  Area (um2)
@@ -30,6 +31,12 @@ r05     stap         24dc1bb    clock tree       +0.054    0           +0.060   
 r05     stap         24dc1bb    global route     +0.007    0           +0.055     0         --   --
 r05     stap         24dc1bb    route, RC        -0.358    -6.35       -0.314     0         0    --
 r05     stap         bb5a76c    ECO, extracted   -0.077    -0.44       +0.008     0         0    --
+r06     stap_tile    af3ece2    global route     +0.001    0           +0.085     0         --   333,830
+r06     stap_tile    7cee240    ECO, extracted   +0.234    0           +0.069     0         0    --
+r07     stap         b77bf36    global route     +0.017    0           +0.068     0         --   931,952
+r07     stap         b77bf36    route, RC        -0.346    -0.90       -0.160     0         0    --
+r07     stap         b77bf36    ECO, extracted   -0.483    -2.94       -0.002     0         0    --
+r07     stap         7cee240    global route     +0.041    0           +0.032     0         --   930,824
 ======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
 
 Records:
@@ -44,3 +51,7 @@ Records:
   sign-off run
 - ``r05_top_route.rst``: the top's clock tree with its early SRAM and tile
   trees, route and timing ECO
+- ``r06_tile_corner_rc.rst``: the tile rebuilt with the parasitics scaled to
+  each corner, chained rebuffer cells removed, and its sign-off
+- ``r07_top_rebuild.rst``: the top's shallower clock tree, the early roots
+  kept on the port, a trial route and ECO, and the clean rebuild

@@ -60,3 +60,32 @@ The registers' mean clock arrival is 1.237 ns at slow and 0.514 ns at fast
 (2,201 sinks, 1.038 to 1.368 ns at slow). The views give a mean latency of
 0.943 ns (slow), 0.602 ns (typical) and 0.412 ns (fast), which the top's tree
 uses. Cell area at global route is 333,830 um2.
+
+Sign-off
+--------
+
+The whole sign-off run (``signoff run signoff/stap_tile.toml -j 4
+--record``, from a clean clone of commit 2efad2e on this build) passed::
+
+    SIGNOFF PASS stap_tile: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+A first run on the same layout failed only its slack item, on the pending
+row of the r04 setup miss, under which nothing failed any longer. The row
+was removed and the run repeated.
+
+=====================  ==============  ==============
+Figure                 r04             r06
+=====================  ==============  ==============
+setup at slow          -0.379 ns       +0.234 ns
+hold                   +0.051 ns       +0.069 ns
+cell area              332,576 um2     333,830 um2
+wire length            739,824 um      737,746 um
+power at typical       27.17 mW        27.29 mW
+IR drop                0.09%           0.09%
+=====================  ==============  ==============
+
+The flow's ECO read +0.234 ns and +0.069 ns on the same layout, the figures
+that sign-off gives.
+
+The scan flush of the final netlist (``make scan-flush-stap_tile``) passed on
+both chains (1,100 and 1,101 flip-flops, 1,176 bits each).

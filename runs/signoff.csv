@@ -1,15 +1,15 @@
 name,figure,value
 stap_tile,bench_line_cycles,12183
 stap_tile,bench_snapshot_cycles,18
-stap_tile,cell_area_um2,332576
+stap_tile,cell_area_um2,333830
 stap_tile,core_area_um2,486085
 stap_tile,die_area_um2,497871
 stap_tile,excepted_endpoints,0
 stap_tile,exceptions,4
-stap_tile,hold_slack_ns,0.051433
+stap_tile,hold_slack_ns,0.068712
 stap_tile,period_ns,8.68
-stap_tile,power_mw,27.1697
-stap_tile,setup_slack_ns,-0.379039
+stap_tile,power_mw,27.2877
+stap_tile,setup_slack_ns,0.233566
 stap_tile,synth_cells,19381
 stap_tile,timed_endpoints,9014
-stap_tile,wire_length_um,739824
+stap_tile,wire_length_um,737746

@@ -18,31 +18,33 @@ the south edge. The routed tile is in `runs/img/tile_final.png`.
 
 ## Status
 
-The design is not signed off. Both levels are routed and have their GDS. The
-tile's whole sign-off run is OPEN with every check passed but setup at the
-slow corner. The top's first whole run passes the bench, gate simulation,
-equivalence, routing, power and IR drop, and leaves setup, slew and
-capacitance, one antenna net and the RTL comparison open, with DRC and LVS
-still to finish (run r05). The RTL is not frozen yet. Figures below are from
-commits bb5a76c to f3fef14 and the run records under `runs/`.
+The tile is signed off: its whole sign-off run is SIGNOFF PASS with setup
++0.234 ns and hold +0.069 ns (run r06, commit 2efad2e). The top is not
+signed off. Its last whole sign-off run (run r05) predates the flow's corner
+parasitics, the synthesis fix for sign-off's register matching and the new
+clock tree. A trial of the top on the r04 tile views ended its ECO at
+-0.483 ns of setup, and the clean rebuild against the r06 tile had passed
+global route with no overflow at +0.041 ns when these figures were written
+(run r07). The RTL is frozen at commit 5201d18. Figures below are from the
+run records under `runs/`, each naming its commits.
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile -0.379 ns, top -0.695 ns at sign-off (+0.158 and -0.077 ns with the flow's nominal extraction) | r04, r05 |
-| Hold at slow and fast | met | tile +0.051 ns; top -0.003 ns in func and -0.060 ns in shift, at sign-off | r04, r05 |
-| AXI4-Lite clock | 17.36 ns | balanced to `clk` at the tree, timed with the top | r05 |
-| Scan shift | 40 ns | all eleven chains flushed on the final netlists | r04, r05 |
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile +0.234 ns at sign-off; top -0.695 ns at sign-off (r05), -0.483 ns in the trial's ECO (r07) | r06, r05, r07 |
+| Hold at slow and fast | met | tile +0.069 ns at sign-off; top -0.003 ns in func and -0.060 ns in shift at sign-off (r05), -0.002 ns in the trial's ECO (r07) | r06, r05, r07 |
+| AXI4-Lite clock | 17.36 ns | balanced to `clk` at the tree within 0.03 ns | r07 |
+| Scan shift | 40 ns | all eleven chains flushed on the r05 netlists; the r06 tile's two chains flushed | r05, r06 |
 | Snapshot interval | 18 cycles | 18.00 | bench `workload` |
 | Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,058 | bench `workload`, `small_blocks` |
 | R element loop | at most 18 cycles | 10 (generator), held by an assertion | schedule test |
-| Utilization at the floorplan | 62% tile, 56% top | 62.4%, 55.3% | r02, r03 |
+| Utilization at the floorplan | 62% tile, 56% top | 62.4%, 55.1% | r06, r07 |
 | Channels between tiles | at most 20 um | 19.68 um | r03 |
 | Size | 84,000 placed cells | 136,131 placed (miss, see r01) | r01 |
-| Static IR drop | 3% over both levels | tile 0.09% at its TopMetal1 feed points; top 0.10% on VDD, fed over all its TopMetal1 pins | r04, r05 |
-| Power at typical in the bench workload | | tile 27.2 mW; top 175 mW with its four tiles | r04, r05 |
+| Static IR drop | 3% over both levels | tile 0.09% at its TopMetal1 feed points; top 0.10% on VDD, fed over all its TopMetal1 pins | r06, r05 |
+| Power at typical in the bench workload | | tile 27.3 mW; top 175 mW with its four tiles | r06, r05 |
 | Paths across the tile boundary, flat | met | setup +1.872 ns, hold +0.103 ns (`make flat-timing`) | r05 |
 | Bit-exact outputs | against the model | every output of ten bench runs | bench |
-| Global-route overflow at the SRAM gaps | none | 0 on every layer | r03, r05 |
+| Global-route overflow at the SRAM gaps | none | 0 on every layer | r05, r07 |
 
 ## Using it
 
@@ -80,8 +82,10 @@ simulation and flat timing). It takes hours and runs outside CI.
 ## Open items
 
 Open sign-off items stand in `signoff/pending` with their reasons. The main
-ones are setup at sign-off's max-RC extraction at both levels, slew and
-capacitance at the top's SRAM pins, the top's RTL comparison and DRC, a
-`make signoff` run from a clean checkout, the RTL freeze, the size against
-the planned 84,000 cells, and the strong-clutter suppression of the 18-bit
+ones are the top's sign-off on the rebuilt layout (setup on the solver's
+broadcast nets, slew at the SRAM pins, the RTL comparison, antennas and
+clock slew, each fixed in the flow but not yet confirmed there), the top's
+DRC, whose maximal and latch-up rule sets had not finished after four hours
+on the r05 GDS, a `make signoff` run end to end, the size against the
+planned 84,000 cells, and the strong-clutter suppression of the 18-bit
 truncating CORDIC (listed in `tests/model/misses.txt`).
