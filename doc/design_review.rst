@@ -75,7 +75,8 @@ First review
      - First top placement: global route with no overflow on any layer,
        gaps and channel included. Floorplan check of the top: see the run
        records. The top with its clock tree routed globally with no overflow
-       and in detail with no marker (run r05).
+       and in detail with no marker (run r05). The rebuilt top again
+       left no overflow on any layer (run r07).
    * - R8
      - medium
      - A row-to-row time of 24 makes rows 0 and 3 collide in the boundary
@@ -101,7 +102,10 @@ First review
        inputs, and one ECO round left -0.038 ns (slow) and +0.009 ns (fast)
        in the flow's timing. The top's first whole sign-off run misses hold
        by 0.003 ns at slow on one SRAM data input and meets it at fast
-       (+0.036 ns).
+       (+0.036 ns). The top rebuilt with the flow's corner parasitics, which
+       equal sign-off's, meets hold everywhere after its two ECO rounds,
+       SRAM inputs included (+0.076 ns slow, +0.055 ns fast, run r07); its
+       sign-off run is still to confirm it.
 
 Second review
 -------------

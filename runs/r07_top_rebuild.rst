@@ -6,7 +6,14 @@ the views of the r04 tile with their parasitics scaled to each corner
 (``make stap-eco THREADS_stap=4``, scripts of commits 4bb388a and b77bf36).
 The trial judged the new clock tree at global route and the ECO on a routed
 top. The top was then rebuilt in a clean clone against the r06 tile's views
-(``make stap-gds THREADS_stap=8``, scripts of commit 7cee240).
+(``make stap-gds THREADS_stap=8``, scripts of commit 7cee240 up to the
+first ECO round and of a036e37 from the second round on).
+
+.. image:: img/r07_top_final.png
+   :width: 700
+
+The picture shows the rebuilt top's GDS with the echo SRAMs in two rows on
+the north edge, the R banks east and the four tiles on the south edge.
 
 Clock tree
 ----------
@@ -64,6 +71,15 @@ loads, 161 fF, 0.97 ns), which setup repair timed on an estimated wire. The
 weak buffers of the placement's fanout trees, and ECO buffers timed without
 their routed wire, are the next things to fix.
 
+A second session on the trial's extracted result, resizing without new
+buffers and repairing hold, resized three cells, inserted four hold buffers
+and rerouted 174 nets in about 12 minutes::
+
+    eco, second round  setup worst slack at slow_1p08V_125C  -0.087 ns
+    eco, second round  hold worst slack at fast_1p32V_m40C   +0.058 ns
+
+This round is now the flow's ``eco_sizing`` stage (commit a036e37).
+
 ======================  ==========  ==========  ==========  ==========
 Stage                   Setup (ns)  TNS (ns)    Hold slow   Hold fast
 ======================  ==========  ==========  ==========  ==========
@@ -71,10 +87,45 @@ trial, clock tree       +0.046      0           +0.115      +0.006
 trial, global route     +0.017      0           +0.115      +0.068
 trial, routed           -0.346      -0.90       -0.257      -0.160
 trial, after the ECO    -0.483      -2.94       +0.038      -0.002
+trial, second round     -0.087      -0.09       +0.135      +0.058
 clean, placement        -0.237      -0.87       --          --
 clean, clock tree       +0.119      0           +0.179      +0.040
 clean, global route     +0.041      0           +0.227      +0.032
+clean, routed           -0.448      -0.45       -0.070      -0.045
+clean, first ECO round  -0.858      -2.42       +0.012      +0.034
+clean, second round     +0.149      0           +0.076      +0.055
 ======================  ==========  ==========  ==========  ==========
 
 Global route of the clean rebuild left no overflow (Metal2 29.7%, Metal3
 38.2%, Metal4 9.4%, Metal5 19.1%) and found no chained rebuffer cell.
+
+Clean rebuild
+-------------
+
+Detailed routing reached no marker in 30 minutes at eight threads, with two
+antenna rounds. The first ECO round repaired 41 nets for slew, capacitance
+and fanout (18 buffers), resized two cells for setup, inserted 151 hold
+buffers and rerouted 1,327 nets in 14 minutes. Once routed, its fanout
+buffer ``fanout30992`` (``buf_1``, eight loads, 267 fF, 1.68 ns slew) on the
+``rst_n`` path into ``g_echo[0].u_sram.ren`` left -0.858 ns. The second
+round resized three cells, inserted two hold buffers and rerouted 163 nets
+in 7 minutes, and met setup and hold at both corners in the flow, whose
+parasitics equal sign-off's::
+
+    eco_sizing  setup worst slack at slow_1p08V_125C  0.149 ns
+    eco_sizing  hold worst slack at slow_1p08V_125C   0.076 ns
+    eco_sizing  hold worst slack at fast_1p32V_m40C   0.055 ns
+
+With extracted wires the registers' clock arrives at 2.088 to 2.560 ns at
+slow (mean 2.292 ns) and at 0.841 to 1.141 ns at fast. Every stage from
+synthesis to GDS took 68 minutes of run time. Cell area at global route is
+930,824 um2 (57,696 cells).
+
+Not run or not checked
+----------------------
+
+The rebuilt top's whole sign-off run and its scan flush were started on the
+final files and had not finished when this record was written. Flat timing
+has not been run on the r06 tile and the rebuilt top. The first ECO round's
+fanout buffers are still chosen without their routed wire, and the second
+round mends them afterwards.
