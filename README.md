@@ -20,18 +20,18 @@ the south edge. The routed tile is in `runs/img/tile_final.png`.
 
 The tile is signed off: its whole sign-off run is SIGNOFF PASS with setup
 +0.234 ns and hold +0.069 ns (run r06, commit 2efad2e). The top is not
-signed off. Its last whole sign-off run (run r05) predates the flow's corner
-parasitics, the synthesis fix for sign-off's register matching and the new
-clock tree. A trial of the top on the r04 tile views ended its ECO at
--0.483 ns of setup, and the clean rebuild against the r06 tile had passed
-global route with no overflow at +0.041 ns when these figures were written
-(run r07). The RTL is frozen at commit 5201d18. Figures below are from the
-run records under `runs/`, each naming its commits.
+signed off yet. Rebuilt in a clean clone with the flow's parasitics scaled as
+sign-off scales them, a shallower clock tree and a second ECO round, it meets
+setup (+0.149 ns) and hold (+0.055 ns at fast) in the flow and has its GDS
+(run r07, commit a036e37). Its whole sign-off run was still running when
+these figures were written, and the pending list keeps the open items of its
+last finished run (run r05). The RTL is frozen at commit 5201d18. Figures
+below are from the run records under `runs/`, each naming its commits.
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile +0.234 ns at sign-off; top -0.695 ns at sign-off (r05), -0.483 ns in the trial's ECO (r07) | r06, r05, r07 |
-| Hold at slow and fast | met | tile +0.069 ns at sign-off; top -0.003 ns in func and -0.060 ns in shift at sign-off (r05), -0.002 ns in the trial's ECO (r07) | r06, r05, r07 |
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile +0.234 ns at sign-off; top +0.149 ns in the flow after two ECO rounds (r07), -0.695 ns at its last sign-off (r05) | r06, r07, r05 |
+| Hold at slow and fast | met | tile +0.069 ns at sign-off; top +0.076 ns slow and +0.055 ns fast in the flow (r07), -0.003 ns in func and -0.060 ns in shift at its last sign-off (r05) | r06, r07, r05 |
 | AXI4-Lite clock | 17.36 ns | balanced to `clk` at the tree within 0.03 ns | r07 |
 | Scan shift | 40 ns | all eleven chains flushed on the r05 netlists; the r06 tile's two chains flushed | r05, r06 |
 | Snapshot interval | 18 cycles | 18.00 | bench `workload` |
