@@ -121,11 +121,29 @@ slow (mean 2.292 ns) and at 0.841 to 1.141 ns at fast. Every stage from
 synthesis to GDS took 68 minutes of run time. Cell area at global route is
 930,824 um2 (57,696 cells).
 
+Sign-off
+--------
+
+The whole sign-off run (``signoff run signoff/stap.toml -j 10 --record``,
+from a clean clone of commit a036e37) had finished every item but DRC at the
+time of writing. Setup and hold are met at every corner in both modes, with
+the flow's figures::
+
+    func slow  setup  +0.149 ns  g_echo[3] A_DOUT[8] to u_feeder.capture[3][8]
+    func fast  hold   +0.055 ns  reg_steer[258] to cfg_steer[258]
+    func slow  hold   +0.076 ns  echo_din[146] to g_echo[5] A_DIN[18]
+
+The slack, rtl and antenna items failed only on pending rows of r05 under
+which nothing failed any longer, and those rows are removed. Electrical stays
+open (tied BIST address pins of ``g_bank[1]`` at 0.78 ns against 0.60 ns,
+21 outputs over 300 fF or the SRAMs' 64 fF), and so does the clock slew at
+two registers (294 ps at typical against 150 ps). The scan flush of the final
+netlists passed on all eleven chains (3,022, 3,022 and 511 in the top).
+
 Not run or not checked
 ----------------------
 
-The rebuilt top's whole sign-off run and its scan flush were started on the
-final files and had not finished when this record was written. Flat timing
-has not been run on the r06 tile and the rebuilt top. The first ECO round's
-fanout buffers are still chosen without their routed wire, and the second
-round mends them afterwards.
+DRC of the rebuilt top had not finished, so the run has no verdict and no
+record row yet. Flat timing has not been run on the r06 tile and the rebuilt
+top. The first ECO round's fanout buffers are still chosen without their
+routed wire, and the second round mends them afterwards.

@@ -20,20 +20,20 @@ the south edge. The routed tile is in `runs/img/tile_final.png`.
 
 The tile is signed off: its whole sign-off run is SIGNOFF PASS with setup
 +0.234 ns and hold +0.069 ns (run r06, commit 2efad2e). The top is not
-signed off yet. Rebuilt in a clean clone with the flow's parasitics scaled as
-sign-off scales them, a shallower clock tree and a second ECO round, it meets
-setup (+0.149 ns) and hold (+0.055 ns at fast) in the flow and has its GDS
-(run r07, commit a036e37). Its whole sign-off run was still running when
-these figures were written, and the pending list keeps the open items of its
-last finished run (run r05). The RTL is frozen at commit 5201d18. Figures
-below are from the run records under `runs/`, each naming its commits.
+signed off yet. Rebuilt in a clean clone (run r07, commit a036e37), its
+sign-off run meets setup (+0.149 ns) and hold (+0.055 ns) in both modes and
+passes the bench, gate simulation, equivalence, RTL comparison, antennas,
+LVS, power, IR drop and routing. Slew and capacitance at a few pins and the
+clock slew at two registers stay open, and its DRC had not finished at the
+time of writing. The RTL is frozen at commit 5201d18. Figures below are from
+the run records under `runs/`, each naming its commits.
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile +0.234 ns at sign-off; top +0.149 ns in the flow after two ECO rounds (r07), -0.695 ns at its last sign-off (r05) | r06, r07, r05 |
-| Hold at slow and fast | met | tile +0.069 ns at sign-off; top +0.076 ns slow and +0.055 ns fast in the flow (r07), -0.003 ns in func and -0.060 ns in shift at its last sign-off (r05) | r06, r07, r05 |
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile +0.234 ns at sign-off; top +0.149 ns at sign-off (r07) | r06, r07 |
+| Hold at slow and fast | met | tile +0.069 ns at sign-off; top +0.055 ns at sign-off in func and shift (r07) | r06, r07 |
 | AXI4-Lite clock | 17.36 ns | balanced to `clk` at the tree within 0.03 ns | r07 |
-| Scan shift | 40 ns | all eleven chains flushed on the r05 netlists; the r06 tile's two chains flushed | r05, r06 |
+| Scan shift | 40 ns | all eleven chains flushed on the final netlists | r06, r07 |
 | Snapshot interval | 18 cycles | 18.00 | bench `workload` |
 | Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,058 | bench `workload`, `small_blocks` |
 | R element loop | at most 18 cycles | 10 (generator), held by an assertion | schedule test |
