@@ -69,6 +69,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops at the floorplan and stitches the chains after global placement"
 
+# The top holds over 10,000 cells, so its DRC runs the kit's main deck alone, as a release does; the
+# extra decks run flat on one thread each, and the latch-up deck had not ended after five hours (r05).
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/stap/1_synth.v"
 odb = "build/stap/6_final.odb"
