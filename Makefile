@@ -29,6 +29,8 @@ latest_db = $$$$(for db in build/$(1)/6_final.odb build/$(1)/5_route.odb build/$
   if [ -f $$$$db ]; then echo $$$$db; break; fi; done)
 
 SIGNOFF := signoff run -j $(THREADS)
+# SIGNOFF_FLAGS=--record makes the whole runs of signoff-B renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci signoff help signoff-lock design-files model-tests \
   $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-pdn $(b)-global-place $(b)-place $(b)-cts $(b)-groute $(b)-route $(b)-route-fix $(b)-eco $(b)-final $(b)-gds \
@@ -109,7 +111,7 @@ $(1)-eco: $(1)-route-fix
 	  --inputs build/$(1)/5_2_route.odb $$(call corner_spefs,$(1),5_2_route) flow/lib/eco.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $$(OPENROAD_$(1)) flow/lib/eco.tcl
 	@$$(call STAGE,$(1),eco_sizing) --outputs build/$(1)/5_4_eco.odb $$(call corner_spefs,$(1),5_4_eco) \
-	  --inputs build/$(1)/5_3_eco.odb $$(call corner_spefs,$(1),5_3_eco) flow/lib/eco_sizing.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --inputs build/$(1)/5_3_eco.odb $$(call corner_spefs,$(1),5_3_eco) flow/lib/eco_sizing.tcl flow/lib/electrical.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $$(OPENROAD_$(1)) flow/lib/eco_sizing.tcl
 
 $(1)-final: $(1)-eco
@@ -152,7 +154,7 @@ coverage-$(1):
 	$(SIGNOFF) signoff/$(1).toml --only coverage --out build/signoff/$(1).coverage
 
 signoff-$(1): $(1)-gds
-	$(SIGNOFF) signoff/$(1).toml --out build/signoff/$(1)
+	$(SIGNOFF) signoff/$(1).toml --out build/signoff/$(1) $(SIGNOFF_FLAGS)
 
 clean-$(1):
 	rm -rf build/$(1)

@@ -72,7 +72,13 @@ command line, for example ``make stap-place THREADS=2``), and Yosys and ABC
 take one. ``THREADS_B`` sets the count of one level alone, for example
 ``make stap-groute THREADS_stap_tile=8 THREADS_stap=4``. The thread count is
 part of each stage's command, because a stage repeats exactly only at a fixed
-count, so a change reruns the stages.
+count, so a change reruns the stages. The recorded builds ran every OpenROAD
+stage at 8 threads, so they are repeated by, for example::
+
+    make signoff THREADS=12 THREADS_stap_tile=8 THREADS_stap=8 SIGNOFF_FLAGS=--record
+
+where ``SIGNOFF_FLAGS=--record`` has the whole sign-off run of each level
+renew its rows of ``runs/signoff.csv``.
 
 To run the tile flow on other RTL, for example while a unit is being written,
 name the files on the command line::

@@ -1,56 +1,71 @@
-# Second timing repair, by sizing, on the ECO's routed database
+# Second repair on the ECO's routed database: electrical misses, then timing by sizing
 
 source flow/lib/common.tcl
+source flow/lib/electrical.tcl
+# the typical corner too, at which sign-off holds register clock pins to
+# 150 ps of slew
+set clock_scene typ_1p20V_25C
+lappend flow_corners $clock_scene
 open_stage 5_3_eco
 set_block_layers
 set block [ord::get_db_block]
 read_corner_spefs 5_3_eco
 
-# pass the database through where timing is met
+# pass the database through where timing and the electrical limits are met
 # A block that needs no repair keeps the first round's files byte for byte,
-# so that its views stay as they are.
+# so that its views stay as they are. Clock pins get 20 ps of margin on
+# sign-off's limit. The loads of a tie that reaches further than 500 um get
+# ties of their own, one for each group within 100 um: on the top's first
+# build a tie shared by four SRAM BIST pins and three tiles' pins over 2.9 mm
+# gave 0.78 ns of slew at slow (run r07). 606 of its ties reach over 100 um,
+# to flops' reset pins, within the limits.
 set sizing_setup_margin 0.02
 set sizing_hold_margin 0.05
+set clock_slew_limit 0.13
+set tie_span 500
+set tie_radius 100
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-puts [format "\[flow\] after the first round: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-if {$setup_slack >= $sizing_setup_margin && $hold_slack >= $sizing_hold_margin} {
+set misses [electrical_misses $clock_scene $clock_slew_limit $tie_span]
+puts [format "\[flow\] after the first round: setup %.3f ns, hold %.3f ns, electrical misses %s" $setup_slack $hold_slack $misses]
+set electrical_met [expr {[tcl::mathop::+ {*}[dict values $misses]] == 0}]
+if {$setup_slack >= $sizing_setup_margin && $hold_slack >= $sizing_hold_margin && $electrical_met} {
   file copy -force $build_dir/5_3_eco.odb $build_dir/5_4_eco.odb
   foreach corner [dict keys $rc_scale] {
     file copy -force $build_dir/5_3_eco.$corner.spef $build_dir/5_4_eco.$corner.spef
   }
-  puts "\[flow\] timing met, 5_3_eco passed through as 5_4_eco"
+  puts "\[flow\] timing and the electrical limits met, 5_3_eco passed through as 5_4_eco"
   exit
 }
 
 # note every cell's place, master and nets
-proc cell_state {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
-}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
-}
+set before [electrical_snapshot]
+
+# mend the electrical misses
+# Ties first, then the register clock pins, each of which gets a buffer of
+# its own beside it, then slew and load pin by pin on the routed wires.
+# repair_design found the top's 26 capacitance misses, but with no estimate
+# for the nets that it changed it left 19 of them (run r08).
+remove_fillers
+global_route -start_incremental
+split_far_ties $tie_span $tie_radius
+buffer_clock_pins [slow_clock_pins $clock_scene $clock_slew_limit] sg13g2_buf_2
+repair_electrical_pins sg13g2_buf_4
 
 # size the paths again on the routed wires, and repair hold
 # The first round times its new buffers on estimated wires. On the top's
 # trial it ended at -0.483 ns once routed, and this round took it to
 # -0.087 ns with three cells resized and four hold buffers (run r07).
-remove_fillers
-global_route -start_incremental
 repair_timing -setup -setup_margin $sizing_setup_margin -repair_tns 100 -verbose -skip_buffering
 repair_timing -hold -hold_margin $sizing_hold_margin -verbose
+repair_electrical_pins sg13g2_buf_4
 
-# legalize only the new and changed cells
+# legalize only the new, moved and resized cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [lindex [electrical_cell_state $inst] 0]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -62,16 +77,7 @@ foreach inst $locked {
 global_connect
 
 # free the wires of the changed cells' nets and route them
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] $net
-  }
-}
+set nets [electrical_dirty_nets $before]
 puts "\[flow\] rerouting [dict size $nets] nets"
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
@@ -101,3 +107,7 @@ check_supplies
 save_stage 5_4_eco
 extract_corners 5_4_eco
 report_stage eco_sizing
+set misses [electrical_misses $clock_scene $clock_slew_limit $tie_span]
+puts [format "\[flow\] after the second round: setup %.3f ns, hold %.3f ns, electrical misses %s" \
+  [worst_slack -max] [worst_slack -min] $misses]
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_sizing_electrical.txt

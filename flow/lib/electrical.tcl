@@ -1,0 +1,307 @@
+# Electrical repair on a routed database
+#
+# Sign-off holds every pin to Liberty's slew and capacitance limits and every
+# register clock pin to 150 ps of slew at the typical corner. The procedures
+# here find and mend what the first ECO round leaves: tie cells that drive
+# far-flung pins, register clock pins on long trunk wires, and loads that
+# timing repair added after the round's repair_design.
+
+# the instance's place, master and the name of each pin's net
+proc electrical_cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] $nets]
+}
+
+proc electrical_snapshot {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [electrical_cell_state $inst]
+  }
+  return $state
+}
+
+# nets to route again after an edit
+# Every net of a new, moved or resized cell; of a cell that only changed
+# nets, the nets that it left and joined. A hard macro never moves, so only
+# the nets that its pins changed count there too.
+proc electrical_dirty_nets {before} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [electrical_cell_state $inst]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $now 0]} {
+      set changed [lindex $now 1]
+    } else {
+      set changed {}
+      foreach old [lindex [dict get $before $name] 1] new [lindex $now 1] {
+        if {$old ne $new} {
+          lappend changed $old $new
+        }
+      }
+    }
+    foreach net_name $changed {
+      if {$net_name eq ""} continue
+      set net [$block findNet $net_name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets $net_name $net
+    }
+  }
+  return $nets
+}
+
+# centre of a pin, in database units
+proc electrical_pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# tie nets whose loads lie further than span_um from their tie cell
+proc far_tie_nets {span_um} {
+  set block [ord::get_db_block]
+  set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      lassign [electrical_pin_centre $iterm] x y
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} continue
+        lassign [electrical_pin_centre $load] lx ly
+        if {abs($lx - $x) + abs($ly - $y) > $span} {
+          lappend found [$iterm getNet]
+          break
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# give each group of a tie net's loads within radius_um a tie cell of its own
+# The group nearest the old tie keeps it; the others get a new tie of the
+# same kind at their centre, which legalization moves to a free site.
+proc split_far_ties {span_um radius_um} {
+  set block [ord::get_db_block]
+  set radius [expr {round($radius_um * [$block getDbUnitsPerMicron])}]
+  set serial 0
+  foreach net [far_tie_nets $span_um] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads [list {*}[electrical_pin_centre $iterm] $iterm]
+      }
+    }
+    lassign [electrical_pin_centre $driver] dx dy
+    # group the loads about seeds, the driver's place first
+    set groups [list [list $dx $dy {}]]
+    foreach load [lsort -integer -index 0 $loads] {
+      lassign $load x y iterm
+      set home -1
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] gx gy
+        if {abs($x - $gx) + abs($y - $gy) <= $radius} {
+          set home $index
+          break
+        }
+      }
+      if {$home < 0} {
+        lappend groups [list $x $y [list $iterm]]
+      } else {
+        set group [lindex $groups $home]
+        lset groups $home 2 [list {*}[lindex $group 2] $iterm]
+      }
+    }
+    set master [[$driver getInst] getMaster]
+    set port [[$driver getMTerm] getName]
+    foreach group [lrange $groups 1 end] {
+      set members [lindex $group 2]
+      incr serial
+      set tie [odb::dbInst_create $block $master "tie_split_$serial"]
+      set tie_net [odb::dbNet_create $block "tie_split_net_$serial"]
+      [$tie findITerm $port] connect $tie_net
+      set sx 0
+      set sy 0
+      foreach iterm $members {
+        lassign [electrical_pin_centre $iterm] x y
+        incr sx $x
+        incr sy $y
+        $iterm disconnect
+        $iterm connect $tie_net
+      }
+      set count [llength $members]
+      $tie setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+      $tie setPlacementStatus PLACED
+    }
+    puts "\[flow\] tie net [$net getName]: [llength $loads] loads in [llength $groups] groups"
+  }
+  return $serial
+}
+
+# worst rising or falling slew of a pin at one scene, in ns
+proc pin_scene_slew {pin scene_name} {
+  set scenes [list [sta::find_scene $scene_name]]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge $scenes max 0 4]
+      if {![string is double -strict $slew]} {
+        error "no slew read at [get_full_name $pin] in $scene_name: '$slew'"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+# register clock pins over the slew limit at the given scene
+# Macros' clock pins are left out: sign-off holds registers to the limit.
+proc slow_clock_pins {scene limit_ns} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set slew [pin_scene_slew $pin $scene]
+    if {$slew > $limit_ns} {
+      lappend found [list [get_full_name $pin] $slew]
+    }
+  }
+  return $found
+}
+
+# give each such clock pin a buffer of its own beside its register
+proc buffer_clock_pins {pins cell} {
+  set serial 0
+  foreach entry $pins {
+    lassign $entry name slew
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [get_nets -of_objects $pin]
+    lassign [electrical_pin_centre $iterm] x y
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    incr serial
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+      -buffer_name clock_pin_buf_$serial -net_name clock_pin_net_$serial
+    puts [format "\[flow\] %s: clock slew %.3f ns, buffered by clock_pin_buf_%d" $name $slew $serial]
+  }
+  return $serial
+}
+
+# pins over Liberty's slew or capacitance limit at any loaded corner
+# Each entry is {kind pin limit value}. A line of the report that is neither
+# a heading nor a miss stops the stage.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  set kind ""
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(Pin\s|-+$)} $line]} continue
+    if {$line eq "max slew"} {
+      set kind slew
+    } elseif {$line eq "max capacitance"} {
+      set kind capacitance
+    } elseif {$kind ne "" && [regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+      dict set found $kind,$pin [list $kind $pin $limit $value]
+    } else {
+      error "unread line in the electrical report: '$line'"
+    }
+  }
+  return [dict values $found]
+}
+
+# the next stronger cell of the same function, or "" for none
+proc stronger_cell {master_name} {
+  if {![regexp {^(.*)_([0-9]+)$} $master_name -> base drive]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells ${base}_*] {
+    set name [get_name $cell]
+    if {[regexp "^${base}_(\[0-9\]+)\$" $name -> other] && $other > $drive
+        && ($best eq "" || $other < [lindex $best 0])} {
+      set best [list $other $name]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# mend slew and capacitance misses pin by pin
+# A driver that is a standard cell is sized up a step at a time. A macro's
+# output, or the strongest cell of its kind, over its capacitance limit gets
+# a buffer beside it, which then drives the wire.
+# A load over the slew limit has its net's driver sized up. Repeated until
+# nothing misses or no step is left. A buffered net keeps its extracted wire
+# in the timer until it is routed again, so each macro output is buffered
+# once in a session, and judged after the reroute.
+set ::electrical_buffered {}
+proc repair_electrical_pins {buffer_cell {rounds 4}} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set serial [dict size $::electrical_buffered]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set misses [electrical_violators]
+    if {[llength $misses] == 0} break
+    set done $::electrical_buffered
+    foreach entry $misses {
+      lassign $entry kind name limit value
+      set pin [get_pins $name]
+      if {[llength $pin] != 1} {
+        error "pin $name of the electrical report not found"
+      }
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        puts "\[flow\] $name: $kind [format %.3f $value] against [format %.3f $limit], no single driver, left"
+        continue
+      }
+      set driver_name [get_full_name $driver]
+      if {[dict exists $done $driver_name]} continue
+      dict set done $driver_name 1
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      set master [[$inst getMaster] getName]
+      set stronger [expr {[[$inst getMaster] isBlock] ? "" : [stronger_cell $master]}]
+      if {$stronger ne ""} {
+        replace_cell [get_cells -of_objects $driver] $stronger
+        puts "\[flow\] $name: $kind [format %.3f $value] against [format %.3f $limit], $master sized to $stronger"
+      } elseif {$kind eq "capacitance"} {
+        lassign [electrical_pin_centre [sta::sta_to_db_pin $driver]] x y
+        incr serial
+        dict set ::electrical_buffered $driver_name 1
+        insert_buffer -buffer_cell $buffer_cell -net $net \
+          -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+          -buffer_name load_buf_$serial -net_name load_net_$serial
+        puts "\[flow\] $name: $kind [format %.3f $value] against [format %.3f $limit], buffered by load_buf_$serial"
+      } else {
+        puts "\[flow\] $name: $kind [format %.3f $value] against [format %.3f $limit], $master has no stronger cell, left"
+      }
+    }
+  }
+  set left [llength [electrical_violators]]
+  puts "\[flow\] [dict size $::electrical_buffered] outputs buffered in all, $left misses left in the timer"
+  return $left
+}
+
+# counts of what the repair mends, on the loaded corners
+# Fanout is left to sign-off: sta::max_fanout_violation_count stops this
+# OpenROAD with a segmentation fault in CheckFanouts::check.
+proc electrical_misses {clock_scene clock_limit_ns tie_span_um} {
+  return [dict create \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    clock_pins [llength [slow_clock_pins $clock_scene $clock_limit_ns]] \
+    far_ties [llength [far_tie_nets $tie_span_um]]]
+}
