@@ -24,9 +24,14 @@ set sizing_hold_margin 0.05
 set clock_slew_limit 0.13
 set tie_span 500
 set tie_radius 100
+# SRAM outputs are held to 90% of the 64 fF that sign-off allows them. Their
+# views set no limit, so the timer's own check passes them: one output at
+# 64.6 fF at sign-off was not seen here (run r08).
+set macro_scene slow_1p08V_125C
+set macro_limit 0.0576
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-set misses [electrical_misses $clock_scene $clock_slew_limit $tie_span]
+set misses [electrical_misses $clock_scene $clock_slew_limit $tie_span $macro_scene $macro_limit]
 puts [format "\[flow\] after the first round: setup %.3f ns, hold %.3f ns, electrical misses %s" $setup_slack $hold_slack $misses]
 set electrical_met [expr {[tcl::mathop::+ {*}[dict values $misses]] == 0}]
 if {$setup_slack >= $sizing_setup_margin && $hold_slack >= $sizing_hold_margin && $electrical_met} {
@@ -50,7 +55,7 @@ remove_fillers
 global_route -start_incremental
 split_far_ties $tie_span $tie_radius
 buffer_clock_pins [slow_clock_pins $clock_scene $clock_slew_limit] sg13g2_buf_2
-repair_electrical_pins sg13g2_buf_4
+repair_electrical_pins sg13g2_buf_4 $macro_scene $macro_limit
 
 # size the paths again on the routed wires, and repair hold
 # The first round times its new buffers on estimated wires. On the top's
@@ -58,7 +63,7 @@ repair_electrical_pins sg13g2_buf_4
 # -0.087 ns with three cells resized and four hold buffers (run r07).
 repair_timing -setup -setup_margin $sizing_setup_margin -repair_tns 100 -verbose -skip_buffering
 repair_timing -hold -hold_margin $sizing_hold_margin -verbose
-repair_electrical_pins sg13g2_buf_4
+repair_electrical_pins sg13g2_buf_4 $macro_scene $macro_limit
 
 # legalize only the new, moved and resized cells
 set locked {}
@@ -107,7 +112,7 @@ check_supplies
 save_stage 5_4_eco
 extract_corners 5_4_eco
 report_stage eco_sizing
-set misses [electrical_misses $clock_scene $clock_slew_limit $tie_span]
+set misses [electrical_misses $clock_scene $clock_slew_limit $tie_span $macro_scene $macro_limit]
 puts [format "\[flow\] after the second round: setup %.3f ns, hold %.3f ns, electrical misses %s" \
   [worst_slack -max] [worst_slack -min] $misses]
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_sizing_electrical.txt

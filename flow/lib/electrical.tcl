@@ -223,6 +223,25 @@ proc electrical_violators {} {
   return [dict values $found]
 }
 
+# outputs of the SRAM macros whose load exceeds limit_pf at the scene
+# Their Liberty views set no capacitance limit on the data outputs, and
+# sign-off holds each to the range of its delay tables, 64 fF. Entries are
+# as electrical_violators gives them.
+proc macro_output_loads {scene_name limit_pf} {
+  set scene [sta::find_scene $scene_name]
+  set found {}
+  set macros [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+  foreach pin [get_pins -quiet -of_objects $macros -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} continue
+    set load [expr {[$net capacitance $scene max] * 1e12}]
+    if {$load > $limit_pf} {
+      lappend found [list capacitance [get_full_name $pin] $limit_pf $load]
+    }
+  }
+  return $found
+}
+
 # the next stronger cell of the same function, or "" for none
 proc stronger_cell {master_name} {
   if {![regexp {^(.*)_([0-9]+)$} $master_name -> base drive]} {
@@ -248,12 +267,12 @@ proc stronger_cell {master_name} {
 # in the timer until it is routed again, so each macro output is buffered
 # once in a session, and judged after the reroute.
 set ::electrical_buffered {}
-proc repair_electrical_pins {buffer_cell {rounds 4}} {
+proc repair_electrical_pins {buffer_cell macro_scene macro_limit_pf {rounds 4}} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set serial [dict size $::electrical_buffered]
   for {set round 1} {$round <= $rounds} {incr round} {
-    set misses [electrical_violators]
+    set misses [concat [electrical_violators] [macro_output_loads $macro_scene $macro_limit_pf]]
     if {[llength $misses] == 0} break
     set done $::electrical_buffered
     foreach entry $misses {
@@ -290,7 +309,7 @@ proc repair_electrical_pins {buffer_cell {rounds 4}} {
       }
     }
   }
-  set left [llength [electrical_violators]]
+  set left [llength [concat [electrical_violators] [macro_output_loads $macro_scene $macro_limit_pf]]]
   puts "\[flow\] [dict size $::electrical_buffered] outputs buffered in all, $left misses left in the timer"
   return $left
 }
@@ -298,10 +317,11 @@ proc repair_electrical_pins {buffer_cell {rounds 4}} {
 # counts of what the repair mends, on the loaded corners
 # Fanout is left to sign-off: sta::max_fanout_violation_count stops this
 # OpenROAD with a segmentation fault in CheckFanouts::check.
-proc electrical_misses {clock_scene clock_limit_ns tie_span_um} {
+proc electrical_misses {clock_scene clock_limit_ns tie_span_um macro_scene macro_limit_pf} {
   return [dict create \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
+    macro_outputs [llength [macro_output_loads $macro_scene $macro_limit_pf]] \
     clock_pins [llength [slow_clock_pins $clock_scene $clock_limit_ns]] \
     far_ties [llength [far_tie_nets $tie_span_um]]]
 }
