@@ -213,12 +213,24 @@ ECO stage reads them at each corner, repairs slew and capacitance, setup
 cells with every other cell locked in place. It then frees the wires of every
 net whose cells were added, moved, resized or rewired, routes them, and
 repairs antennas in up to five rounds. The first round times its new buffers
-on estimated wires, so a second session reads the extracted result, resizes
-cells on the failing paths without adding buffers, repairs hold and reroutes
-the changed nets. Where the first round met timing, the second passes its
-database and parasitics through unchanged, byte for byte, so that the views
-of a met block do not change. On the top's trial the first round ended at
--0.483 ns and the second at -0.087 ns (run r07). The final stage adds metal
+on estimated wires, so a second session reads the extracted result at each
+corner, typical included, and first mends the electrical misses that
+sign-off would find (``flow/lib/electrical.tcl``): a tie cell whose loads
+reach further than 500 um gets a tie of its own for each group of loads
+within 100 um; a register clock pin over 130 ps of slew at typical (sign-off
+allows 150 ps) gets a buffer of its own beside the register; a driver over
+its slew or capacitance limit is sized up a step at a time, and a macro
+output, or the strongest cell of its kind, gets a buffer beside it. SRAM
+outputs are held to 57.6 fF, 90% of the 64 fF of their delay tables to which
+sign-off holds them, since their views set no limit and the timer does not
+check them. The session then resizes cells on the failing paths without
+adding buffers, repairs hold, mends the misses once more, legalizes the new
+and resized cells and reroutes the nets that changed. Where the first round
+met timing and left no electrical miss, the second passes its database and
+parasitics through unchanged, byte for byte, so that the views of a met
+block do not change. On the top's trial the first round ended at -0.483 ns
+and the second at -0.087 ns (run r07); on the rebuilt top the second round
+also cleared every electrical miss (run r08). The final stage adds metal
 fill to the kit's density rules, writes ``6_final.odb``, its DEF, a netlist
 without fill cells, and its parasitics at each corner. ``scripts/write_gds.sh`` merges the DEF with
 the cells' GDS in KLayout, and fails on a missing view, an empty cell or a lost

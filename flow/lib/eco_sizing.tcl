@@ -65,52 +65,71 @@ repair_timing -setup -setup_margin $sizing_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $sizing_hold_margin -verbose
 repair_electrical_pins sg13g2_buf_4 $macro_scene $macro_limit
 
-# legalize only the new, moved and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [lindex [electrical_cell_state $inst] 0]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# legalize the new, moved and resized cells, reroute the changed nets,
+# repair antennas on them, save and extract
+proc reroute_changes {before} {
+  global block report_dir
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [lindex [electrical_cell_state $inst] 0]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-
-# free the wires of the changed cells' nets and route them
-set nets [electrical_dirty_nets $before]
-puts "\[flow\] rerouting [dict size $nets] nets"
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-global_route -end_incremental -congestion_report_file $report_dir/eco_sizing_congestion.rpt
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-global_connect
-check_legal_placement
-detailed_route -output_drc $report_dir/eco_sizing_drc.rpt -droute_end_iter 64 -verbose 1
+  global_connect
 
-# repair antennas on the rerouted nets
-for {set round 1} {$round <= 5 && [check_antennas -report_file $report_dir/eco_sizing_antennas.txt] > 0} {incr round} {
-  puts "\[flow\] antenna repair round $round"
-  remove_fillers
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  set nets [electrical_dirty_nets $before]
+  puts "\[flow\] rerouting [dict size $nets] nets"
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/eco_sizing_congestion.rpt
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   global_connect
   check_legal_placement
   detailed_route -output_drc $report_dir/eco_sizing_drc.rpt -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $report_dir/eco_sizing_antennas.txt
 
-# check and save
-check_supplies
-save_stage 5_4_eco
-extract_corners 5_4_eco
+  for {set round 1} {$round <= 5 && [check_antennas -report_file $report_dir/eco_sizing_antennas.txt] > 0} {incr round} {
+    puts "\[flow\] antenna repair round $round"
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+    global_connect
+    check_legal_placement
+    detailed_route -output_drc $report_dir/eco_sizing_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  check_antennas -report_file $report_dir/eco_sizing_antennas.txt
+  check_supplies
+  save_stage 5_4_eco
+  extract_corners 5_4_eco
+}
+reroute_changes $before
+
+# mend what the routed wires still miss
+# On the top, the reroute left three pins over their slew limit that the
+# edits before it had not shown (run r08).
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set misses [electrical_misses $clock_scene $clock_slew_limit $tie_span $macro_scene $macro_limit]
+  puts [format "\[flow\] routed, pass %d: setup %.3f ns, hold %.3f ns, electrical misses %s" \
+    $pass [worst_slack -max] [worst_slack -min] $misses]
+  if {[tcl::mathop::+ {*}[dict values $misses]] == 0} break
+  set before [electrical_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  set ::electrical_buffered {}
+  repair_electrical_pins sg13g2_buf_4 $macro_scene $macro_limit
+  reroute_changes $before
+}
+
+# report
 report_stage eco_sizing
 set misses [electrical_misses $clock_scene $clock_slew_limit $tie_span $macro_scene $macro_limit]
 puts [format "\[flow\] after the second round: setup %.3f ns, hold %.3f ns, electrical misses %s" \
