@@ -260,9 +260,10 @@ proc stronger_cell {master_name} {
 
 # mend slew and capacitance misses pin by pin
 # A driver that is a standard cell is sized up a step at a time. A macro's
-# output, or the strongest cell of its kind, over its capacitance limit gets
-# a buffer beside it, which then drives the wire.
-# A load over the slew limit has its net's driver sized up. Repeated until
+# output, or the strongest cell of its kind, gets a buffer beside it, which
+# then drives the wire: on the top a nand4_1, the only nand4, drove a load
+# 260 um away at 2.52 ns of slew (run r08). A load over the slew limit has
+# its net's driver mended so. Repeated until
 # nothing misses or no step is left. A buffered net keeps its extracted wire
 # in the timer until it is routed again, so each macro output is buffered
 # once in a session, and judged after the reroute.
@@ -296,7 +297,7 @@ proc repair_electrical_pins {buffer_cell macro_scene macro_limit_pf {rounds 4}} 
       if {$stronger ne ""} {
         replace_cell [get_cells -of_objects $driver] $stronger
         puts "\[flow\] $name: $kind [format %.3f $value] against [format %.3f $limit], $master sized to $stronger"
-      } elseif {$kind eq "capacitance"} {
+      } else {
         lassign [electrical_pin_centre [sta::sta_to_db_pin $driver]] x y
         incr serial
         dict set ::electrical_buffered $driver_name 1
@@ -304,8 +305,6 @@ proc repair_electrical_pins {buffer_cell macro_scene macro_limit_pf {rounds 4}} 
           -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
           -buffer_name load_buf_$serial -net_name load_net_$serial
         puts "\[flow\] $name: $kind [format %.3f $value] against [format %.3f $limit], buffered by load_buf_$serial"
-      } else {
-        puts "\[flow\] $name: $kind [format %.3f $value] against [format %.3f $limit], $master has no stronger cell, left"
       }
     }
   }
