@@ -76,7 +76,9 @@ First review
        gaps and channel included. Floorplan check of the top: see the run
        records. The top with its clock tree routed globally with no overflow
        and in detail with no marker (run r05). The rebuilt top again
-       left no overflow on any layer (run r07).
+       left no overflow on any layer (run r07), and its routed layout
+       signed off with no router violation, DRC marker or short (run
+       r08).
    * - R8
      - medium
      - A row-to-row time of 24 makes rows 0 and 3 collide in the boundary
@@ -104,8 +106,11 @@ First review
        by 0.003 ns at slow on one SRAM data input and meets it at fast
        (+0.036 ns). The top rebuilt with the flow's corner parasitics, which
        equal sign-off's, meets hold everywhere after its two ECO rounds,
-       SRAM inputs included (+0.076 ns slow, +0.055 ns fast, run r07); its
-       sign-off run is still to confirm it.
+       SRAM inputs included (+0.076 ns slow, +0.055 ns fast, run r07). The
+       top's whole sign-off run after the electrical repair meets hold at
+       every corner in both modes: +0.071 ns at slow on the SRAM data
+       inputs (``echo_din[149]`` to ``g_echo[5]``) and +0.052 ns at fast
+       (run r08, SIGNOFF PASS).
 
 Second review
 -------------

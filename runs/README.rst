@@ -33,10 +33,17 @@ r05     stap         24dc1bb    route, RC        -0.358    -6.35       -0.314   
 r05     stap         bb5a76c    ECO, extracted   -0.077    -0.44       +0.008     0         0    --
 r06     stap_tile    af3ece2    global route     +0.001    0           +0.085     0         --   333,830
 r06     stap_tile    7cee240    ECO, extracted   +0.234    0           +0.069     0         0    --
+r06     stap_tile    2efad2e    sign-off         +0.234    0           +0.069     --        0    333,830
 r07     stap         b77bf36    global route     +0.017    0           +0.068     0         --   931,952
 r07     stap         b77bf36    route, RC        -0.346    -0.90       -0.160     0         0    --
 r07     stap         b77bf36    ECO, extracted   -0.483    -2.94       -0.002     0         0    --
 r07     stap         7cee240    global route     +0.041    0           +0.032     0         --   930,824
+r07     stap         7cee240    route, RC        -0.448    -0.45       -0.045     0         0    --
+r07     stap         7cee240    ECO, extracted   -0.858    -2.42       +0.034     0         0    --
+r07     stap         a036e37    second round     +0.149    0           +0.055     0         0    --
+r07     stap         a036e37    sign-off         +0.149    0           +0.055     --        --   --
+r08     stap         6a99571    second round     +0.165    0           +0.052     0         0    --
+r08     stap         2d82068    sign-off         +0.165    0           +0.052     --        0    --
 ======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
 
 Records:
@@ -55,3 +62,6 @@ Records:
   each corner, chained rebuffer cells removed, and its sign-off
 - ``r07_top_rebuild.rst``: the top's shallower clock tree, the early roots
   kept on the port, a trial route and ECO, and the clean rebuild
+- ``r08_top_electrical.rst``: electrical repair in the second ECO round
+  (far ties, register clock pins, SRAM outputs), the top's sign-off and
+  ``make signoff``
