@@ -146,6 +146,10 @@ false``, as a release of over 10,000 cells does). The extra decks were last
 run on the r05 GDS, where five of six found nothing and the latch-up deck
 had not ended after five hours. Sign-off's antenna check leaves out the
 tiles' inputs, whose abstract has no gate area; the flow puts a diode beside
-each of them, and the stricter antenna deck was not run. The tie sharing at
+each of them. As a one-off probe, a copy of the kit's antenna deck that
+gives no credit for diodes over 0.16 um2 (the stricter reading of the
+tool's closing notes) ran in KLayout on the final GDS in 23 minutes and
+reported no marker in any of its 31 categories. It is not part of the flow
+or of ``make signoff``. The tie sharing at
 placement still groups far-flung loads; the ECO mends the result, and the
 placement stage is unchanged so that the tile's r06 files stand.

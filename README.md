@@ -87,5 +87,7 @@ against the planned 84,000 cells, and two model misses of the 18-bit
 truncating CORDIC (strong-clutter suppression and the loading of silent
 snapshots, listed in `tests/model/misses.txt`). Not run: the kit's extra DRC
 decks on the final top (on the r05 GDS five of six found nothing and the
-latch-up deck had not ended after five hours), the stricter antenna deck at
-the tiles' inputs, and the density rules.
+latch-up deck had not ended after five hours) and the density rules. A
+stricter copy of the kit's antenna deck, run once by hand on the final top,
+found no marker (r08). `make signoff` ran end to end with every stage up to
+date in its clean clone; a run from an empty build has not been made.
