@@ -53,6 +53,10 @@ Target                     What it does
 ``design-files``           file lists of ``design.json`` and
                            ``designs/stap_tile.json`` against the RTL
 ``model-tests``            the reference model's tests
+``loop-timing``            flat slack through each group of tile pins, for the
+                           integration guide
+``clock-insertion``        register clock arrivals of the final top at each
+                           corner, for the integration guide
 ``ci``                     everything that CI runs, in the order below
 ``clean-B``                removes ``build/B``
 =========================  ======================================================

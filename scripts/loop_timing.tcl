@@ -1,0 +1,90 @@
+# Flat timing of the tile interfaces
+
+set mode $::env(LOOP_MODE)
+set corner $::env(LOOP_CORNER)
+set top_out $::env(LOOP_TOP)
+set tile_out $::env(LOOP_TILE)
+set report $::env(LOOP_REPORT)
+set tiles {g_tile[0].u_tile g_tile[1].u_tile g_tile[2].u_tile g_tile[3].u_tile}
+
+# read the libraries at one corner
+# The SRAMs' -55 C view stands in the fast corner, as in the flat timing check.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
+puts "loop_timing: reading the libraries at $corner"
+read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
+foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+  read_liberty $sram_dir/${sram}_$sram_corner.lib
+}
+
+# link both levels and read their parasitics
+puts "loop_timing: reading the netlists and parasitics of $top_out and $tile_out"
+read_verilog $tile_out/layout/final.v
+read_verilog $top_out/layout/final.v
+link_design stap
+read_spef $top_out/parasitics/$corner.spef
+foreach tile $tiles {
+  read_spef -path $tile $tile_out/parasitics/$corner.spef
+}
+
+# read the top's constraints as sign-off does
+unset -nocomplain ::flow_context
+set ::clock_tree_built 1
+read_sdc constraints/stap_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# print the annotation counts
+report_parasitic_annotation
+
+# group the tile pins by interface
+set groups {
+  bc_ {input {^bc_(quad|phase|angle)}}
+  ctl_ {input {^ctl_}}
+  sn_ {input {^sn_}}
+  sd_ {output {^sd_}}
+  dr_ {output {^dr_}}
+}
+dict for {name spec} $groups {
+  dict set pins $name {}
+}
+foreach tile $tiles {
+  foreach pin [get_pins -of_objects [get_cells $tile]] {
+    set port [lindex [split [get_full_name $pin] /] end]
+    dict for {name spec} $groups {
+      lassign $spec direction pattern
+      if {[get_property $pin direction] eq $direction && [regexp $pattern $port]} {
+        dict lappend pins $name $pin
+      }
+    }
+  }
+}
+
+# report the worst path through each group
+set stream [open $report w]
+puts $stream "Tile interfaces of stap, mode $mode, corner $corner\n"
+puts $stream [format "%-6s %5s %8s %8s  %s" pins count setup hold "worst setup path; worst hold path"]
+dict for {name group} $pins {
+  set row {}
+  set ends {}
+  foreach min_max {max min} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $min_max -through $group -group_path_count 1] {
+      if {$worst eq "" || [$path slack] < [$worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst eq ""} {
+      lappend row "no path"
+      lappend ends "none"
+      continue
+    }
+    lappend row [format %.3f [sta::time_sta_ui [$worst slack]]]
+    lappend ends "[get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
+  }
+  set line [format "%-6s %5d %8s %8s  %s" $name [llength $group] {*}$row [join $ends "; "]]
+  puts $stream $line
+  puts "loop_timing: $line"
+}
+close $stream
+puts "loop_timing: wrote $report"
