@@ -1,0 +1,394 @@
+Suppressor integration
+======================
+
+``stap`` is placed in the chip as one hard macro. It holds four hardened
+rotation tiles and ten SRAMs, routes its signals on Metal2 to Metal5, and
+brings its supplies out as TopMetal1 straps, so TopMetal2 is free for the
+chip. The function, the ports and the registers are given in the interface
+document, and this guide adds what you need to place the block, clock it,
+reset it and feed it.
+
+Figures of the top come from its sign-off in run r08 and figures of the tile
+from its sign-off in run r06, unless a table names another run. Both runs
+ended SIGNOFF PASS, the top with 30 checks and the tile with 27.
+
+Block
+-----
+
+=======================  ====================================================
+Item                     Final layout (run r08)
+=======================  ====================================================
+die                      4,058.88 x 1,852.20 um
+signal pins              196, on the west, east and north edges
+signal routing           Metal2 to Metal5
+supply pins              VDD and VSS, TopMetal1 straps across the whole die
+free for the chip        TopMetal2
+=======================  ====================================================
+
+The placement of the tiles and SRAMs inside is given in the flow guide (Top
+level, Macros).
+
+Clocks
+------
+
+==============  ==========  ====================  ==============
+Pin             Period      Domain                Shift period
+==============  ==========  ====================  ==============
+``clk``         8.68 ns     all but ``axi_regs``  40 ns
+``axi_clk``     17.36 ns    ``axi_regs``          40 ns
+==============  ==========  ====================  ==============
+
+``axi_clk`` must be a synchronous half of ``clk`` from the same source, with
+rising edges aligned at the pins. Every path between the two clocks is timed
+as a synchronous path. The chip must keep the skew between the two pins
+within 0.15 ns in either direction. The block's constraints already add that
+skew to the uncertainty of the paths between the clocks, so you need not
+repeat it.
+
+In scan shift both clocks run at 40 ns (25 MHz) from one source, with aligned
+edges, while ``scan_en`` and ``test_mode`` are held high.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Every port budget below counts from the mean clock arrival at the block's own
+registers. The chip's registers on each interface must therefore see their
+clock edge when the block's registers do on average, so your tree must balance
+them against the block's mean insertion delay below. The table gives the
+arrivals at the top's register clock pins (6,044 on ``clk`` and 511 on
+``axi_clk``) in the final database of run r08, with its extracted parasitics
+at each corner, one corner in each OpenROAD session. Times count from the
+clock edge at the input of the driver that sign-off assumes on every input
+pin, an ``sg13g2_buf_2``. The column "first cells" is the arrival at the
+inputs of the cells on the pin's own net, which is that driver's delay and the
+pin's wire, the part that your own driver replaces. Each time is midway
+between the early and the late arrival, with the 5% derates, as sign-off takes
+it.
+
+==========  ===========  ===========  ===========  ===========  ===========  ============
+Corner      Clock        First cells  Min (ns)     Mean (ns)    Max (ns)     Pin load (pF)
+==========  ===========  ===========  ===========  ===========  ===========  ============
+slow        ``clk``      0.502        2.086        2.290        2.556        0.208
+slow        ``axi_clk``  0.414        2.121        2.226        2.273        0.171
+typical     ``clk``      0.313        1.295        1.441        1.659        0.194
+typical     ``axi_clk``  0.247        1.327        1.387        1.428        0.153
+fast        ``clk``      0.198        0.841        0.959        1.141        0.181
+fast        ``axi_clk``  0.148        0.875        0.910        0.946        0.135
+==========  ===========  ===========  ===========  ===========  ===========  ============
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The pin load is the wire and the input pins on the
+clock pin's net, the larger of rise and fall. On that net ``clk`` drives
+three root buffers (registers, SRAMs and tiles), the farthest 1.1 mm from the
+pin, and ``axi_clk`` drives one delay cell.
+
+The SRAM and tile clock pins are left out of the means, as sign-off leaves
+them out. The SRAMs are clocked early on purpose, and each tile's tree is set
+so that its registers see ``clk`` with the top's. Timed flat with the tiles'
+own netlists, the mean over every register, SRAMs and tiles included, is
+0.015 ns later than the top's own at slow and 0.005 ns later at fast (flat
+timing of run r08). At sign-off the port registers lie within 0.21 ns
+(``clk``) and 0.11 ns (``axi_clk``) of their means at slow.
+
+Resets
+------
+
+Both resets are active low. Each passes a two-flop synchronizer in its own
+domain on both edges, so the logic enters reset two cycles of its clock after
+the pin falls and leaves it two cycles after the pin rises. A reset therefore
+acts only while its clock runs.
+
+=============  ===========  ===============================  ================================
+Pin            Clock        Shortest reset, clock running    Alone
+=============  ===========  ===============================  ================================
+``rst_n``      ``clk``      4 cycles (34.72 ns)              clears the ``clk`` domain and its
+                                                             committed configuration
+``axi_rst_n``  ``axi_clk``  4 cycles (69.44 ns)              resets the registers and
+                                                             withdraws a pending commit
+=============  ===========  ===============================  ================================
+
+After ``rst_n`` alone, software must set ``commit`` again unless one was
+pending, because no line starts without a valid copy. After ``axi_rst_n``
+alone, the core keeps running on its last committed copy. The interface
+document (Resets) gives both cases in full.
+
+The chip should reset the block in this order:
+
+1. Start both clocks from their common source.
+2. Hold both resets low from power-up for at least four cycles of
+   ``axi_clk`` after both clocks run, which also covers ``rst_n``. The
+   synchronizers start in an unknown state and can read released for their
+   first two cycles, so the resets must be low while the clocks start.
+3. Release ``rst_n`` no later than ``axi_rst_n``. The four-state simulation
+   releases them in this order, and the bench's ``resets`` run also releases
+   each alone while the other domain runs.
+4. Offer the first transfer on each interface in the first cycle after its
+   logic leaves reset, two cycles of its clock after the release. No port
+   accepts a transfer while the logic behind it is in reset.
+5. Write the configuration over AXI4-Lite and set ``commit`` before the first
+   echo pulse.
+
+In functional mode each reset pin is bounded to 8.68 ns from the pin to the
+first stage of its synchronizer and has no hold check, so the chip may drive
+it asynchronously. In scan shift ``test_mode`` passes both pins through their
+synchronizers, and the tester must drive them in step with the shift clock,
+within the shift budget below.
+
+Pins
+----
+
+Every port is placed in bit order. The positions below are in die
+coordinates of the final layout (run r08). The pitches are given in the flow
+guide (Top level, Pins).
+
+===================================  =====  =====  =========  =========================
+Ports                                Pins   Edge   Layer      Span (um)
+===================================  =====  =====  =========  =========================
+``s_echo_*``                         35     west   Metal3     y = 992.46 to 1,078.14
+``m_det_*``                          35     east   Metal3     y = 313.74 to 399.42
+``scan_in``, ``scan_en``,            24     north  Metal2     x = 1,062.24 to 1,128.48
+``test_mode``, ``scan_out``
+``rst_n``, ``clk``, ``axi_clk``,     4      north  Metal2     x = 2,021.28 to 2,038.56
+``axi_rst_n``
+``s_axi_*``                          98     north  Metal2     x = 2,894.40 to 3,034.08
+===================================  =====  =====  =========  =========================
+
+Budgets
+~~~~~~~
+
+Each budget is the time outside the block, counted from the clock edge at the
+block's mean register arrival. At an input it is the latest time at which
+the data reach the pin, and the block uses the rest of the cycle less 0.26 ns
+of uncertainty. At an output it is the time that the chip needs after the pin,
+for its wire and the setup of its register. Every port also has a minimum of
+0.0 ns, so an input must hold its value until that clock edge, and an output
+does not change at the pin before it.
+
+=========================================  ===========  =============  =============
+Ports                                      Clock        ``func`` (ns)  ``shift`` (ns)
+=========================================  ===========  =============  =============
+``s_echo_*``                               ``clk``      3.9            10.0
+``m_det_*``                                ``clk``      3.5            10.0
+``s_axi_*``                                ``axi_clk``  8.7            10.0
+``scan_in[9:0]``, ``scan_out[9:0]``        ``clk``      2.17           10.0
+``scan_in[10]``, ``scan_out[10]``          ``axi_clk``  4.34           10.0
+``rst_n``, ``axi_rst_n``                   own clock    8.68 to the    10.0
+                                                        synchronizer
+``scan_en``, ``test_mode``                              held at 0      held at 1
+=========================================  ===========  =============  =============
+
+The budgets hold for an ``sg13g2_buf_2`` driving every input, the clock pins
+included, and 20 fF on every output. A weaker driver or a heavier load takes
+time from the block's side of the path, which has not been timed.
+
+Scan chains
+~~~~~~~~~~~
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the
+two clocks. The lengths are those that the scan shift simulation traced and
+flushed on the final netlists of run r08.
+
+======  ===========  ============  =================================
+Chain   Clock        Flip-flops    Flip-flops of
+======  ===========  ============  =================================
+0 to 7  ``clk``      1,100 (even)  tile k / 2, two chains a tile
+                     1,101 (odd)
+8, 9    ``clk``      3,022 each    the top
+10      ``axi_clk``  511           the top's ``axi_regs``
+======  ===========  ============  =================================
+
+The shift order of every chain is written to ``reports/scan_chains.txt`` of
+each level's build.
+
+Latency
+-------
+
+A line starts as soon as its newest pulse is complete, no other line runs and
+the committed configuration is valid and enabled. The bench measures the
+latency from the last echo sample of a line's newest pulse to the line's last
+output (``FIGURE line_cycles``), with ``m_det_ready`` held high. The figures
+below are from the bench runs of the top's sign-off in run r08.
+
+================  ==============  ==================  ============
+Bench run         Blocks          Latency (cycles)    Latest (us)
+================  ==============  ==================  ============
+``workload``      B = 64, G = 8   12,180 to 12,183    105.7
+``small_blocks``  B = 32, G = 16  17,043 to 17,054    148.0
+================  ==============  ==================  ============
+
+No run measures the latency of a line's first output. A detector that holds
+``m_det_ready`` low lengthens its line by the stall, the next line waits for
+it, and ``s_echo_ready`` falls once no pulse slot is free.
+
+Loops
+~~~~~
+
+Two loops of the QR update set the schedule. The R element loop reads an R
+element from a tile's register file, rotates it and writes it back. It closes
+inside the tile, and the direction bits that steer each rotation reach it
+from the boundary unit on ``bc_``, with the snapshot period's flags on
+``ctl_``. The row loop starts when ``x[i]`` is in the boundary unit's input
+register, goes out on ``bc_`` to the tile that owns column i + 1, and brings
+``x[i+1]`` back on ``sd_`` into the same register to start row i + 1.
+
+================  ========================================  ======  ==============
+Loop              Schedule (cycles)                         Limit   Measured
+================  ========================================  ======  ==============
+R element         10, read at E + 9 and written at E + 19   18      not measured
+row               23, made of 2 on ``bc_``, 20 in the tile  23      not measured
+                  and 1 into the boundary
+================  ========================================  ======  ==============
+
+No run measures either loop in cycles. The schedule test checks the figure
+that the generator prints for the R element loop, which is not a simulation.
+The tile's assertion ``a_r_loop`` fails a simulation in which an R element is
+written more than 18 cycles after its read, but it reports no count. The
+rotation test (``tests/rotation``) is built with assertions and so checks it,
+while the bench, as sign-off builds it in Verilator without ``--assert``, does
+not. The row loop is checked only in that every output of the bench must
+match the model bit for bit, which a return in the wrong cycle would break.
+
+Every path across the tile edge runs in one cycle from a flip-flop on one
+side to a port register on the other. The table gives the worst slack through
+each group of tile pins, timed flat with both levels' sign-off netlists and
+parasitics (the top's of run r08, the tile's of run r06) and the top's
+functional constraints, one corner in each OpenSTA session. The flat timing
+check does not split its report by interface, so these rows come from
+``make loop-timing``, described below.
+
+=============================  ==========  ======  ==========  ==========  ==========  ==========
+Tile pins                      Loop        Pins    Setup slow  Hold slow   Setup fast  Hold fast
+=============================  ==========  ======  ==========  ==========  ==========  ==========
+``bc_quad``, ``bc_phase``,     both        136     +4.393 ns   +0.870 ns   +7.006 ns   +0.244 ns
+``bc_angle``
+``ctl_``                       R element   16      +4.871 ns   +0.909 ns   +7.081 ns   +0.329 ns
+``sd_``                        row         148     +2.832 ns   +1.428 ns   +6.482 ns   +0.452 ns
+``sn_``                        none        148     +4.144 ns   +1.114 ns   +6.883 ns   +0.378 ns
+``dr_``                        none        180     +5.867 ns   +0.427 ns   +7.488 ns   +0.112 ns
+=============================  ==========  ======  ==========  ==========  ==========  ==========
+
+The worst setup path of the row loop runs from tile 3's ``sd_data[6]`` into
+``u_boundary.in_q[6]``, and the worst hold path of both loops from
+``bc_phase[11]`` into tile 0.
+
+Power
+-----
+
+The supply pins are TopMetal1 straps 3.0 um wide that run from the south edge
+to the north edge, VDD and VSS alternating every 30.24 um. Sign-off counts 202
+pin shapes on VDD and 201 on VSS. Inside, the cell rails climb to the straps,
+each SRAM has a Metal5 grid under the straps, and each tile's Metal5 straps
+join them through TopVia1. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are both on
+VDD, so the block has one supply. TopMetal2 carries nothing, and your grid
+must feed the TopMetal1 straps from above.
+
+The 3% drop allowed on each rail is shared equally between the top's grid and
+the tile's, because the two drops add at every cell of a tile. Each level's
+static drop was computed by its own sign-off with ideal supplies at its pins,
+the top's at every strap shape and the tile's where the straps cross its
+Metal5 pins, so the figures hold only if your grid holds every strap at the
+supply.
+
+=======  ==========  ========  ========  ========
+Level    Share       VDD       VSS       Run
+=======  ==========  ========  ========  ========
+top      1.5%        0.076%    0.130%    r08
+tile     1.5%        0.090%    0.064%    r06
+=======  ==========  ========  ========  ========
+
+Power was computed at ``typ_1p20V_25C`` on the activity of the bench run
+``workload`` (B = 64, G = 8, five lines at the full echo rate), which runs
+without cell delays and so leaves out glitch power.
+
+================================  =========  =====
+Part                              Power      Run
+================================  =========  =====
+whole block                       182.4 mW   r08
+each tile, counted four times     27.29 mW   r06
+ten SRAMs                         0.92 mW    r08
+top's own cells                   72.3 mW    r08
+================================  =========  =====
+
+The top's own cells include its clock network, 29.5 mW.
+
+What rests on an estimate
+-------------------------
+
+SRAM views
+    The kit gives the SRAMs' Liberty at ``slow_1p08V_125C``,
+    ``typ_1p20V_25C`` and ``fast_1p32V_m55C``, so the fast corner is timed on
+    a -55 C view in place of -40 C. The views set no capacitance limit on the
+    data outputs, and sign-off holds each to 64 fF, the range of its delay
+    tables. The SRAM power above is the views' figure. The bench simulates
+    the kit's functional models.
+
+The tile's abstract
+    The top's sign-off times each tile by its Liberty view, so its slack
+    leaves out the paths inside the tiles and takes the view's arcs at the
+    tile pins. The flat timing check covers both. The top's power counts every
+    tile with tile 0's activity in the tile's own run. The tile's LEF carries
+    no antenna gate area, so sign-off's antenna check leaves out the tile
+    inputs, and the flow places a diode beside each of them. The top's DRC and
+    LVS treat the tiles and the SRAMs as black boxes. The tile's own DRC and
+    LVS passed in run r06, and the SRAMs are the kit's.
+
+DRC decks
+    The top's DRC runs the kit's main deck alone, as a release of over 10,000
+    cells does. The kit's extra decks were not run on the final GDS. They
+    last ran on the GDS of run r05, where five of six found nothing and the
+    latch-up deck had not ended after five hours. Density was not checked. A
+    stricter copy of the kit's antenna deck, run once by hand on the final
+    GDS, found no marker (run r08).
+
+Rebuilding
+----------
+
+``make signoff`` rebuilds both levels to GDS, runs the whole sign-off of
+each, and runs the project's own checks (scan shift simulation, four-state
+simulation and flat timing). It takes hours. The recorded runs used::
+
+    make signoff THREADS=12 THREADS_stap_tile=8 THREADS_stap=8 SIGNOFF_FLAGS=--record
+
+``make handoff`` writes the views for the chip: the GDS, a LEF whose pins
+carry antenna figures, Liberty at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, the netlists, the extracted parasitics and one standalone
+SDC for each mode. No run record covers it yet.
+
+Two targets renew the figures of this guide that sign-off does not report.
+Each runs one session a corner and prints its rows as it goes.
+
+=========================  =====================================================
+Target                     What it writes
+=========================  =====================================================
+``make loop-timing``       the worst slack through each group of tile pins,
+                           with ``scripts/loop_timing.tcl``, from the sign-off
+                           folders that ``make flat-timing`` reads, into
+                           ``build/flat_timing/loops``
+``make clock-insertion``   the register clock arrivals in
+                           ``build/stap/6_final.odb`` at each corner, with
+                           ``scripts/clock_insertion.tcl``, into
+                           ``build/stap/reports/clock_insertion_CORNER.txt``
+=========================  =====================================================
+
+The figures above were made with ``THREADS=2`` from the builds of runs r06
+and r08.
+
+You need the tools of this machine's EDA image: ``signoff`` (the project's
+sign-off command) and the tools below. The stage stamps of run r08 name its
+Yosys and OpenROAD, and its bench ran on its Verilator. The other versions are
+those installed beside them.
+
+==========================  ========
+Tool                        Version
+==========================  ========
+OpenROAD                    26Q2
+OpenSTA                     3.1.0
+Yosys with ``read_slang``   0.69
+Verilator                   5.046
+Icarus Verilog              13.0
+KLayout                     0.30.8
+Python with NumPy           3.11
+==========================  ========
+
+The IHP SG13G2 kit is read from ``$PDK_ROOT/ihp-sg13g2`` and the platform
+files of OpenROAD-flow-scripts from ``$FLOW_HOME/platforms/ihp-sg13g2``.

@@ -77,6 +77,7 @@ simulation and flat timing). It takes hours and runs outside CI.
 | `doc/interface.rst` | ports, registers and where requests meet |
 | `doc/design_review.rst` | review findings with their tests and results |
 | `doc/flow.rst` | flow, floorplans, constraints and CI |
+| `doc/integration.rst` | clocks, resets, pins, budgets, latency and power for the chip |
 | `tb/README.rst` | bench runs |
 | `runs/README.rst` | table of runs and their records |
 
