@@ -42,11 +42,77 @@ Name                       Value  Meaning
 ``ROW_CYCLES`` (D)         23     cycles between the starts of rows i and i+1
 =========================  =====  ============================================
 
-``TAPS`` = 3 was chosen over 2 at the first synthesis because it gives a total
-nearer the planned 84,000 placed cells. ``TAPS`` = 4 is excluded: a tile would
-hold 30 R elements, the snapshot interval would be at least 31 cycles, a line
-at a block size of 32 would train for 23,808 cycles, and two rows of five echo
-SRAMs would be 3,922 um wide.
+``TAPS`` is 3 because the block holds ten SRAMs: four pulse slots of two echo
+SRAMs each, and the two R banks. ``TAPS`` = 2 would leave three slots and six
+echo SRAMs, and it would not bring the size near its plan either (run r01).
+``TAPS`` = 4 is excluded: a tile would hold 30 R elements, the snapshot
+interval would be at least 31 cycles, a line at a block size of 32 would train
+for 23,808 cycles, and two rows of five echo SRAMs would be 3,922 um wide.
+
+Planned size
+~~~~~~~~~~~~
+
+The plan gave the block 84,000 placed cells, about 17,000 in each tile and
+16,000 in the top's own logic. Both levels are larger, the top by about three
+times. The counts below leave out the SRAMs and, at the top, the tiles.
+
+========================================  ========  ==========  =========  ==========
+Count                                     Tile      Top's own   Total      Run
+========================================  ========  ==========  =========  ==========
+planned                                   17,000    16,000      84,000
+first synthesis, buffers left out         19,244    47,500      124,500    r01
+first placement, buffers and ties in      19,739    57,546      136,502    r01
+placement at commit c43b9d5               19,899    56,535      136,131    r02, r03
+synthesis, buffers and ties left out      18,310    45,937      119,177    r06, r08
+placement                                 19,923    54,928      134,620    r06, r07
+final layout, fill left out               20,799    58,212      141,408    r06, r08
+========================================  ========  ==========  =========  ==========
+
+Run r01 records the top's first synthesis and the total as round figures. The
+synthesis row is sign-off's count of the netlist that was signed off. The
+final layout adds to it 9,307 buffers, 854 delay cells, 1,264 tie cells, 809
+antenna diodes and 41 inverters at the top, and 2,018 buffers, 59 delay cells,
+276 tie cells, 135 inverters and one diode in the tile, from repair, the clock
+trees, hold repair, antenna repair and the shared ties. Sign-off holds each
+level's synthesized logic to 1.5 times the count locked in its limits, so to
+48,000 cells for the top and 51,000 for the tile.
+
+The largest units come from a synthesis of the signed-off RTL with its
+hierarchy kept, on one thread, with the flow's slow Liberty and ABC script.
+Logic is then neither shared nor removed across unit boundaries, so the units
+add up to 49,064 cells in the top and 18,929 in the tile, 7% and 3% above the
+flat counts. Cells are counted without buffers, and each unit with its
+submodules.
+
+================  =====  =======  ==========  ==========
+Unit              Level  Cells    Flip-flops  Share
+================  =====  =======  ==========  ==========
+``rot_unit``      tile   14,344   1,114       76%
+``regfile_3r2w``  tile   3,213    756         17%
+``tile_sched``    tile   861      53          5%
+``boundary``      top    9,953    978         20%
+``cmac``          top    9,500    702         19%
+``solver``        top    7,620    1,009       16%
+``filter``        top    6,442    748         13%
+``feeder``        top    4,974    1,234       10%
+``axi_regs``      top    3,182    509         6%
+``cfg_shadow``    top    1,743    417         4%
+================  =====  =======  ==========  ==========
+
+The top's own logic is about three times its estimate because five units of
+the datapath hold 78% of it, and the three largest alone hold 27,073 cells,
+1.7 times the whole estimate. The boundary unit pipelines both vectorings of
+every row, sixteen stages of two 18-bit micro-rotations and two compensation
+multiplies. The multiply-accumulate unit is an 18 by 18 complex multiply with
+a shifted 48-bit accumulate. The solver carries an exponent for every element
+of u and w and normalizes every result, as the second review's case on the
+weight range (S4) called for. The filter holds a cell's twelve samples, and
+shifts both 48-bit sums by a variable amount before it rounds and saturates
+them. The top also holds 6,555 flip-flops, 41% of the estimate on their own,
+and the feeder's capture registers, the AXI registers and the committed copy
+of the configuration hold a third of them. Most of this logic does not scale
+with ``TAPS``, so no value of ``TAPS`` would have met the plan. The size stays
+a miss against the plan and an open item of the sign-off.
 
 Function
 --------
