@@ -4,6 +4,7 @@
 import argparse
 import os
 import random
+import re
 import subprocess
 import sys
 
@@ -44,7 +45,8 @@ def build():
     srcs += [os.path.join(SRAM_V, "RM_IHPSG13_1P_256x48_c2_bm_bist.v"),
              os.path.join(SRAM_V, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
              os.path.join(ROOT, "tests", "rotation", "clk_gate_sim.sv"),
-             os.path.join(ROOT, "tests", "rotation", "rot_tb.sv")]
+             os.path.join(ROOT, "tests", "rotation", "rot_tb.sv"),
+             os.path.join(ROOT, "tests", "loops", "loop_monitor.sv")]
     cmd = ["verilator", "--binary", "--timing", "--assert", "-j", "2",
            "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
            "-Wno-TIMESCALEMOD", "-Wno-MULTIDRIVEN",
@@ -91,6 +93,8 @@ def main():
                     help="also run a line for every guard 0..16 at both block sizes")
     ap.add_argument("--quick", action="store_true",
                     help="check only the first 3 blocks of each line against the model")
+    ap.add_argument("--plusarg", action="append", default=[],
+                    help="pass a plusarg to the simulation, such as +r_loop_limit=9")
     a = ap.parse_args()
     rng = random.Random(a.seed)
     os.makedirs(BUILD, exist_ok=True)
@@ -128,7 +132,7 @@ def main():
     out = os.path.join(BUILD, "rot_tb.out")
     print(f"simulating {len(lines)} lines")
     r = subprocess.run([exe, f"+lines={os.path.join(BUILD, 'lines.txt')}",
-                        f"+out={out}"], cwd=BUILD, capture_output=True, text=True)
+                        f"+out={out}"] + a.plusarg, cwd=BUILD, capture_output=True, text=True)
     with open(os.path.join(BUILD, "rot_tb.log"), "w") as f:
         f.write(r.stdout + r.stderr)
     print(r.stdout.strip().splitlines()[-1] if r.stdout.strip() else "(no output)")
@@ -137,6 +141,15 @@ def main():
     check(r.returncode == 0 and not errs,
           "simulation ran without assertion or harness errors" +
           ("" if not errs else ": " + errs[0]))
+
+    # check the loop latencies
+    log = r.stdout.splitlines()
+    for name in [f"r_element tile {t}" for t in range(4)] + ["row"]:
+        figure = [l for l in log if l.startswith(f"LOOP {name}: ")]
+        misses = [l for l in log if l.startswith(f"LOOP FAIL {name}: ")]
+        what = figure[0][len("LOOP "):] if figure else f"{name}: no figure"
+        check(figure and not misses and " 0 samples" not in what,
+              what + ("" if not misses else ", " + misses[0].split(": ", 1)[1]))
 
     # parse the testbench log
     reqs = {}
