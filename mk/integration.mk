@@ -15,7 +15,8 @@ loop-timing:
 	  LOOP_MODE=func LOOP_CORNER=$$corner LOOP_TOP=$(FLAT_TOP) LOOP_TILE=$(FLAT_TILE) \
 	  LOOP_REPORT=$(LOOP_WORK)/func_$$corner.txt \
 	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/loop_timing.tcl > $(LOOP_WORK)/func_$$corner.log 2>&1 || \
-	    { echo "loop_timing: sta failed, see $(LOOP_WORK)/func_$$corner.log"; exit 2; }; \
+	    { grep '^loop_timing: ' $(LOOP_WORK)/func_$$corner.log; \
+	      echo "loop_timing: sta failed, see $(LOOP_WORK)/func_$$corner.log"; exit 2; }; \
 	  grep '^loop_timing: ' $(LOOP_WORK)/func_$$corner.log; \
 	done
 
