@@ -199,7 +199,7 @@ include $(wildcard mk/*.mk)
 # them. CI_PLACE_TOP=0 leaves out the top's placement and its checks, about
 # five minutes.
 CI_PLACE_TOP ?= 1
-CI_STEPS := signoff-lock design-files model-tests quick-stap_tile quick-stap mutants-stap coverage-stap xprop \
+CI_STEPS := signoff-lock design-files model-tests quick-stap_tile quick-stap mutants-stap coverage-stap xprop loop-latency \
   stap_tile-place check-floorplan-stap_tile early-stap_tile check-faults-stap_tile \
   stap-synth early-synth-stap check-faults-stap
 ifeq ($(CI_PLACE_TOP),1)
