@@ -53,6 +53,9 @@ Target                     What it does
 ``design-files``           file lists of ``design.json`` and
                            ``designs/stap_tile.json`` against the RTL
 ``model-tests``            the reference model's tests
+``loop-latency``           the rotation test and the bench runs ``workload``
+                           and ``small_blocks`` with the loop monitors, for
+                           the integration guide
 ``loop-timing``            flat slack through each group of tile pins, for the
                            integration guide
 ``clock-insertion``        register clock arrivals of the final top at each
@@ -738,8 +741,8 @@ Continuous integration
 the machine's own tools are on ``PATH``, makes the build folder (or the
 folder that its link names) and runs ``make ci``. ``make ci`` runs the steps
 below in order, each even when an earlier one has failed, prints
-``ci: [N/18] STEP`` before each step and ``ci: [N/18] STEP passed in S s``
-after it, and ends with a line such as ``ci: 18 of 18 steps passed, 640 s``.
+``ci: [N/19] STEP`` before each step and ``ci: [N/19] STEP passed in S s``
+after it, and ends with a line such as ``ci: 19 of 19 steps passed, T s``.
 It exits with status 2 when a step fails, and ``.ci/run`` then prints
 ``ci: FAILED``. ``make ci CI_PLACE_TOP=0`` leaves out the last three steps.
 
@@ -755,23 +758,27 @@ Step  Target                         What it checks                             
 6     ``mutants-stap``               the top's mutants                               452
 7     ``coverage-stap``              line and branch coverage of the bench           50
 8     ``xprop``                      the four-state simulation                       5
-9     ``stap_tile-place``            the tile's flow through placement               56
-10    ``check-floorplan-stap_tile``  the tile's floorplan and scan targets           2
-11    ``early-stap_tile``            early sign-off on the tile's ``4_place.odb``    18
-12    ``check-faults-stap_tile``     the stage checks on broken tile databases       12
-13    ``stap-synth``                 the tile's views and the top's synthesis        65
-14    ``early-synth-stap``           early sign-off on the top's ``1_synth.v``       49
-15    ``check-faults-stap``          the top's floorplan and power grid, and the     24
+9     ``loop-latency``               the R element and row loops and the line        65
+                                     latencies in simulation
+10    ``stap_tile-place``            the tile's flow through placement               56
+11    ``check-floorplan-stap_tile``  the tile's floorplan and scan targets           2
+12    ``early-stap_tile``            early sign-off on the tile's ``4_place.odb``    18
+13    ``check-faults-stap_tile``     the stage checks on broken tile databases       12
+14    ``stap-synth``                 the tile's views and the top's synthesis        65
+15    ``early-synth-stap``           early sign-off on the top's ``1_synth.v``       49
+16    ``check-faults-stap``          the top's floorplan and power grid, and the     24
                                      stage checks on broken copies
-16    ``stap-place``                 the top's flow through placement                248
-17    ``check-floorplan-stap``       the top's floorplan and scan targets            9
-18    ``early-stap``                 early sign-off on the top's ``4_place.odb``     53
+17    ``stap-place``                 the top's flow through placement                248
+18    ``check-floorplan-stap``       the top's floorplan and scan targets            9
+19    ``early-stap``                 early sign-off on the top's ``4_place.odb``     53
 ====  =============================  ==============================================  ==========
 
 The times are those of a run at ``THREADS=4`` with every stage out of date,
 which took 18 minutes in all, the mutants and the top's placement being
-two thirds of it. A stage that is up to date is not run again, so a second run
-takes little more than the sign-off steps.
+two thirds of it. That run had no step 9, whose time comes from a run of its
+own with both of its builds out of date (commit e5bcf9b). Step 9 builds with
+Verilator on two threads whatever ``THREADS`` is. A stage that is up to date
+is not run again, so a second run takes little more than the sign-off steps.
 
 Four-state simulation
 ---------------------

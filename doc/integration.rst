@@ -204,21 +204,27 @@ Latency
 -------
 
 A line starts as soon as its newest pulse is complete, no other line runs and
-the committed configuration is valid and enabled. The bench measures the
-latency from the last echo sample of a line's newest pulse to the line's last
-output (``FIGURE line_cycles``), with ``m_det_ready`` held high. The figures
-below are from the bench runs of the top's sign-off in run r08.
+the committed configuration is valid and enabled. Its latency counts from the
+last echo sample of the newest pulse, with ``m_det_ready`` held high. The
+bench measures it to the line's last output (``FIGURE line_cycles``), and the
+last output columns below are from the bench runs of the top's sign-off in
+run r08. The first output column is from ``make loop-latency`` at commit
+e5bcf9b, whose monitor counted to the last output as well and agreed with the
+bench on every line. The monitor takes the last pulse completed before a
+line's first output as its newest pulse, which holds only where every line
+starts at once, as in these two runs.
 
-================  ==============  ==================  ============
-Bench run         Blocks          Latency (cycles)    Latest (us)
-================  ==============  ==================  ============
-``workload``      B = 64, G = 8   12,180 to 12,183    105.7
-``small_blocks``  B = 32, G = 16  17,043 to 17,054    148.0
-================  ==============  ==================  ============
+================  ==============  ==============  ==================  ============
+Bench run         Blocks          First output    Last output         Last output
+                                  (cycles)        (cycles)            (us)
+================  ==============  ==============  ==================  ============
+``workload``      B = 64, G = 8   1,792 to 1,795  12,180 to 12,183    105.7
+``small_blocks``  B = 32, G = 16  1,791 to 1,802  17,043 to 17,054    148.0
+================  ==============  ==============  ==================  ============
 
-No run measures the latency of a line's first output. A detector that holds
-``m_det_ready`` low lengthens its line by the stall, the next line waits for
-it, and ``s_echo_ready`` falls once no pulse slot is free.
+A detector that holds ``m_det_ready`` low lengthens its line by the stall,
+the next line waits for it, and ``s_echo_ready`` falls once no pulse slot is
+free.
 
 Loops
 ~~~~~
@@ -234,19 +240,46 @@ register, goes out on ``bc_`` to the tile that owns column i + 1, and brings
 ================  ========================================  ======  ==============
 Loop              Schedule (cycles)                         Limit   Measured
 ================  ========================================  ======  ==============
-R element         10, read at E + 9 and written at E + 19   18      not measured
-row               23, made of 2 on ``bc_``, 20 in the tile  23      not measured
+R element         10, read at E + 9 and written at E + 19   18      10
+row               23, made of 2 on ``bc_``, 20 in the tile  23      23
                   and 1 into the boundary
 ================  ========================================  ======  ==============
 
-No run measures either loop in cycles. The schedule test checks the figure
-that the generator prints for the R element loop, which is not a simulation.
-The tile's assertion ``a_r_loop`` fails a simulation in which an R element is
-written more than 18 cycles after its read, but it reports no count. The
-rotation test (``tests/rotation``) is built with assertions and so checks it,
-while the bench, as sign-off builds it in Verilator without ``--assert``, does
-not. The row loop is checked only in that every output of the bench must
-match the model bit for bit, which a return in the wrong cycle would break.
+``make loop-latency`` measures both loops in simulation, and the Measured
+column gives its shortest and longest figure, which are equal in every run
+and tile (commit e5bcf9b). Two
+monitors in ``tests/loops/loop_monitor.sv`` are bound into every
+``tile_sched`` and into ``boundary``. The R element monitor pairs each write
+of an R entry with the read of the same entry for the same snapshot, which it
+finds from the flag lag that the tile's schedule uses. The row monitor labels
+each load of the boundary's input register with the row and snapshot of the
+diagonal that it writes 18 cycles later, and times the load of ``x[i+1]``
+from ``sd_`` against the load of ``x[i]`` of the same snapshot. It also fails
+when a tile returns ``x`` on ``sd_`` in a cycle in which the input register
+takes another source. A run fails when a loop exceeds its limit, a write or
+load finds no partner, or a monitor sees no sample.
+
+========================  =====  ==========  ===========  ===========  ==========
+Run                       Lines  R writes    R element    Row returns  Row
+                                             (cycles)                  (cycles)
+========================  =====  ==========  ===========  ===========  ==========
+rotation test             3      101,376     10           16,896       23
+bench ``workload``        5      126,720     10           21,120       23
+bench ``small_blocks``    3      152,064     10           25,344       23
+========================  =====  ==========  ===========  ===========  ==========
+
+The rotation test (``tests/rotation``) runs the tiles and the boundary unit
+alone, and its third line leaves empty snapshot periods inside its blocks.
+The bench runs are built with the monitors under ``build/loops``, apart from
+the bench that sign-off builds. The target took 65 s with both builds out of
+date, and it runs in CI. To see the checks fail, lower the limits with
+``make loop-latency LOOP_PLUSARGS="+r_loop_limit=9 +row_loop_limit=22"``, or
+run a bench test that starts no line with ``make loop-latency LOOP_TESTS=axi``.
+
+The tile's own assertion ``a_r_loop`` pairs a write with the entry's latest
+read. Every entry is read once in each 18-cycle period, so a loop longer than
+the period would look short to it, which is why the monitor pairs by
+snapshot. The schedule test checks the generator's figure of 10 cycles.
 
 Every path across the tile edge runs in one cycle from a flip-flop on one
 side to a port register on the other. The table gives the worst slack through
@@ -354,12 +387,17 @@ carry antenna figures, Liberty at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``, the netlists, the extracted parasitics and one standalone
 SDC for each mode. No run record covers it yet.
 
-Two targets renew the figures of this guide that sign-off does not report.
-Each runs one session a corner and prints its rows as it goes.
+Three targets renew the figures of this guide that sign-off does not report.
+Each prints its figures as it goes, and the two timing targets run one
+session a corner.
 
 =========================  =====================================================
 Target                     What it writes
 =========================  =====================================================
+``make loop-latency``      the loop and line latencies of the rotation test and
+                           of the bench runs ``workload`` and ``small_blocks``,
+                           with ``tests/loops/run_loops.py``, into
+                           ``build/rotation`` and ``build/loops``
 ``make loop-timing``       the worst slack through each group of tile pins,
                            with ``scripts/loop_timing.tcl``, from the sign-off
                            folders that ``make flat-timing`` reads, into
@@ -370,8 +408,11 @@ Target                     What it writes
                            ``build/stap/reports/clock_insertion_CORNER.txt``
 =========================  =====================================================
 
-The figures above were made with ``THREADS=2`` from the builds of runs r06
-and r08.
+The slack and arrival figures above were made with ``THREADS=2`` from the
+builds of runs r06 and r08, and the latencies from the RTL at commit e5bcf9b.
+``make loop-timing`` stops with status 2, as the flat timing check does, when
+an input is missing or empty, a SPEF cannot be read, a loaded driver has no
+parasitics or a group of pins has no path.
 
 You need the tools of this machine's EDA image: ``signoff`` (the project's
 sign-off command) and the tools below. The stage stamps of run r08 name its

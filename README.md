@@ -37,7 +37,8 @@ under `runs/`, each naming its commits.
 | Scan shift | 40 ns | all eleven chains flushed on the final netlists | r06, r08 |
 | Snapshot interval | 18 cycles | 18.00 | bench `workload` |
 | Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,058 | bench `workload`, `small_blocks` |
-| R element loop | at most 18 cycles | 10 (generator), held by an assertion | schedule test |
+| R element loop | at most 18 cycles | 10 on every R write | `make loop-latency` |
+| Row loop | at most 23 cycles | 23 on every return of x[i+1] | `make loop-latency` |
 | Utilization at the floorplan | 62% tile, 56% top | 62.4%, 55.1% | r06, r07 |
 | Channels between tiles | at most 20 um | 19.68 um | r03 |
 | Size | 84,000 placed cells | 136,131 placed (miss, see r01) | r01 |
@@ -60,10 +61,10 @@ The test command is
     make ci
 
 which `.ci/run` calls. It checks the sign-off lock and the design files,
-runs the model tests, the bench at both levels, the mutants, coverage and the
-four-state simulation, takes the tile through placement with an early
-sign-off run and the floorplan check, and takes the top through placement for
-its early sign-off run. `make signoff` rebuilds every level to GDS, runs the
+runs the model tests, the bench at both levels, the mutants, coverage, the
+four-state simulation and the loop latency runs, takes the tile through
+placement with an early sign-off run and the floorplan check, and takes the
+top through placement for its early sign-off run. `make signoff` rebuilds every level to GDS, runs the
 whole sign-off on each and the project's own checks (scan shift, four-state
 simulation and flat timing). It takes hours and runs outside CI.
 `doc/flow.rst` lists every target, such as `make stap_tile-gds` and
