@@ -1472,6 +1472,28 @@ module stap_tb;
     send_pulses(0, 5);
   endtask
 
+  // Hold the first line open for 2^25 cycles, so that LINE_CYCLES needs bit 25.
+  // It takes minutes, so it is run by hand and is not listed in design.json.
+  task automatic run_long_line();
+    load_case("scene", 7, 3);
+    watchdog_limit = (1 << 25) + 100_000;
+    start_up();
+    program_cfg(0);
+    line_mask = 1 << 0;
+    hold_line = 0;
+    hold_cell = 150;
+    hold_length = 1 << 25;
+    send_pulses(0, 3);
+
+    // report progress while m_det_ready is held
+    while (lines_done < 1) begin
+      @(negedge clk);
+      if (cycle % (1 << 22) == 0) $display("[%0d] line 1 held at cell %0d", cycle, mon_cell);
+    end
+    wait_cycles(8);
+    check_line_registers(0);
+  endtask
+
   // main
   initial begin : main
     string test;
@@ -1492,6 +1514,7 @@ module stap_tb;
       "axi": run_axi();
       "clutter": run_clutter();
       "quiet": run_quiet();
+      "long_line": run_long_line();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
