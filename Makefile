@@ -51,6 +51,7 @@ help:
 	@echo "  signoff-B          whole sign-off run of one level"
 	@echo "  ci                 everything that CI runs, THREADS=$(THREADS)"
 	@echo "  signoff            every level to GDS, signed off, and the own checks"
+	@echo "  handoff            every view of the top for the chip in build/handoff, HANDOFF_RUN=$(HANDOFF_RUN)"
 
 define block_rules
 RTL_$(1) ?= $$(call rtl_files,$(1))

@@ -1,0 +1,53 @@
+# Liberty view of the top at one corner
+
+source flow/lib/common.tcl
+set out_dir $::env(HANDOFF_DIR)
+set corner $::env(HANDOFF_CORNER)
+set role [lindex [split $corner _] 0]
+
+# read one corner only
+# With several corners loaded, every view would get the slow corner's
+# clock-to-output.
+read_libraries [list $corner]
+read_db $build_dir/6_final.odb
+puts "handoff liberty: read $build_dir/6_final.odb at $corner"
+set ::clock_tree_built 1
+
+# read the constraints without port drivers
+# The top's SDC sets sg13g2_buf_2 on every input in every context, and
+# write_timing_model would count that driver into every arc of the view. The
+# command is held back while the SDC is read, because a change to the SDC
+# would rerun every stage of the top.
+rename ::set_driving_cell ::handoff_set_driving_cell
+proc ::set_driving_cell {args} {}
+read_constraints timing_model
+rename ::set_driving_cell {}
+rename ::handoff_set_driving_cell ::set_driving_cell
+set_propagated_clock [all_clocks]
+
+# give each input the slew of the specification's driver
+# With an ideal edge at clk, the root buffers of the clock tree ran 0.2 ns
+# faster than behind the 0.66 ns slew that sg13g2_buf_2 gives into the clk
+# pin at slow, and every clock-to-output arc came out that much short. The
+# slews are those that the SDC step measured with the project's SDC.
+set stream [open $::env(HANDOFF_LOGS)/port_slews_$corner.tsv]
+set count 0
+foreach line [split [string trim [read $stream]] "\n"] {
+  lassign $line name rise fall
+  set_input_transition -rise $rise [get_ports $name]
+  set_input_transition -fall $fall [get_ports $name]
+  incr count
+}
+close $stream
+if {$count != [llength [all_inputs]]} {
+  error "slews for $count of [llength [all_inputs]] inputs"
+}
+puts "handoff liberty: input slews of the specification's driver on $count inputs"
+
+set spef $build_dir/6_final.$corner.spef
+read_spef $spef
+puts "handoff liberty: read $spef"
+
+set lib $out_dir/${top}_$role.lib
+write_timing_model -library_name ${top}_$role -cell_name $top $lib
+puts "handoff liberty: wrote $lib"
