@@ -52,6 +52,8 @@ help:
 	@echo "  ci                 everything that CI runs, THREADS=$(THREADS)"
 	@echo "  signoff            every level to GDS, signed off, and the own checks"
 	@echo "  handoff            every view of the top for the chip in build/handoff, HANDOFF_RUN=$(HANDOFF_RUN)"
+	@echo "  handoff-check      integrator's timing of the hand-off views against sign-off"
+	@echo "  handoff-check-faults  the integrator's check on broken views"
 
 define block_rules
 RTL_$(1) ?= $$(call rtl_files,$(1))
