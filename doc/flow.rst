@@ -53,6 +53,11 @@ Target                     What it does
 ``design-files``           file lists of ``design.json`` and
                            ``designs/stap_tile.json`` against the RTL
 ``model-tests``            the reference model's tests
+``handoff``                every view of the top for the chip, in
+                           ``build/handoff`` (below)
+``handoff-check``          the integrator's timing of the views against
+                           sign-off's port slacks
+``handoff-check-faults``   the integrator's check on broken views
 ``ci``                     everything that CI runs, in the order below
 ``clean-B``                removes ``build/B``
 =========================  ======================================================
@@ -1029,6 +1034,186 @@ name the design, for example
 ``scripts/flat_timing.sh --design stap_tile build/signoff/stap_tile none func
 slow_1p08V_125C``. The level is then timed with its own SDC, and its ports
 take the place of the tile pins in the rows above.
+
+Hand-off
+--------
+
+The hand-off holds every view of the top that the chip needs: the layout, the
+abstract, the timing views, the netlists of both levels, their parasitics and
+the constraints. It is made from the final databases of a finished build and
+leaves them as they are. Run it once the top's GDS is built, with the thread
+counts of the recorded build, so that no stage runs again::
+
+    make handoff THREADS=3 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r08
+
+``THREADS`` sets the threads of each session of the hand-off itself, and
+``HANDOFF_RUN`` names the run in the manifest (``unnamed`` if you leave it
+out). The target empties ``build/handoff`` and ``build/handoff_logs``, prints
+the progress of each of its seven steps and takes about nine minutes. Nothing
+in either folder is committed.
+
+==========================================  ==========================================================
+File in ``build/handoff``                   Contents
+==========================================  ==========================================================
+``stap.gds``                                the top's final GDS with the tiles and SRAMs merged, the
+                                            file that sign-off reads
+``stap.lef``                                abstract: size, pins with their layers, obstructions on
+                                            Metal1 to TopMetal1 and antenna figures
+``stap_slow.lib``, ``stap_typ.lib``,        Liberty view at ``slow_1p08V_125C``, ``typ_1p20V_25C``
+``stap_fast.lib``                           and ``fast_1p32V_m40C``
+``stap.v``, ``stap_tile.v``                 netlists for timing, without fill, decap and tap cells
+``stap_lvs.v``, ``stap_tile_lvs.v``         netlists for LVS, with every cell and the supply pins
+``stap.CORNER.spef``,                       extracted parasitics of each level at each corner
+``stap_tile.CORNER.spef``
+``stap_MODE_ROLE.sdc``                      constraints of mode ``func`` or ``shift`` at the slow,
+                                            typical or fast corner, standing alone
+``manifest.tsv``                            run name, commit, and size and SHA-256 of every file
+==========================================  ==========================================================
+
+The target stops when an input is missing or empty, when a session ends with
+an error or prints a warning, when the GDS lacks a macro that the DEF places,
+and when a view is missing, empty or not in the list above.
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+OpenROAD's abstract has no antenna figures, so ``scripts/handoff_lef.tcl``
+adds them from the layout. Each input gets the gate area that its net reaches
+inside the block (``ANTENNAGATEAREA``), and each output the diffusion area of
+its driver (``ANTENNADIFFAREA``), summed over the connected instance pins from
+the figures of the kit's cell LEF and the SRAMs' LEFs. A diode on an input's
+net adds its diffusion area to that pin. A net that enters a tile, whose
+abstract has no figures, is followed inside the tile's final database. The
+four unread address bits (``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]``)
+have nothing on their nets and get no figure. Note that the top buffers every
+port, so in run r08 no port net reaches a tile or an SRAM directly.
+
+Netlists
+~~~~~~~~
+
+The timing netlist keeps the antenna diodes, because the extracted SPEF holds
+each diode's pin as a node of its net. Without the diodes, sta warned 4,096
+times on the top's SPEF and left 120 drivers partly annotated.
+
+Constraints
+~~~~~~~~~~~
+
+The project's SDC counts each port budget from the clock's arrival at the
+register nearest the mean (``at_mean_arrival``), which only a session with the
+layout can find. ``scripts/handoff_sdc.tcl`` generates the stand-alone files.
+It reads the layout and its SPEF at one corner, sources the project's SDC as
+sign-off does and records every SDC command as it runs. It then writes each
+command again with its objects as names. An input delay gets the reference
+register's clock arrival added and an output delay gets it taken off, the
+late arrival for ``-max`` and the early one for ``-min``, as OpenSTA times a
+reference pin. The arrival depends on the corner (for ``clk``, 2.40 ns late at
+slow and 1.01 ns at fast in run r08), so each mode gets one file for each
+corner, with the arrivals stated in its head. The comments of each paragraph
+of the project's file come along, less those on the flow's own reading of it.
+
+Each file is then read in sta with the hand-off's timing netlist and SPEF. It
+must load without a warning and give the worst setup and hold slack, overall,
+from the inputs and to the outputs, of the project's SDC on the layout within
+0.5 ps.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each view is written by ``write_timing_model`` in a session with its corner
+alone, from the functional SDC read in the ``timing_model`` context and the
+final SPEF of that corner. The top's SDC sets ``sg13g2_buf_2`` on every input
+in every context, and ``write_timing_model`` would count that driver into
+every arc, so the session holds ``set_driving_cell`` back while the SDC is
+read. A change to the SDC itself would rerun every stage of the top. Each input
+gets the slew of that driver instead, as measured by the SDC step. With an
+ideal edge at ``clk``, the clock tree's root buffers ran 0.2 ns faster than
+behind the 0.66 ns slew of ``sg13g2_buf_2`` at slow, and every
+clock-to-output arc came out that much short.
+
+Note that ``write_timing_model`` puts the derates aside while it writes, so
+the views hold underated delays. Apply the 5% derates in the SDC that reads
+them, as sign-off does. The views are written with ``scan_en`` and
+``test_mode`` free, and their reset arcs come from the flow's bound on the
+resets, so the resets are not timed as either mode of sign-off times them.
+
+Manifest
+~~~~~~~~
+
+``manifest.tsv`` starts with two comment lines, the run name and the commit of
+the checkout (with ``-modified`` added when the checkout has changes of its
+own), followed by one row for each file with its name, size in bytes and
+SHA-256.
+
+Integrator's check
+~~~~~~~~~~~~~~~~~~
+
+The check times the top as the chip will, from the hand-off's LEF and Liberty
+alone, and compares the slack at every port with sign-off's. Run it after the
+hand-off::
+
+    make handoff-check THREADS=3
+
+``scripts/handoff_check.py`` writes a wrapper netlist with one ``stap``
+instance and a port for each signal pin of the LEF, links it in OpenROAD with
+the kit's LEFs and the hand-off LEF and Liberty, and times it at slow and
+fast, in both modes, with constraints written from the specification's limits
+in ``signoff/stap.toml``:
+
+==================  =======================================================================
+Constraint          Source
+==================  =======================================================================
+clocks              ``[[timing.clock]]``: period and uncertainty of each clock of the view
+port delays         ``[[timing.port]]``: the first entry that matches the port and mode, plus
+                    the clock arrival that the hand-off SDC states (taken off for an output)
+port clock          the related pin of the port's arcs in the Liberty view
+drivers and loads   ``sg13g2_buf_2`` on every input, clocks included, and 20 fF on every output
+test pins           ``[[inserted]]`` hold values in ``func``, the other value in ``shift``
+resets              ``[[crossing]]`` resets in ``func``: ``max_delay_ns`` from the pin and no
+                    hold check
+derates             0.95 early and 1.05 late on cells and nets, as sign-off requires
+==================  =======================================================================
+
+Sign-off's logs hold the slack at every output port but not at every input,
+because it keeps only the worst path of each endpoint. The reference is
+therefore a run of its own, ``scripts/handoff_reference.tcl``: the final
+database with the tile's Liberty view, the final SPEF and the project's SDC,
+read as sign-off reads them. It must give sign-off's slack at every output
+check in ``timing/MODE/CORNER/sta.tsv`` within 0.5 ps, or the check stops.
+
+``build/handoff_check/report.txt`` gives, for each port group and side, the
+largest difference (wrapper slack less sign-off slack, positive where the
+views are optimistic) with the port, mode and corner where it lies, and marks
+every difference over 20 ps. A second table gives the range of differences
+for each mode, corner, direction and side.
+
+=========  ===========  ===============================================================
+Verdict    Exit status  When
+=========  ===========  ===============================================================
+``PASS``   0            no port is timed on one side only, and no port other than a
+                        reset is optimistic by more than 0.4 ns
+``FAIL``   1            otherwise
+``ERROR``  2            a missing or empty file, a session with an error or a warning,
+                        a reference that differs from sign-off, or an unread arrival
+=========  ===========  ===============================================================
+
+The limit of 0.4 ns lies above what the views' underated margins can give.
+``write_timing_model`` takes each input's setup and hold margin from the
+underated data delay and clock arrival inside the block, so the margins lack
+5% of both. At slow that made the inputs up to 0.29 ns optimistic in run r08,
+against 0.12 ns at fast. The resets are reported and not judged.
+
+``make handoff-check-faults`` runs the check on two broken copies of the
+Liberty views and takes the reference slacks of the last ``handoff-check``.
+Each fault must end with exit status 1 and name its port in the verdict:
+
+================  ===============================================  ================================
+Fault             Views                                            Verdict
+================  ===============================================  ================================
+``broken_arc``    ``s_echo_data[0]`` with 0.5 ns less setup         ``FAIL``, optimistic at
+                  margin                                            ``s_echo_data[0]``
+``missing_arc``   ``m_det_data[0]`` without its clock-to-output     ``FAIL``, timed on one side
+                  arc                                               only at ``m_det_data[0]``
+================  ===============================================  ================================
 
 Scan shift simulation
 ---------------------
