@@ -102,20 +102,22 @@ for mode in $modes; do
   done
 done
 
-# write the Liberty views at the slews that the SDC step measured
+# write the Liberty view of each mode at the slews that the SDC step measured
 echo "handoff: [6/7] Liberty"
-for corner in $corners; do
-  export HANDOFF_CORNER=$corner
-  openroad_session "liberty_$corner" stap scripts/handoff_liberty.tcl
+for mode in $modes; do
+  for corner in $corners; do
+    export HANDOFF_MODE=$mode HANDOFF_CORNER=$corner
+    openroad_session "liberty_${mode}_$corner" stap scripts/handoff_liberty.tcl
+  done
 done
 
 echo "handoff: [7/7] manifest"
 expected="stap.gds stap.lef stap.v stap_lvs.v stap_tile.v stap_tile_lvs.v"
 for corner in $corners; do
   role=${corner%%_*}
-  expected="$expected stap_$role.lib stap.$corner.spef stap_tile.$corner.spef"
+  expected="$expected stap.$corner.spef stap_tile.$corner.spef"
   for mode in $modes; do
-    expected="$expected stap_${mode}_$role.sdc"
+    expected="$expected stap_${mode}_$role.sdc stap_${mode}_$role.lib"
   done
 done
 session manifest python3 scripts/handoff_manifest.py "$out" --run "$run" --expect $expected

@@ -258,8 +258,8 @@ def break_liberty(fault, source_dir, target_dir):
     # Copy the views with one arc made wrong: s_echo_data[0] gets 0.5 ns less
     # setup margin, or m_det_data[0] loses its clock-to-output arc.
     os.makedirs(target_dir, exist_ok=True)
-    for corner in CORNERS:
-        name = f"stap_{corner.split('_')[0]}.lib"
+    for mode, corner in [(mode, corner) for mode in MODES for corner in CORNERS]:
+        name = f"stap_{mode}_{corner.split('_')[0]}.lib"
         text = open(os.path.join(source_dir, name)).read()
         start = text.index('pin("s_echo_data[0]")' if fault == "broken_arc" else 'pin("m_det_data[0]")')
         end = text.index("\n    }\n", start)
@@ -285,7 +285,7 @@ def port_group(name, clocks):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", default="build/handoff")
-    parser.add_argument("--liberty", help="folder of the stap_ROLE.lib to check, the hand-off's by default")
+    parser.add_argument("--liberty", help="folder of the stap_MODE_ROLE.lib to check, the hand-off's by default")
     parser.add_argument("--signoff", default="build/signoff/stap")
     parser.add_argument("--work", default="build/handoff_check")
     parser.add_argument("--threads", default="4")
@@ -301,8 +301,9 @@ def main():
 
     configuration = read_configuration("signoff/stap.toml")
     lef = os.path.join(args.handoff, "stap.lef")
-    for path in [lef] + [os.path.join(liberty_dir, f"stap_{corner.split('_')[0]}.lib") for corner in CORNERS] + \
-            [os.path.join(args.handoff, f"stap_{mode}_{corner.split('_')[0]}.sdc") for mode in MODES for corner in CORNERS]:
+    views = [(mode, corner.split("_")[0]) for mode in MODES for corner in CORNERS]
+    for path in [lef] + [os.path.join(liberty_dir, f"stap_{mode}_{role}.lib") for mode, role in views] + \
+            [os.path.join(args.handoff, f"stap_{mode}_{role}.sdc") for mode, role in views]:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"missing or empty {path}")
     os.makedirs(args.work, exist_ok=True)
@@ -315,7 +316,7 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             role = corner.split("_")[0]
-            lib = os.path.join(liberty_dir, f"stap_{role}.lib")
+            lib = os.path.join(liberty_dir, f"stap_{mode}_{role}.lib")
             port_clocks = liberty_clocks(lib)
             arrivals = reference_arrivals(os.path.join(args.handoff, f"stap_{mode}_{role}.sdc"))
             sdc = os.path.join(args.work, f"wrapper_{mode}_{corner}.sdc")
@@ -368,7 +369,7 @@ def main():
     failed = []
     with open(report, "w") as stream:
         stream.write("Hand-off views against sign-off, slack at each port\n\n")
-        stream.write(f"Views: {lef} and {liberty_dir}/stap_ROLE.lib in the wrapper {wrapper}\n")
+        stream.write(f"Views: {lef} and {liberty_dir}/stap_MODE_ROLE.lib in the wrapper {wrapper}\n")
         stream.write(f"Reference: build/stap/6_final.odb with the project's SDC, matched to {args.signoff}\n")
         stream.write("Difference: wrapper slack less sign-off slack in ps, positive where the views are optimistic\n\n")
         header = f"{'port group':<20} {'side':<6} {'diff ps':>8} {'sign-off ns':>12} {'wrapper ns':>11}  worst at\n"

@@ -107,7 +107,7 @@ progress [format "project SDC at %s in %s: setup %.4f hold %.4f, from inputs %.4
 # write the slew at each input
 # These are the slews that the specification's driver gives, with which the
 # Liberty view is written.
-set stream [open $log_dir/port_slews_$corner.tsv w]
+set stream [open $log_dir/port_slews_${mode}_$corner.tsv w]
 foreach port [all_inputs] {
   set vertex [lindex [[sta::find_pin [get_full_name $port]] vertices] 0]
   puts $stream [format "%s\t%.4f\t%.4f" [get_full_name $port] \
