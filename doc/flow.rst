@@ -1060,8 +1060,8 @@ counts of the recorded build, so that no stage runs again::
 ``THREADS`` sets the threads of each session of the hand-off itself, and
 ``HANDOFF_RUN`` names the run in the manifest (``unnamed`` if you leave it
 out). The target empties ``build/handoff`` and ``build/handoff_logs``, prints
-the progress of each of its seven steps and takes about nine minutes. Nothing
-in either folder is committed.
+the progress of each of its seven steps and takes about nine minutes (554 s
+for run r08 at commit 1e9b8d4). Nothing in either folder is committed.
 
 ==========================================  ==========================================================
 File in ``build/handoff``                   Contents
@@ -1070,8 +1070,8 @@ File in ``build/handoff``                   Contents
                                             file that sign-off reads
 ``stap.lef``                                abstract: size, pins with their layers, obstructions on
                                             Metal1 to TopMetal1 and antenna figures
-``stap_slow.lib``, ``stap_typ.lib``,        Liberty view at ``slow_1p08V_125C``, ``typ_1p20V_25C``
-``stap_fast.lib``                           and ``fast_1p32V_m40C``
+``stap_MODE_ROLE.lib``                      Liberty view of mode ``func`` or ``shift`` at the slow,
+                                            typical or fast corner
 ``stap.v``, ``stap_tile.v``                 netlists for timing, without fill, decap and tap cells
 ``stap_lvs.v``, ``stap_tile_lvs.v``         netlists for LVS, with every cell and the supply pins
 ``stap.CORNER.spef``,                       extracted parasitics of each level at each corner
@@ -1130,22 +1130,53 @@ from the inputs and to the outputs, of the project's SDC on the layout within
 Liberty views
 ~~~~~~~~~~~~~
 
-Each view is written by ``write_timing_model`` in a session with its corner
-alone, from the functional SDC read in the ``timing_model`` context and the
-final SPEF of that corner. The top's SDC sets ``sg13g2_buf_2`` on every input
-in every context, and ``write_timing_model`` would count that driver into
-every arc, so the session holds ``set_driving_cell`` back while the SDC is
-read. A change to the SDC itself would rerun every stage of the top. Each input
-gets the slew of that driver instead, as measured by the SDC step. With an
-ideal edge at ``clk``, the clock tree's root buffers ran 0.2 ns faster than
-behind the 0.66 ns slew of ``sg13g2_buf_2`` at slow, and every
-clock-to-output arc came out that much short.
+Each mode has its own view at each corner, written by ``write_timing_model``
+in a session with that corner alone. ``scripts/handoff_liberty.tcl`` reads
+the mode's SDC as sign-off reads it, without the flow's context, so
+``stap_func_ROLE.lib`` is written with ``scan_en`` and ``test_mode`` held at
+0 and ``stap_shift_ROLE.lib`` with both held at 1. The session stops unless
+both pins carry the mode's value. Neither view has an arc on the two test
+pins, and each view holds only its own mode's arcs:
 
-Note that ``write_timing_model`` puts the derates aside while it writes, so
-the views hold underated delays. Apply the 5% derates in the SDC that reads
-them, as sign-off does. The views are written with ``scan_en`` and
-``test_mode`` free, and their reset arcs come from the flow's bound on the
-resets, so the resets are not timed as either mode of sign-off times them.
+==============  =================================================  ================================================
+Reset           ``func`` view                                      ``shift`` view
+==============  =================================================  ================================================
+``rst_n``       setup to ``clk`` at the first synchronizer stage,  setup and hold to ``clk`` through the
+                no hold arc                                        synchronizer to the reset logic of 498 registers
+``axi_rst_n``   setup to ``axi_clk`` at the first synchronizer     setup and hold to ``axi_clk`` through the
+                stage, no hold arc                                 synchronizer to the reset logic of 462 registers
+==============  =================================================  ================================================
+
+The earlier single view of run r08 was written with both test pins free, so
+its reset arcs took the test-mode paths in both modes. In ``func`` that made
+``rst_n`` 3.0 ns and ``axi_rst_n`` 2.0 ns pessimistic at slow.
+
+The top's SDC sets ``sg13g2_buf_2`` on every input, and
+``write_timing_model`` would count that driver into every arc, so the session
+holds ``set_driving_cell`` back while the SDC is read. A change to the SDC
+itself would rerun every stage of the top. Each input gets the slew of that
+driver instead, as the SDC step measured it in the same mode. With an ideal
+edge at ``clk``, the clock tree's root buffers ran 0.2 ns faster than behind
+the 0.66 ns slew of ``sg13g2_buf_2`` at slow, and every clock-to-output arc
+came out that much short.
+
+The views hold underated delays. ``write_timing_model`` moves every
+``set_timing_derate`` aside while it writes and has no option to keep them.
+A view written after ``unset_timing_derate`` was identical to the byte. Two
+other ways were tried and found unusable:
+
+- An ``ocv_derate`` group with ``default_ocv_derate_group`` in a copy of the
+  ``func`` slow view, even at factors of 1.5 and 0.5, left every slack of the
+  integrator's check unchanged. OpenSTA reads the group and does not apply it.
+- A factor on the check arcs (``set_timing_derate -cell_check`` or Liberty
+  scale factors) cannot give the missing margin, because the margin is 5% of
+  the data delay and of the clock latency inside the block, while the arc is
+  their difference. At slow in ``func``, ``s_axi_wvalid`` has a setup arc of
+  1.80 ns and is 0.29 ns optimistic, and ``scan_in[9]`` has one of 0.01 ns
+  and is 0.21 ns optimistic.
+
+Apply the 5% derates in the SDC that reads the views, as sign-off does, and
+add the margin that the integrator's check reports at the inputs (below).
 
 Manifest
 ~~~~~~~~
@@ -1166,9 +1197,9 @@ hand-off::
 
 ``scripts/handoff_check.py`` writes a wrapper netlist with one ``stap``
 instance and a port for each signal pin of the LEF, links it in OpenROAD with
-the kit's LEFs and the hand-off LEF and Liberty, and times it at slow and
-fast, in both modes, with constraints written from the specification's limits
-in ``signoff/stap.toml``:
+the kit's LEFs and the hand-off LEF and the Liberty view of the mode, and
+times it at slow and fast, in both modes, with constraints written from the
+specification's limits in ``signoff/stap.toml``:
 
 ==================  =======================================================================
 Constraint          Source
@@ -1179,8 +1210,8 @@ port delays         ``[[timing.port]]``: the first entry that matches the port a
 port clock          the related pin of the port's arcs in the Liberty view
 drivers and loads   ``sg13g2_buf_2`` on every input, clocks included, and 20 fF on every output
 test pins           ``[[inserted]]`` hold values in ``func``, the other value in ``shift``
-resets              ``[[crossing]]`` resets in ``func``: ``max_delay_ns`` from the pin and no
-                    hold check
+resets              ``[[crossing]]`` resets in ``func``: ``max_delay_ns`` less the clock's late
+                    arrival that the hand-off SDC states, from the pin, and no hold check
 derates             0.95 early and 1.05 late on cells and nets, as sign-off requires
 ==================  =======================================================================
 
@@ -1191,27 +1222,59 @@ database with the tile's Liberty view, the final SPEF and the project's SDC,
 read as sign-off reads them. It must give sign-off's slack at every output
 check in ``timing/MODE/CORNER/sta.tsv`` within 0.5 ps, or the check stops.
 
+Sign-off bounds each reset in ``func`` by ``set_max_delay 8.68
+-ignore_clock_latency``. The view cannot be timed that way, because its reset
+arc is the setup to the clock pin and already has the clock's latency inside
+the block taken off. With the latency ignored, the resets read 1.8 ns
+(``rst_n``) and 2.0 ns (``axi_rst_n``) optimistic at slow. The check
+therefore counts the bound from the clock's late arrival, as it counts every
+port budget, and keeps the clock latency. This costs the setup uncertainty of
+0.26 ns, which sign-off's bound leaves out, so both resets come out
+pessimistic. The remainder, up to 0.15 ns, comes from the derates on the
+clock's arrival and from the synchronizers' clock, which arrives a little off
+the mean register's.
+
 ``build/handoff_check/report.txt`` gives, for each port group and side, the
 largest difference (wrapper slack less sign-off slack, positive where the
 views are optimistic) with the port, mode and corner where it lies, and marks
 every difference over 20 ps. A second table gives the range of differences
-for each mode, corner, direction and side.
+for each mode, corner, direction and side, and a third the largest optimism at
+the inputs of each corner, which the check also prints as it ends.
 
 =========  ===========  ===============================================================
 Verdict    Exit status  When
 =========  ===========  ===============================================================
-``PASS``   0            no port is timed on one side only, and no port other than a
-                        reset is optimistic by more than 0.4 ns
+``PASS``   0            no port is timed on one side only, and no port is optimistic
+                        by more than 0.5 ns
 ``FAIL``   1            otherwise
 ``ERROR``  2            a missing or empty file, a session with an error or a warning,
                         a reference that differs from sign-off, or an unread arrival
 =========  ===========  ===============================================================
 
-The limit of 0.4 ns lies above what the views' underated margins can give.
+The limit of 0.5 ns lies above what the views' underated margins can give.
 ``write_timing_model`` takes each input's setup and hold margin from the
 underated data delay and clock arrival inside the block, so the margins lack
-5% of both. At slow that made the inputs up to 0.29 ns optimistic in run r08,
-against 0.12 ns at fast. The resets are reported and not judged.
+5% of both. At the outputs the wrapper derates the view's clock-to-output
+arcs as sign-off derates the paths, but each arc comes from the latest path to
+its output, so hold reads slightly optimistic there. The check of run r08 gave
+these differences, in ps (``make handoff-check`` at commit 1e9b8d4):
+
+==========================  ================  ================  ================  ================
+Ports                       Setup slow        Hold slow         Setup fast        Hold fast
+==========================  ================  ================  ================  ================
+other inputs                -1 to +287        +33 to +170       -11 to +120       +2 to +78
+``rst_n``, ``func``         -411                                -344
+``axi_rst_n``, ``func``     -271                                -254
+``rst_n``, ``shift``        +400              +61               +154              +8
+``axi_rst_n``, ``shift``    +347              +99               +149              +35
+outputs                     -40 to -34        +31 to +36        -34 to -22        +20 to +31
+==========================  ================  ================  ================  ================
+
+The largest optimism at the other inputs lies at ``s_axi_wvalid`` in
+``func`` (setup) and at ``scan_in[6]`` in both modes (hold). In ``shift`` the
+worst path from ``rst_n`` to the reset logic runs 5.5 ns inside the block at
+slow, after a clock latency of 2.4 ns, so the resets lack the largest share of
+the derates, up to 0.40 ns. The resets in ``func`` have no hold check.
 
 ``make handoff-check-faults`` runs the check on two broken copies of the
 Liberty views and takes the reference slacks of the last ``handoff-check``.
@@ -1221,7 +1284,8 @@ Each fault must end with exit status 1 and name its port in the verdict:
 Fault             Views                                            Verdict
 ================  ===============================================  ================================
 ``broken_arc``    ``s_echo_data[0]`` with 0.5 ns less setup         ``FAIL``, optimistic at
-                  margin                                            ``s_echo_data[0]``
+                  margin                                            ``s_echo_data[0]`` (656 ps at
+                                                                    slow, 580 ps at fast)
 ``missing_arc``   ``m_det_data[0]`` without its clock-to-output     ``FAIL``, timed on one side
                   arc                                               only at ``m_det_data[0]``
 ================  ===============================================  ================================
