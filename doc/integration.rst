@@ -344,6 +344,69 @@ top's own cells                   72.3 mW    r08
 
 The top's own cells include its clock network, 29.5 mW.
 
+Views
+-----
+
+``make handoff`` writes the views that you need in ``build/handoff`` from
+the final layout of run r08, and the flow guide (Hand-off) describes how
+each is made. The figures below are from ``make handoff-check`` at commit
+1e9b8d4 on the same build.
+
+===============================  ==================================================
+File                             Use
+===============================  ==================================================
+``stap.lef``                     abstract with pins and antenna figures
+``stap_func_ROLE.lib``           timing in functional mode
+``stap_shift_ROLE.lib``          timing in scan shift
+``stap_MODE_ROLE.sdc``           the block's own constraints, standing alone
+``stap.gds``                     layout with the tiles and SRAMs merged
+``stap.v``, ``stap_lvs.v``       netlists for timing and for LVS, with the tile's
+                                 netlists beside them
+``stap.CORNER.spef``             extracted parasitics of the top, with the tile's
+                                 beside them
+===============================  ==================================================
+
+ROLE is ``slow``, ``typ`` or ``fast`` for ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``. Time each mode with its own
+view, because each holds only that mode's arcs. The functional view was
+written with ``scan_en`` and ``test_mode`` held at 0 and the shift view with
+both at 1, so neither has an arc on those two pins, and your constraints must
+hold them at the same values.
+
+The LEF obstructs every layer from Metal1 to TopMetal1 over the whole block,
+so your router can use only TopMetal2 above it. The pins lie at the die edge
+inside that obstruction, so each is reached from outside the block on its own
+layer.
+
+The Liberty views hold delays without the 5% derates, which OpenSTA's
+``write_timing_model`` leaves out. Apply the derates in your constraints, as
+the block's sign-off does. Even so, each input's setup and hold margin lacks
+5% of the data delay and clock latency inside the block, so the views are
+optimistic at the inputs. Your paths into the block's inputs must keep at
+least this much slack:
+
+===========  ==============================  =============  ===================
+Corner       Setup, every input but resets   Hold           Setup, resets in
+                                                            ``shift``
+===========  ==============================  =============  ===================
+slow         0.29 ns                         0.17 ns        0.40 ns
+fast         0.12 ns                         0.08 ns        0.16 ns
+===========  ==============================  =============  ===================
+
+These are the largest differences from sign-off's slack in either mode
+(287 ps and 170 ps at slow, 120 ps and 78 ps at fast, and 400 ps and 154 ps
+on ``rst_n`` in shift), rounded up. At the outputs the views agree with
+sign-off within 40 ps, and only hold is optimistic, by up to 36 ps at slow.
+The typical views are written in the same way but were not compared with
+sign-off.
+
+The functional view gives each reset a setup arc to its clock pin, with the
+clock's latency inside the block already taken off. A bound with
+``-ignore_clock_latency``, as the block's SDC sets it, would therefore read
+about 2 ns optimistic. Count the 8.68 ns bound from the clock's late arrival
+that the SDC of the corner states (``clk`` 2.40 ns at slow) and keep the
+clock latency. That is 0.25 to 0.41 ns pessimistic against sign-off.
+
 What rests on an estimate
 -------------------------
 
@@ -382,10 +445,9 @@ simulation and flat timing). It takes hours. The recorded runs used::
 
     make signoff THREADS=12 THREADS_stap_tile=8 THREADS_stap=8 SIGNOFF_FLAGS=--record
 
-``make handoff`` writes the views for the chip: the GDS, a LEF whose pins
-carry antenna figures, Liberty at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``, the netlists, the extracted parasitics and one standalone
-SDC for each mode. No run record covers it yet.
+``make handoff`` writes the views above in about nine minutes with
+``THREADS=3``, and ``make handoff-check`` gives their figures in about four.
+No run record covers either yet.
 
 Three targets renew the figures of this guide that sign-off does not report.
 Each prints its figures as it goes, and the two timing targets run one
