@@ -29,6 +29,14 @@ modes = ["func"]
 input_ns = [0.0, 2.17]
 output_ns = [0.0, 2.17]
 
+# The line counter's upper bits change a port only after 2^25 cycles of one
+# line, which this run holds. It is too long for the listed runs, since
+# gate-level simulation would repeat it.
+[[extra_bench]]
+top = "stap_tb"
+files = ["tb/stap_tb.sv"]
+plusargs = ["+test=long_line"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
