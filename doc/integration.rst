@@ -431,8 +431,8 @@ The tile's abstract
 DRC decks
     The top's DRC runs the kit's main deck alone, as a release of over 10,000
     cells does. The kit's extra decks were not run on the final GDS. They
-    last ran on the GDS of run r05, where five of six found nothing and the
-    latch-up deck had not ended after five hours. Density was not checked. A
+    last ran on the GDS of run r05, where all six ended with no marker, the
+    latch-up rules LU.c and LU.c1 after 5.3 hours. Density was not checked. A
     stricter copy of the kit's antenna deck, run once by hand on the final
     GDS, found no marker (run r08).
 
