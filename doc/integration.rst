@@ -10,7 +10,10 @@ reset it and feed it.
 
 Figures of the top come from its sign-off in run r08 and figures of the tile
 from its sign-off in run r06, unless a table names another run. Both runs
-ended SIGNOFF PASS, the top with 30 checks and the tile with 27.
+ended SIGNOFF PASS. Run r09 rebuilt both levels from an empty build for
+release 1.0 and repeated their final databases, netlists and views byte for
+byte, and their GDS shape for shape, so every figure here holds for the
+release.
 
 Block
 -----
@@ -441,13 +444,15 @@ Rebuilding
 
 ``make signoff`` rebuilds both levels to GDS, runs the whole sign-off of
 each, and runs the project's own checks (scan shift simulation, four-state
-simulation and flat timing). It takes hours. The recorded runs used::
+simulation and flat timing). From an empty build it took four and a half hours
+in run r09::
 
-    make signoff THREADS=12 THREADS_stap_tile=8 THREADS_stap=8 SIGNOFF_FLAGS=--record
+    make signoff THREADS=8 THREADS_stap_tile=8 THREADS_stap=8
 
+The OpenROAD stages repeat exactly only at the thread counts of the recorded
+build, so keep ``THREADS_stap_tile`` and ``THREADS_stap`` at 8.
 ``make handoff`` writes the views above in about nine minutes with
 ``THREADS=3``, and ``make handoff-check`` gives their figures in about four.
-No run record covers either yet.
 
 Three targets renew the figures of this guide that sign-off does not report.
 Each prints its figures as it goes, and the two timing targets run one

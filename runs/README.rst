@@ -44,6 +44,8 @@ r07     stap         a036e37    second round     +0.149    0           +0.055   
 r07     stap         a036e37    sign-off         +0.149    0           +0.055     --        --   --
 r08     stap         6a99571    second round     +0.165    0           +0.052     0         0    --
 r08     stap         2d82068    sign-off         +0.165    0           +0.052     --        0    --
+r09     stap_tile    14bdf4b    sign-off         +0.234    0           +0.069     --        0    333,830
+r09     stap         14bdf4b    sign-off         +0.165    0           +0.052     --        0    936,348
 ======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
 
 Records:
@@ -65,3 +67,5 @@ Records:
 - ``r08_top_electrical.rst``: electrical repair in the second ECO round
   (far ties, register clock pins, SRAM outputs), the top's sign-off and
   ``make signoff``
+- ``r09_empty_build.rst``: both levels rebuilt from an empty build by
+  ``make signoff``, their sign-off and release runs, for release 1.0
