@@ -1055,13 +1055,14 @@ the constraints. It is made from the final databases of a finished build and
 leaves them as they are. Run it once the top's GDS is built, with the thread
 counts of the recorded build, so that no stage runs again::
 
-    make handoff THREADS=3 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r08
+    make handoff THREADS=4 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r09
 
 ``THREADS`` sets the threads of each session of the hand-off itself, and
 ``HANDOFF_RUN`` names the run in the manifest (``unnamed`` if you leave it
 out). The target empties ``build/handoff`` and ``build/handoff_logs``, prints
 the progress of each of its seven steps and takes about nine minutes (554 s
-for run r08 at commit 1e9b8d4). Nothing in either folder is committed.
+for run r08 at commit 1e9b8d4, 480 s for run r09 at commit 5c51ee1).
+Nothing in either folder is committed.
 
 ==========================================  ==========================================================
 File in ``build/handoff``                   Contents

@@ -39,9 +39,11 @@ Views
 sizes and SHA-256 sums: the merged GDS, a LEF with the pins' antenna figures,
 Liberty of each mode at the slow, typical and fast corners, the netlists of
 both levels for timing and for LVS, their parasitics at each corner, and
-stand-alone SDC of each mode and corner. The flow guide (Hand-off) describes
-each file, and the integration guide gives what you need to place, clock,
-reset and feed the block.
+stand-alone SDC of each mode and corner. In run r09 it wrote the 24 views
+in 480 s, and ``make handoff-check``, which times one ``stap`` from the LEF
+and Liberty alone against sign-off's port slacks, passed. The flow guide
+(Hand-off) describes each file, and the integration guide gives what you
+need to place, clock, reset and feed the block.
 
 Known limits
 ~~~~~~~~~~~~

@@ -181,6 +181,66 @@ Flat boundary setup, hold (ns)         --              --              +2.788, +
 
 No violation was met on the way, so no fix went into the flow.
 
+Hand-off views
+--------------
+
+``make handoff THREADS=4 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r09``
+then ran in the same build at commit 5c51ee1, found all 23 stages of both
+levels up to date, and wrote 24 views in 480 s. The GDS is the one that
+sign-off read::
+
+    handoff gds: stap is 4058.88 by 1852.20 um
+    handoff lef: wrote build/handoff/stap.lef with antenna figures on 192 pins, 0 of their nets followed into a tile
+    handoff manifest: 24 files of run r09 at commit 5c51ee19a243961c64ff58be21d5f0614b8f27e9
+    handoff: done in 480 s, build/handoff/manifest.tsv
+
+``make handoff-check`` timed a wrapper that holds one ``stap`` from the LEF
+and the Liberty of each mode alone, with the specification's port budgets,
+``sg13g2_buf_2`` on every input and 20 fF on every output, at slow and fast
+in both modes, and compared each port with the final database timed as
+sign-off times it. It passed in 172 s, and ``make handoff-check-faults`` saw
+it fail on a Liberty with a broken arc and on one with a missing arc. The
+largest differences, wrapper slack less sign-off slack (positive where the
+views are optimistic):
+
+=======================  =====  =======  =========  ========  =======================
+Ports                    Check  Diff ps  Sign-off   Wrapper   Worst at
+=======================  =====  =======  =========  ========  =======================
+``rst_n``                setup  -410.7   8.0367     7.6260    func, slow
+``axi_rst_n``            setup  +347.1   24.2266    24.5737   shift, slow
+``s_axi_wvalid``         setup  +287.0   4.3355     4.6225    func, slow
+``m_det_ready``          setup  +241.4   1.9466     2.1880    func, slow
+``scan_in[10]``          setup  +217.8   10.2331    10.4509   func, slow
+``scan_in[9:0]``         hold   +169.5   2.0330     2.2025    func, slow
+``s_echo_data``          setup  +163.8   28.0706    28.2344   shift, slow
+``s_axi_wdata``          hold   +123.9   1.3236     1.4475    func, slow
+``s_echo_data``          hold   +83.1    0.8846     0.9677    func, slow
+every output             setup  -40.0    4.8533     4.8133    ``scan_out[8]``, func, slow
+every output             hold   +36.3    0.5159     0.5522    ``m_det_data[26]``, func, slow
+=======================  =====  =======  =========  ========  =======================
+
+At slow the inputs read up to 400 ps optimistic at setup and 170 ps at hold,
+at fast 154 ps and 78 ps. Sixty-two port groups differ by more than 20 ps,
+for three reasons:
+
+- ``write_timing_model`` sets the 5% derates aside while it writes a view,
+  so each input's setup and hold margin lacks 5% of the data delay and clock
+  latency inside the block. For ``m_det_ready`` that predicts 245 ps, and
+  241 ps was measured. No mechanism of OpenSTA was found to carry the
+  derates into the view: an ``ocv_derate`` group in the Liberty was read and
+  changed nothing. The integration guide (Views) gives the slack to keep at
+  the inputs of each corner.
+- At the outputs the views read 22 to 40 ps pessimistic at setup and 20 to
+  37 ps optimistic at hold. About 27 ps of it comes from the wrapper's driver
+  seeing the ``clk`` pin as one lumped 208 fF, against the RC network in the
+  database. The rest was not traced.
+- The reset bound in func is counted from the clock's late arrival, since
+  the view's arc already holds the clock latency inside the block. The
+  wrapper then reads 0.25 to 0.41 ns pessimistic, of which 0.26 ns is setup
+  uncertainty that sign-off's bound leaves out.
+
+The check fails at over 500 ps of optimism or a port timed on one side only.
+
 Not run or not checked
 ----------------------
 
@@ -190,3 +250,6 @@ Not run or not checked
 - The byte difference in the global-route databases was not traced.
 - The lock check is not applicable in the build's clone. It was run in the
   working checkout only.
+- The integrator's check compares slow and fast only, not typical. The LEF
+  blocks Metal1 to TopMetal1 over the whole block, the pins included, and no
+  chip-level router has tried its pin access.
