@@ -132,11 +132,15 @@ $(1)-views: $(1)-place
 	$$(call STAGE,$(1),abstract) --outputs build/$(1)/$(1).lef \
 	  --inputs $$$$db flow/lib/abstract.tcl $(LIB_TCL) \
 	  -- env VIEW_DB=$$$$db $$(OPENROAD_$(1)) flow/lib/abstract.tcl && \
+	pids=""; \
 	for corner in $(VIEW_CORNERS); do \
 	  $$(call STAGE,$(1),views_$$$$corner) --outputs build/$(1)/$(1)_$$$${corner%%_*}.lib build/$(1)/$(1)_$$$${corner%%_*}.latency \
-	    --inputs $$$$db $$$$(ls $$$${db%.odb}.$$$$corner.spef 2>/dev/null) flow/lib/views.tcl $(LIB_TCL) $(PLATFORM_DIR)/lib/sg13g2_stdcell_$$$$corner.lib \
-	    -- env VIEW_DB=$$$$db VIEW_CORNER=$$$$corner $$(OPENROAD_$(1)) flow/lib/views.tcl || exit 1; \
-	done
+	      build/$(1)/$(1)_$$$${corner%%_*}.underated.lib build/$(1)/$(1)_$$$${corner%%_*}.derates.tsv \
+	    --inputs $$$$db $$$$(ls $$$${db%.odb}.$$$$corner.spef 2>/dev/null) flow/lib/views.tcl flow/lib/view_derates.tcl scripts/view_liberty.py $(LIB_TCL) $(PLATFORM_DIR)/lib/sg13g2_stdcell_$$$$corner.lib \
+	    -- env VIEW_DB=$$$$db VIEW_CORNER=$$$$corner $$(OPENROAD_$(1)) flow/lib/views.tcl & \
+	  pids="$$$$pids $$$$!"; \
+	done; \
+	failed=0; for pid in $$$$pids; do wait $$$$pid || failed=1; done; exit $$$$failed
 
 check-floorplan-$(1): $(1)-place
 	@BLOCK=$(1) $$(OPENROAD_$(1)) scripts/check_floorplan.tcl

@@ -5,6 +5,7 @@ set corner $::env(LOOP_CORNER)
 set top_out $::env(LOOP_TOP)
 set tile_out $::env(LOOP_TILE)
 set report $::env(LOOP_REPORT)
+set tile_lib [expr {[info exists ::env(LOOP_TILE_LIB)] ? $::env(LOOP_TILE_LIB) : ""}]
 set tiles {g_tile[0].u_tile g_tile[1].u_tile g_tile[2].u_tile g_tile[3].u_tile}
 
 # A broken run ends with status 2 and names its cause.
@@ -25,7 +26,15 @@ foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
 set top_spef $top_out/parasitics/$corner.spef
 set tile_spef $tile_out/parasitics/$corner.spef
 set sdc constraints/stap_$mode.sdc
-foreach file [list {*}$libraries $tile_out/layout/final.v $top_out/layout/final.v $top_spef $tile_spef $sdc] {
+# A tile view in LOOP_TILE_LIB stands in for the tile's netlist, as the top's
+# own sign-off times it.
+if {$tile_lib ne ""} {
+  lappend libraries $tile_lib
+  set tile_files {}
+} else {
+  set tile_files [list $tile_out/layout/final.v $tile_spef]
+}
+foreach file [list {*}$libraries {*}$tile_files $top_out/layout/final.v $top_spef $sdc] {
   if {![file isfile $file] || [file size $file] == 0} {
     fail "missing or empty file $file"
   }
@@ -38,14 +47,21 @@ foreach library $libraries {
 }
 
 # link both levels and read their parasitics
-puts "loop_timing: reading the netlists and parasitics of $top_out and $tile_out"
-read_verilog $tile_out/layout/final.v
+if {$tile_lib ne ""} {
+  puts "loop_timing: reading the netlist and parasitics of $top_out, the tiles as $tile_lib"
+} else {
+  puts "loop_timing: reading the netlists and parasitics of $top_out and $tile_out"
+  read_verilog $tile_out/layout/final.v
+}
 read_verilog $top_out/layout/final.v
 link_design stap
 if {[catch {read_spef $top_spef} message]} {
   fail "reading $top_spef: $message"
 }
 foreach tile $tiles {
+  if {$tile_lib ne ""} {
+    break
+  }
   if {[catch {read_spef -path $tile $tile_spef} message]} {
     fail "reading $tile_spef into $tile: $message"
   }
@@ -126,7 +142,7 @@ foreach tile $tiles {
 # report the worst path through each group
 set empty {}
 set stream [open $report w]
-puts $stream "Tile interfaces of stap, mode $mode, corner $corner\n"
+puts $stream "Tile interfaces of stap, mode $mode, corner $corner, tiles [expr {$tile_lib ne {} ? "as $tile_lib" : {flat}}]\n"
 puts $stream [format "%-6s %5s %8s %8s  %s" pins count setup hold "worst setup path; worst hold path"]
 dict for {name group} $pins {
   set row {}
