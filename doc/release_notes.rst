@@ -9,9 +9,8 @@ top level with four hardened rotation tiles ``stap_tile`` and ten SRAMs,
 signed off at 115.2 MHz. The layouts of this release were rebuilt from an
 empty build folder by ``make signoff`` at commit 14bdf4b (run r09). Every
 final database, netlist and view of both levels repeated those of the
-signed-off runs r06 and r08 byte for byte, and each GDS shape for shape. The RTL is that of commit 5201d18. The release commit carries the
-tag ``v1.0``, and its ``make handoff`` writes the views from the same build,
-since no stage of the flow changed after commit 14bdf4b.
+signed-off runs r06 and r08 byte for byte, and each GDS shape for shape. The RTL is that of commit 5201d18. Release 1.0 is commit 8545d35, and its ``make handoff`` writes the views
+from the same build, since no stage of the flow changed after commit 14bdf4b.
 
 Sign-off
 ~~~~~~~~

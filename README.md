@@ -18,7 +18,7 @@ the south edge. The routed tile is in `runs/img/r09_tile_final.png`.
 
 ## Status
 
-Release 1.0 (tag `v1.0`). Both levels are signed off: the whole sign-off run
+Release 1.0 (commit 8545d35). Both levels are signed off: the whole sign-off run
 of each is SIGNOFF PASS, and so is `signoff run --release` at each level.
 The figures come from run r09, a `make signoff` from an empty build folder
 in a clean clone of commit 14bdf4b, which repeated the databases of runs r06
