@@ -7,6 +7,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 PLATFORM_DIR = os.path.join(os.environ.get("FLOW_HOME", "/nonexistent"), "platforms", "ihp-sg13g2")
@@ -273,19 +274,20 @@ def main():
     with open(log_path, "w") as log_stream:
         session = subprocess.Popen(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                    text=True)
+        watchdog = threading.Timer(arguments.timeout, session.kill)
+        watchdog.start()
         try:
             for line in session.stdout:
                 log_stream.write(line)
                 if line.startswith("handoff route:") or line.startswith("[ERROR"):
                     print(line, end="", flush=True)
-                if time.time() - start > arguments.timeout:
-                    session.kill()
-                    session.wait()
-                    error(f"openroad ran past {arguments.timeout} s, stopped, see {log_path}")
             status = session.wait()
-        except KeyboardInterrupt:
-            session.kill()
-            raise
+        finally:
+            watchdog.cancel()
+            if session.poll() is None:
+                session.kill()
+    if time.time() - start >= arguments.timeout:
+        error(f"openroad ran past {arguments.timeout} s and was stopped, see {log_path}")
     log = open(log_path).read()
     session_seconds = time.time() - start
     if status != 0:
@@ -362,8 +364,8 @@ def main():
 
     # give the verdict
     problems = []
-    if len(nets) != len(signals):
-        problems.append(f"{len(nets)} signal nets in the wrapper for {len(signals)} pins")
+    if len(nets) != len(signals) or len(pins) != len(signals):
+        problems.append(f"{len(nets)} signal nets and {len(pins)} ports in the wrapper for {len(signals)} pins")
     if no_access:
         problems.append(f"no access point for {shown(no_access)}, the detailed router stopped")
     if open_nets:

@@ -12,6 +12,15 @@ proc progress {message} {
   flush stdout
 }
 
+proc track_positions {layer axis} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set positions {}
+  foreach position [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}] {
+    dict set positions $position 1
+  }
+  return $positions
+}
+
 # read the kit and the abstract
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
@@ -43,15 +52,6 @@ progress "die $die_width x $die_height um, stap at ($margin, $margin) um, FIRM"
 source $platform_dir/make_tracks.tcl
 
 # find the edge and shape of each block pin, and whether it is on a track
-proc track_positions {layer axis} {
-  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-  set positions {}
-  foreach position [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}] {
-    dict set positions $position 1
-  }
-  return $positions
-}
-
 set block_box [$inst getBBox]
 set edge_pins {west {} east {} north {} south {}}
 set pin_table [open $work/pins.txt w]
