@@ -16,7 +16,7 @@ handoff-route-check-faults:
 	  case $$fault in \
 	    pin_in_obstruction) expect="no access point for m_det_data[0]" ;; \
 	    pin_overlap) expect="router marker (m_det_data[0], m_det_last)" ;; \
-	    strap_without_via) expect="1 strap without a via from TopMetal2 (VDD at x = 110.64" ;; \
+	    strap_without_via) expect="1 strap without a via from TopMetal2 (VDD at x = 30.00 to 33.00" ;; \
 	  esac; \
 	  work=$(HANDOFF_ROUTE_DIR)_faults/$$fault; \
 	  mkdir -p $(HANDOFF_ROUTE_DIR)_faults; \

@@ -111,7 +111,8 @@ def write_broken_lef(source, target, fault, pin):
         dx = {"west": FAULT_DEPTH_UM, "east": -FAULT_DEPTH_UM}.get(edge, 0.0)
         dy = {"south": FAULT_DEPTH_UM, "north": -FAULT_DEPTH_UM}.get(edge, 0.0)
         lines[index] = rect_line(x0 + dx, y0 + dy, x1 + dx, y1 + dy)
-        message = f"{pin} moved {FAULT_DEPTH_UM:g} um in from the {edge} edge to ({x0 + dx:.2f}, {y0 + dy:.2f})"
+        message = (f"{pin} moved {FAULT_DEPTH_UM:g} um in from the {edge} edge to ({x0 + dx:.2f}, {y0 + dy:.2f}) um "
+                   f"of the block")
 
     # lay the next pin of the edge half over this one
     elif fault == "pin_overlap":
@@ -141,7 +142,8 @@ def write_broken_lef(source, target, fault, pin):
         while not re.match(r"\s*LAYER\s+TopMetal1\s*;", lines[number]):
             number += 1
         lines.insert(number + 1, rect_line(*ORPHAN_STRAP_UM))
-        message = "a VDD TopMetal1 piece at ({:.2f}, {:.2f}) to ({:.2f}, {:.2f}) added".format(*ORPHAN_STRAP_UM)
+        message = "a VDD TopMetal1 piece added at ({:.2f}, {:.2f}) to ({:.2f}, {:.2f}) um of the block".format(
+            *ORPHAN_STRAP_UM)
 
     with open(target, "w") as stream:
         stream.write("\n".join(lines))
@@ -348,17 +350,20 @@ def main():
     if stopped:
         progress("wirelength, vias and markers: not measured, the detailed router stopped")
     else:
-        progress(f"wirelength {wirelength:.0f} um, {vias} vias, {markers} router markers")
+        progress(f"wirelength {wirelength:.0f} um, {counted(vias, 'via')}, {counted(markers, 'router marker')}")
     for supply in ("VDD", "VSS"):
         counts = [strap["vias"] for strap in straps if strap["net"] == supply]
         if counts:
-            progress(f"{supply}: {len(counts)} TopMetal1 straps, TopVia2 vias per strap {min(counts)} to {max(counts)}")
+            fewest = min((strap for strap in straps if strap["net"] == supply), key=lambda strap: strap["vias"])
+            progress(f"{supply}: {len(counts)} TopMetal1 straps, TopVia2 vias per strap {min(counts)} to {max(counts)}, "
+                     f"fewest on x = {fewest['x0']:.2f} to {fewest['x1']:.2f}, y = {fewest['y0']:.2f} to "
+                     f"{fewest['y1']:.2f} um of the block")
         else:
             progress(f"{supply}: no TopMetal1 strap")
     bare = [strap for strap in straps if strap["vias"] == 0]
     for strap in bare:
         progress(f"{strap['net']} strap at x = {strap['x0']:.2f} to {strap['x1']:.2f}, y = {strap['y0']:.2f} to "
-                 f"{strap['y1']:.2f} has no via from TopMetal2")
+                 f"{strap['y1']:.2f} um of the block has no via from TopMetal2")
     seconds = time.time() - start
     progress(f"run time {seconds:.0f} s")
 

@@ -259,7 +259,8 @@ progress "$routed nets joined from port to pin, [llength $open_nets] open"
 
 # count the TopVia2 vias on each TopMetal1 supply shape of the block
 # A shape that lies inside another shape of its net (the short pieces at the
-# strap ends) is counted with it.
+# strap ends) is counted with it. The table gives block coordinates, as the
+# LEF does.
 set strap_table [open $work/straps.txt w]
 set origin [$inst getBBox]
 foreach supply {VDD VSS} {
@@ -309,8 +310,8 @@ foreach supply {VDD VSS} {
       }
     }
     puts $strap_table [format "%s %.3f %.3f %.3f %.3f %d" $supply \
-      [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-      [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $count]
+      [expr {$x0 / double($dbu) - $margin}] [expr {$y0 / double($dbu) - $margin}] \
+      [expr {$x1 / double($dbu) - $margin}] [expr {$y1 / double($dbu) - $margin}] $count]
   }
   progress "$supply: [llength $straps] TopMetal1 shapes, [llength $vias] TopVia2 vias"
 }
