@@ -16,58 +16,62 @@ Running the flow
 Run every target from the root of the checkout. ``B`` stands for ``stap_tile``
 or ``stap``.
 
-=========================  ======================================================
-Target                     What it does
-=========================  ======================================================
-``B-synth``                synthesis into ``build/B/1_synth.v``
-``B-floorplan``            outline, pins, macros, scan flip-flops,
-                           ``2_floorplan.odb``
-``B-pdn``                  power grid, ``3_pdn.odb``
-``B-global-place``         global placement and scan stitching, ``4_1_gpl.odb``
-``B-place``                port buffers, repair and detailed placement,
-                           ``4_place.odb``
-``B-cts``                  clock tree, ``4_1_cts.odb``, then the early sinks,
-                           setup and hold repair, ``4_cts.odb``
-``B-groute``               antenna diodes at the tiles, global route, repair
-                           and antenna repair, ``5_1_grt.odb``
-``B-route``                filler cells, detailed route and antenna repair,
-                           ``5_route.odb``
-``B-route-fix``            reroute of the nets at the router's last markers,
-                           ``5_2_route.odb`` and its parasitics
-``B-eco``                  timing repair on the routed database, reroute and
-                           antenna repair, ``5_3_eco.odb``, then a second
-                           repair by sizing on its extracted wires,
-                           ``5_4_eco.odb``
-``B-final``                metal fill, ``6_final.odb``, its DEF, netlist and
-                           extracted parasitics
-``B-gds``                  ``6_final.gds``, merged by KLayout
-``stap_tile-views``        abstract LEF and Liberty of the tile for the top,
-                           from its most advanced database
-``check-floorplan-B``      floorplan and scan targets, on the placed database
-``check-faults-B``         the stage checks on broken copies of a database
-``early-B``                early sign-off on ``build/B/4_place.odb``
-``early-synth-B``          early sign-off on ``build/B/1_synth.v``
-``quick-B``                sign-off checks ``lock``, ``design`` and ``bench``
-``mutants-B``              sign-off check ``mutants``
-``signoff-lock``           ``signoff lock``
-``design-files``           file lists of ``design.json`` and
-                           ``designs/stap_tile.json`` against the RTL
-``model-tests``            the reference model's tests
-``loop-latency``           the rotation test and the bench runs ``workload``
-                           and ``small_blocks`` with the loop monitors, for
-                           the integration guide
-``loop-timing``            flat slack through each group of tile pins, for the
-                           integration guide
-``clock-insertion``        register clock arrivals of the final top at each
-                           corner, for the integration guide
-``handoff``                every view of the top for the chip, in
-                           ``build/handoff`` (below)
-``handoff-check``          the integrator's timing of the views against
-                           sign-off's port slacks
-``handoff-check-faults``   the integrator's check on broken views
-``ci``                     everything that CI runs, in the order below
-``clean-B``                removes ``build/B``
-=========================  ======================================================
+===============================  ======================================================
+Target                           What it does
+===============================  ======================================================
+``B-synth``                      synthesis into ``build/B/1_synth.v``
+``B-floorplan``                  outline, pins, macros, scan flip-flops,
+                                 ``2_floorplan.odb``
+``B-pdn``                        power grid, ``3_pdn.odb``
+``B-global-place``               global placement and scan stitching, ``4_1_gpl.odb``
+``B-place``                      port buffers, repair and detailed placement,
+                                 ``4_place.odb``
+``B-cts``                        clock tree, ``4_1_cts.odb``, then the early sinks,
+                                 setup and hold repair, ``4_cts.odb``
+``B-groute``                     antenna diodes at the tiles, global route, repair
+                                 and antenna repair, ``5_1_grt.odb``
+``B-route``                      filler cells, detailed route and antenna repair,
+                                 ``5_route.odb``
+``B-route-fix``                  reroute of the nets at the router's last markers,
+                                 ``5_2_route.odb`` and its parasitics
+``B-eco``                        timing repair on the routed database, reroute and
+                                 antenna repair, ``5_3_eco.odb``, then a second
+                                 repair by sizing on its extracted wires,
+                                 ``5_4_eco.odb``
+``B-final``                      metal fill, ``6_final.odb``, its DEF, netlist and
+                                 extracted parasitics
+``B-gds``                        ``6_final.gds``, merged by KLayout
+``stap_tile-views``              abstract LEF and Liberty of the tile for the top,
+                                 from its most advanced database
+``check-floorplan-B``            floorplan and scan targets, on the placed database
+``check-faults-B``               the stage checks on broken copies of a database
+``early-B``                      early sign-off on ``build/B/4_place.odb``
+``early-synth-B``                early sign-off on ``build/B/1_synth.v``
+``quick-B``                      sign-off checks ``lock``, ``design`` and ``bench``
+``mutants-B``                    sign-off check ``mutants``
+``signoff-lock``                 ``signoff lock``
+``design-files``                 file lists of ``design.json`` and
+                                 ``designs/stap_tile.json`` against the RTL
+``model-tests``                  the reference model's tests
+``loop-latency``                 the rotation test and the bench runs ``workload``
+                                 and ``small_blocks`` with the loop monitors, for
+                                 the integration guide
+``loop-timing``                  flat slack through each group of tile pins, for the
+                                 integration guide
+``clock-insertion``              register clock arrivals of the final top at each
+                                 corner, for the integration guide
+``handoff``                      every view of the top for the chip, in
+                                 ``build/handoff`` (below)
+``handoff-check``                the integrator's timing of the views against
+                                 sign-off's port slacks
+``handoff-check-faults``         the integrator's check on broken views
+``handoff-route-check``          routing trial of ``build/handoff/stap.lef`` in a
+                                 wrapper die, in ``build/handoff_route``
+                                 (integration guide, Chip-level routing trial)
+``handoff-route-check-faults``   the routing trial on broken copies of the LEF
+``ci``                           everything that CI runs, in the order below
+``clean-B``                      removes ``build/B``
+===============================  ======================================================
 
 The top's stages make the tile's views first. Each sign-off target writes
 to a folder of its own under ``build/signoff`` (``B.early``,

@@ -500,3 +500,81 @@ Python with NumPy           3.11
 
 The IHP SG13G2 kit is read from ``$PDK_ROOT/ihp-sg13g2`` and the platform
 files of OpenROAD-flow-scripts from ``$FLOW_HOME/platforms/ihp-sg13g2``.
+
+Chip-level routing trial
+------------------------
+
+``make handoff-route-check`` routes the abstract in a small wrapper die, as
+your chip's router would see it. The block is placed from
+``build/handoff/stap.lef`` as a FIRM macro at (80.64, 80.64) um in a die of
+4,220.16 x 2,013.48 um, with the platform's tech LEF and tracks. Each signal
+pin gets a port on the die edge that faces it, on the pin's own layer. The
+ports of an edge are spread in pin order over the length of the block, so
+nearly every net must leave its pin, turn and change layer in the margin.
+OpenROAD's global and detailed routers then route the nets on Metal2 to
+Metal5. The margin is 24 times 3.36 um, the least common multiple of the
+0.48 and 0.42 um track pitches, so every pin keeps its place relative to the
+tracks.
+
+The wrapper's power grid is made of TopMetal2 stripes alone, 10 um wide,
+with VDD and VSS alternating 45 um apart at a pitch of 90 um. pdngen joins
+them to the block's TopMetal1 straps with a TopVia2 array wherever they
+cross.
+
+The check prints its figures as it runs and ends with a verdict line. It
+fails with status 1 on any of these:
+
+- a net whose wires do not join its port to its block pin, or a pin that
+  the detailed router finds no access point for
+- any marker of the detailed router
+- a TopMetal1 supply shape of the block without a TopVia2 via
+
+It stops with status 2 when an input is missing, when OpenROAD ends with an
+error or runs past an hour, or when a line of its reports cannot be read.
+The routed wrapper is kept in ``build/handoff_route/wrapper.odb``.
+``make handoff-route-check-faults`` runs the check on three broken copies
+of the LEF, each of which must fail for its own reason, and leaves each
+log in ``build/handoff_route_faults``.
+
+The table gives the runs on the LEF of run r09's hand-off, with the scripts
+of commit 15f0f9a and ``THREADS=3``. The first fault moves ``m_det_data[0]``
+on the east edge 20 um into the block, the second lays the nearest pin of
+that edge half over it, and the third adds a VDD piece of 3 x 10 um at
+(30, 100) um of the block, between two straps and two TopMetal2 stripes.
+
+=======================  ==========  ============  ===========  =====  =======  ================  =======
+Run                      Verdict     Nets routed   Wirelength   Vias   Markers  Vias per strap    Time
+=======================  ==========  ============  ===========  =====  =======  ================  =======
+hand-off LEF             pass        196 of 196    156,514 um   420    0        2 to 21           7 s
+pin 20 um inside         fail        0 of 196      not routed                   2 to 21           2 s
+another pin half over    fail        196 of 196    156,516 um   424    1        2 to 21           425 s
+extra VDD piece          fail        196 of 196    156,514 um   420    0        0 to 21           6 s
+=======================  ==========  ============  ===========  =====  =======  ================  =======
+
+A pin inside the obstruction has no access point, so the detailed router
+stops before it routes any net. The overlapping pin (``m_det_last``) gives
+a short on Metal3 that 64 iterations of the router cannot remove, which is
+why that run takes seven minutes. The extra VDD piece is reported with its
+place in the verdict.
+
+The block's pins lie on the flow's own tracks (0.48 um across and 0.42 um
+up), but the platform's tracks have the opposite pitches on Metal2 and
+Metal3, so only 19 of the 196 pins are centred on a platform track. The
+router still reaches every pin, with a short jog beside each pin that is off
+its track, and leaves no marker. With ports facing their pins
+(``scripts/handoff_route_check.py --ports facing``) every net runs out on its
+pin's layer, 15,718 um in all, without a via or a marker.
+
+VDD has one TopMetal1 shape besides its 67 straps. It is 205.38 um long, at
+x = 3,413.12 to 3,416.12 um and y = 997.29 to 1,202.67 um of the block, and
+lies 6.26 um east of a VSS strap. It got 2 vias in the trial, against 20 or
+21 on every strap. Your TopMetal2 grid must cross it with VDD, so keep the
+pitch of your VDD stripes below 205 um or place a stripe over that span.
+
+The trial routes against the block's own abstract and so tests the LEF,
+not the layout behind it. The wrapper holds no other block, pad or chip
+wiring, so the margin is free, and a chip that crowds the edges was not
+tried. Only the platform's tracks, the layers Metal2 to Metal5 and the
+grid above were tried. No DRC, antenna check, timing or IR drop was run on
+the wrapper, and the router's own rules skip the kit's LEF58 enclosure
+rules (warning DRT-0349).
