@@ -246,6 +246,9 @@ def main():
             error(f"missing or empty input {path}")
     if shutil.which("openroad") is None:
         error("no openroad on the PATH")
+    # The work folder is emptied first, so it must lie under build/.
+    if not os.path.abspath(arguments.work).startswith(os.path.abspath("build") + os.sep):
+        error(f"the work folder {arguments.work} is not under build/")
     if os.path.exists(arguments.work):
         shutil.rmtree(arguments.work)
     os.makedirs(arguments.work)
@@ -265,8 +268,7 @@ def main():
     netlist = os.path.join(arguments.work, "stap_wrapper.v")
     write_wrapper(signals, netlist)
     progress(f"{lef}: {len(signals)} signal pins, margin {MARGIN_UM} um, ports {arguments.ports}, "
-             f"{arguments.threads} threads, "
-             f"work in {arguments.work}")
+             f"{arguments.threads} threads, work in {arguments.work}")
 
     # run the session and show its progress
     log_path = os.path.join(arguments.work, "route.log")
