@@ -102,12 +102,18 @@ for mode in $modes; do
   done
 done
 
-# write the Liberty view of each mode at the slews that the SDC step measured
+# write the Liberty view of each mode at the slews that the SDC step measured,
+# then derate its checks and correct it for the lumped pins
 echo "handoff: [6/7] Liberty"
 for mode in $modes; do
   for corner in $corners; do
     export HANDOFF_MODE=$mode HANDOFF_CORNER=$corner
+    view=stap_${mode}_${corner%%_*}
     openroad_session "liberty_${mode}_$corner" stap scripts/handoff_liberty.tcl
+    session "pins_${mode}_$corner" python3 scripts/handoff_pin_delays.py --lef "$out/stap.lef" \
+      --lib "$logs/$view.underated.lib" --corner "$corner" --sdc "$out/$view.sdc" --work "$logs/pins_${mode}_$corner" --out "$logs/$view.pins.tsv"
+    session "view_${mode}_$corner" python3 scripts/view_liberty.py --offsets "$logs/$view.derates.tsv" \
+      --loads "$logs/$view.loads.tsv" --pins "$logs/$view.pins.tsv" --output "$out/$view.lib" "$logs/$view.underated.lib"
   done
 done
 

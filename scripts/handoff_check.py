@@ -11,12 +11,9 @@ import time
 import tomllib
 
 MODES = ("func", "shift")
-CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
+CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 FLAG_PS = 20.0
-# The views lack the 5% derates, which left the inputs up to 0.40 ns
-# optimistic at slow in run r08 (rst_n in shift, whose test-mode tree reaches
-# every flip-flop), so a view fails only beyond 0.5 ns.
-OPTIMISM_LIMIT_PS = 500.0
+OPTIMISM_LIMIT_PS = 20.0
 FAULTS = ("broken_arc", "missing_arc")
 
 

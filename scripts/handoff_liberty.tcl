@@ -63,6 +63,17 @@ set spef $build_dir/6_final.$corner.spef
 read_spef $spef
 puts "handoff liberty: read $spef"
 
-set lib $out_dir/${top}_${mode}_$role.lib
-write_timing_model -library_name ${top}_${mode}_$role -cell_name $top $lib
-puts "handoff liberty: wrote $lib"
+# write the view without the derates
+set underated $::env(HANDOFF_LOGS)/${top}_${mode}_$role.underated.lib
+write_timing_model -library_name ${top}_${mode}_$role -cell_name $top $underated
+puts "handoff liberty: wrote $underated"
+
+# measure what the block's own derates take from each input's margins
+source flow/lib/view_derates.tcl
+write_derate_offsets $::env(HANDOFF_LOGS)/${top}_${mode}_$role.derates.tsv {} {}
+
+# measure the specification's driver into each input's net
+source scripts/handoff_port_arrivals.tcl
+set wire [load_arrivals [all_inputs]]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+write_load_arrivals $::env(HANDOFF_LOGS)/${top}_${mode}_$role.loads.tsv [all_inputs] $wire [load_arrivals [all_inputs]]
