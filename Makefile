@@ -49,7 +49,7 @@ help:
 	@echo "  mutants-B          sign-off of the bench's mutants"
 	@echo "  coverage-B         sign-off of the bench's line and branch coverage"
 	@echo "  signoff-B          whole sign-off run of one level"
-	@echo "  ci                 everything that CI runs, THREADS=$(THREADS)"
+	@echo "  ci                 everything that CI runs in two lanes, THREADS=$(CI_MUTANT_THREADS)+$(CI_OTHER_THREADS)"
 	@echo "  signoff            every level to GDS, signed off, and the own checks"
 	@echo "  handoff            every view of the top for the chip in build/handoff, HANDOFF_RUN=$(HANDOFF_RUN)"
 	@echo "  handoff-check      integrator's timing of the hand-off views against sign-off"
@@ -209,6 +209,16 @@ ifeq ($(CI_PLACE_TOP),1)
 CI_STEPS += stap-place check-floorplan-stap early-stap
 endif
 
+# The mutants run in a lane of their own, beside the other steps in order.
+# The mutants check spends its first eleven minutes on two runs of long_line,
+# one after the other, on one thread, and the other lane uses that time. The
+# other lane takes two fifths of THREADS, rounded down, and the mutants the
+# rest, with at least one thread each. The OpenROAD stages of CI therefore run
+# at the other lane's count.
+CI_MUTANT_STEPS := mutants-stap
+CI_OTHER_THREADS := $(shell echo $$(( $(THREADS) * 2 / 5 > 1 ? $(THREADS) * 2 / 5 : 1 )))
+CI_MUTANT_THREADS := $(shell echo $$(( $(THREADS) - $(CI_OTHER_THREADS) > 1 ? $(THREADS) - $(CI_OTHER_THREADS) : 1 )))
+
 # run steps in order, each even when an earlier one fails, and count them
 run_steps = start=$$(date +%s); total=$(words $(2)); index=0; failed=""; \
 	for step in $(2); do \
@@ -222,7 +232,9 @@ run_steps = start=$$(date +%s); total=$(words $(2)); index=0; failed=""; \
 	[ -z "$$failed" ]
 
 ci:
-	@$(call run_steps,ci,$(CI_STEPS))
+	@MAKE="$(MAKE)" scripts/run_lanes.sh ci build/ci "$(CI_STEPS)" \
+	  "$(CI_MUTANT_THREADS) $(filter $(CI_MUTANT_STEPS),$(CI_STEPS))" \
+	  "$(CI_OTHER_THREADS) $(filter-out $(CI_MUTANT_STEPS),$(CI_STEPS))"
 
 # whole sign-off
 # Every level is rebuilt to its GDS and signed off, the tile first, and the
