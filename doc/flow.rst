@@ -65,7 +65,7 @@ Target                     What it does
 ``handoff-check``          the integrator's timing of the views against
                            sign-off's port slacks
 ``handoff-check-faults``   the integrator's check on broken views
-``ci``                     everything that CI runs, in the order below
+``ci``                     everything that CI runs, in the two lanes below
 ``clean-B``                removes ``build/B``
 =========================  ======================================================
 
@@ -744,46 +744,91 @@ Continuous integration
 
 ``.ci/run`` installs what is missing (make, tcl, git and numpy), checks that
 the machine's own tools are on ``PATH``, makes the build folder (or the
-folder that its link names) and runs ``make ci``. ``make ci`` runs the steps
-below in order, each even when an earlier one has failed, prints
-``ci: [N/19] STEP`` before each step and ``ci: [N/19] STEP passed in S s``
-after it, and ends with a line such as ``ci: 19 of 19 steps passed, T s``.
-It exits with status 2 when a step fails, and ``.ci/run`` then prints
-``ci: FAILED``. ``make ci CI_PLACE_TOP=0`` leaves out the last three steps.
+folder that its link names) and runs ``make ci`` with ``THREADS=15`` unless
+you set ``THREADS``. ``make ci`` runs the steps below in two lanes side by
+side. The mutants lane holds step 6 alone, and the other lane runs every
+other step in order. Each step runs even when an earlier one has failed.
+``make ci`` prints ``ci: [N/19] STEP, THREADS=T, log build/ci/STEP.log``
+before each step and ``ci: [N/19] STEP passed in S s`` after it, and ends
+with a line such as ``ci: 19 of 19 steps passed, T s``. Each line of a step's
+output is printed as it comes, with the step's name in front
+(``stap-place| ...``), and ``build/ci/STEP.log`` keeps the lines without it.
+``make ci`` exits with status 2 when a step fails, and ``.ci/run`` then
+prints ``ci: FAILED``. ``make ci CI_PLACE_TOP=0`` leaves out the last three
+steps.
 
-====  =============================  ==============================================  ==========
-Step  Target                         What it checks                                  Time (s)
-====  =============================  ==============================================  ==========
-1     ``signoff-lock``               the locked files                                1
-2     ``design-files``               file lists of both design descriptions          1
-3     ``model-tests``                ``tests/model/run_all.py`` and                  5
+====  =============================  ==============================================  =======  ==========
+Step  Target                         What it checks                                  Lane     Time (s)
+====  =============================  ==============================================  =======  ==========
+1     ``signoff-lock``               the locked files                                other    1
+2     ``design-files``               file lists of both design descriptions          other    1
+3     ``model-tests``                ``tests/model/run_all.py`` and                  other    5
                                      ``tests/model/test_schedule.py``
-4     ``quick-stap_tile``            lock, design and bench of the tile              38
-5     ``quick-stap``                 lock, design and bench of the top               39
-6     ``mutants-stap``               the top's mutants                               452
-7     ``coverage-stap``              line and branch coverage of the bench           50
-8     ``xprop``                      the four-state simulation                       5
-9     ``loop-latency``               the R element and row loops and the line        65
+4     ``quick-stap_tile``            lock, design and bench of the tile              other    57
+5     ``quick-stap``                 lock, design and bench of the top               other    55
+6     ``mutants-stap``               the top's mutants                               mutants  2,401
+7     ``coverage-stap``              line and branch coverage of the bench           other    420
+8     ``xprop``                      the four-state simulation                       other    7
+9     ``loop-latency``               the R element and row loops and the line        other    67
                                      latencies in simulation
-10    ``stap_tile-place``            the tile's flow through placement               56
-11    ``check-floorplan-stap_tile``  the tile's floorplan and scan targets           2
-12    ``early-stap_tile``            early sign-off on the tile's ``4_place.odb``    18
-13    ``check-faults-stap_tile``     the stage checks on broken tile databases       12
-14    ``stap-synth``                 the tile's views and the top's synthesis        65
-15    ``early-synth-stap``           early sign-off on the top's ``1_synth.v``       49
-16    ``check-faults-stap``          the top's floorplan and power grid, and the     24
+10    ``stap_tile-place``            the tile's flow through placement               other    94
+11    ``check-floorplan-stap_tile``  the tile's floorplan and scan targets           other    4
+12    ``early-stap_tile``            early sign-off on the tile's ``4_place.odb``    other    39
+13    ``check-faults-stap_tile``     the stage checks on broken tile databases       other    14
+14    ``stap-synth``                 the tile's views and the top's synthesis        other    71
+15    ``early-synth-stap``           early sign-off on the top's ``1_synth.v``       other    81
+16    ``check-faults-stap``          the top's floorplan and power grid, and the     other    21
                                      stage checks on broken copies
-17    ``stap-place``                 the top's flow through placement                248
-18    ``check-floorplan-stap``       the top's floorplan and scan targets            9
-19    ``early-stap``                 early sign-off on the top's ``4_place.odb``     53
-====  =============================  ==============================================  ==========
+17    ``stap-place``                 the top's flow through placement                other    263
+18    ``check-floorplan-stap``       the top's floorplan and scan targets            other    7
+19    ``early-stap``                 early sign-off on the top's ``4_place.odb``     other    87
+====  =============================  ==============================================  =======  ==========
 
-The times are those of a run at ``THREADS=4`` with every stage out of date,
-which took 18 minutes in all, the mutants and the top's placement being
-two thirds of it. That run had no step 9, whose time comes from a run of its
-own with both of its builds out of date (commit e5bcf9b). Step 9 builds with
-Verilator on two threads whatever ``THREADS`` is. A stage that is up to date
-is not run again, so a second run takes little more than the sign-off steps.
+The times come from ``env -i PATH=$PATH HOME= THREADS=4 bash .ci/run`` in a
+fresh clone of commit 12c0296 with an empty build folder, on a machine that
+other jobs kept at a load of about 13 on its 15 cores. The mutants lane ran
+at 3 threads and the other lane at 1. The run took 2,401 s, the time of the
+mutants lane, and the other lane ended after 1,294 s. Before the lanes, at
+commit 8545d35 on the same machine, ``make mutants-stap THREADS=4`` alone took
+2,507 s and ``make coverage-stap THREADS=4`` 368 s, and every step waited for
+the one before. Step 9 builds with Verilator on two threads whatever
+``THREADS`` is. A stage that is up to date is not run again, so a second run
+takes little more than the sign-off steps.
+
+Lanes and threads
+~~~~~~~~~~~~~~~~~
+
+The other lane takes two fifths of ``THREADS``, rounded down, and the
+mutants lane the rest, with at least one thread each. You can set
+``CI_MUTANT_THREADS`` and ``CI_OTHER_THREADS`` on the command line instead.
+
+=========  ============  ==========
+THREADS    Mutants lane  Other lane
+=========  ============  ==========
+4          3             1
+8          5             3
+15         9             6
+=========  ============  ==========
+
+The OpenROAD stages of CI run at the other lane's count. Because the thread
+count is part of each stage's command, ``make ci`` in a build folder that was
+made at another count runs those stages again.
+
+The split follows from how the mutants check spends its time. It first runs
+every bench run twice with no mutant on, the second time from a start of all
+ones, and each ``long_line`` run takes about 300 s on one thread while the
+other threads wait. In the run above this took from 52 s to 682 s. Each
+mutant is then run against the ten listed runs, shortest first, and only a
+mutant that none of them catches goes on to ``long_line``. Nine mutants do
+so: 4, which it catches, 7, which is set aside, 8, 28 and 101, which are
+proved equivalent afterwards, and the four survivors of the bench guide. Each
+holds a thread for 400 to 460 s at this load, so 3 threads take three rounds
+of them, and so do 4. With 9 threads they can all run at once, and the
+mutants lane should then end at about three ``long_line`` runs plus the
+draw, near 1,300 s. That figure is derived and has not been measured. The
+other lane needs about 1,300 s on one thread, over half of it coverage's own
+``long_line`` run and the top's placement, so two fifths of the threads
+leave it well ahead of the mutants.
 
 Four-state simulation
 ---------------------

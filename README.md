@@ -83,7 +83,9 @@ which `.ci/run` calls. It checks the sign-off lock and the design files,
 runs the model tests, the bench at both levels, the mutants, coverage, the
 four-state simulation and the loop latency runs, takes the tile through
 placement with an early sign-off run and the floorplan check, and takes the
-top through placement for its early sign-off run. `make signoff` rebuilds every level to GDS, runs the
+top through placement for its early sign-off run. The mutants run in a lane
+of their own beside the other steps, which share the threads with them.
+`make signoff` rebuilds every level to GDS, runs the
 whole sign-off on each and the project's own checks (scan shift, four-state
 simulation and flat timing). It takes hours and runs outside CI.
 `doc/flow.rst` lists every target, such as `make stap_tile-gds` and
