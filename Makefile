@@ -215,6 +215,10 @@ endif
 # other lane takes two fifths of THREADS, rounded down, and the mutants the
 # rest, with at least one thread each. The OpenROAD stages of CI therefore run
 # at the other lane's count.
+# The mutants check reads the Liberty files, the tile's views among them, once
+# while it builds its benches in its first two minutes. Keep stap-synth, which
+# rewrites the views, behind coverage-stap in the other lane, so that it never
+# writes them while they are read.
 CI_MUTANT_STEPS := mutants-stap
 CI_OTHER_THREADS := $(shell echo $$(( $(THREADS) * 2 / 5 > 1 ? $(THREADS) * 2 / 5 : 1 )))
 CI_MUTANT_THREADS := $(shell echo $$(( $(THREADS) - $(CI_OTHER_THREADS) > 1 ? $(THREADS) - $(CI_OTHER_THREADS) : 1 )))
