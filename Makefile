@@ -54,6 +54,9 @@ help:
 	@echo "  handoff            every view of the top for the chip in build/handoff, HANDOFF_RUN=$(HANDOFF_RUN)"
 	@echo "  handoff-check      integrator's timing of the hand-off views against sign-off"
 	@echo "  handoff-check-faults  the integrator's check on broken views"
+	@echo "  handoff-route-check  routing trial of the hand-off LEF in a wrapper die (and -faults)"
+	@echo "  drc-extra          sign-off's drc on the top with the kit's extra rules"
+	@echo "  loop-timing        flat slack through each group of tile pins (loop-timing-views: with the tile's views)"
 
 define block_rules
 RTL_$(1) ?= $$(call rtl_files,$(1))

@@ -2,7 +2,7 @@
 include = "signoff/stap.limits.toml"
 design = "design.json"
 
-# The top holds about 16,000 cells, four tiles and ten SRAMs, so each tool gets longer than a block's time-out.
+# The top places about 58,000 cells beside four tiles and ten SRAMs, so each tool gets longer than a block's time-out.
 patience = 3
 
 # axi_clk is a synchronous half of clk from the same source, with aligned rising edges.
