@@ -58,6 +58,8 @@ Target                           What it does
                                  the integration guide
 ``loop-timing``                  flat slack through each group of tile pins, for the
                                  integration guide
+``loop-timing-views``            the same slack with the tile's views in place of
+                                 its netlist, as the top's sign-off times it
 ``clock-insertion``              register clock arrivals of the final top at each
                                  corner, for the integration guide
 ``handoff``                      every view of the top for the chip, in
@@ -69,6 +71,8 @@ Target                           What it does
                                  wrapper die, in ``build/handoff_route``
                                  (integration guide, Chip-level routing trial)
 ``handoff-route-check-faults``   the routing trial on broken copies of the LEF
+``drc-extra``                    sign-off's ``drc`` on the top with the kit's extra
+                                 rules, in ``build/signoff/stap.extra``
 ``ci``                           everything that CI runs, in the two lanes below
 ``clean-B``                      removes ``build/B``
 ===============================  ======================================================
@@ -254,15 +258,46 @@ via.
 
 The views stage writes the abstract LEF and one Liberty view a corner from the
 most advanced database of the tile (``6_final.odb``, ``5_route.odb``,
-``4_cts.odb`` or ``4_place.odb``), each in an OpenROAD session of its own,
-with the extracted parasitics of the view's corner (``6_final.CORNER.spef``)
-once the tile is final, and fails on a routed database without them. It
+``4_cts.odb`` or ``4_place.odb``), the three corners side by side, each in an
+OpenROAD session of its own, with the extracted parasitics of the view's
+corner (``6_final.CORNER.spef``) once the tile is final, and fails on a
+routed database without them. With several corners loaded, every view would
+get the slow corner's clock-to-output and hide hold misses at the top. It
 also writes the mean clock latency of the tile's registers at each corner.
-With several corners loaded, every view would get the slow corner's
-clock-to-output and hide hold misses at the top. Views made from
-``4_place.odb`` have ideal clocks and estimated wires, so timing at the top
-that rests on them is an estimate. The abstract obstructs Metal1 to Metal5
-over the whole tile, so the top routes no signal across a tile.
+Views made from ``4_place.odb`` have ideal clocks and estimated wires, so
+timing at the top that rests on them is an estimate. The abstract obstructs
+Metal1 to Metal5 over the whole tile, so the top routes no signal across a
+tile.
+
+``write_timing_model`` gives each check arc as one number and each
+clock-to-output arc as a table over the load alone, both at the input slews
+of the session, and it leaves every ``set_timing_derate`` out. The top drives
+some tile inputs through long nets, with slews up to 2.0 ns at slow
+(``bc_angle[0]``) against 0.17 ns at the tile's ``clk`` pin, so a view
+written at an ideal edge read the tile's input setup up to 0.47 ns
+optimistic. The session therefore writes a view at each pair of four clock
+slews (0, 0.1, 0.2 and 0.4 ns) and five data slews (0, 0.3, 0.8, 1.6 and
+2.4 ns), and ``scripts/view_liberty.py`` merges them into one view. Each check
+arc becomes a table over the data pin's and the clock pin's slew, and each
+clock-to-output arc a table over the clock's slew and the load. The mean
+latency is measured after the views, because ``write_timing_model`` gave
+clock-to-output arcs 90 ps too long at slow once the latencies had been read
+in the same session.
+
+The check arcs also carry the tile's own derates. For every input and edge,
+at every pair of slews, ``flow/lib/view_derates.tcl`` times the worst setup
+and hold slack from the pin with the 5% derates and without them, launched
+from an ideal edge of its clock, and the merge adds the difference to the
+arc. That difference is 5% of the data path and of the clock latency inside
+the tile (up to 0.25 ns at slow, on ``scan_en``). The clock-to-output arcs
+stay underated, because the top's own derates act on a macro's delay arcs as
+on any cell's, while they leave its check arcs alone. The offsets are kept in
+``stap_tile_ROLE.derates.tsv`` and the view at the ideal edge in
+``stap_tile_ROLE.underated.lib``.
+
+``make loop-timing-views`` times the tile pins as the top's sign-off does,
+with the tile's views in place of its netlist, and ``make loop-timing``
+times them flat. Run r10 compares the two.
 
 Block settings
 --------------
@@ -1210,23 +1245,56 @@ edge at ``clk``, the clock tree's root buffers ran 0.2 ns faster than behind
 the 0.66 ns slew of ``sg13g2_buf_2`` at slow, and every clock-to-output arc
 came out that much short.
 
-The views hold underated delays. ``write_timing_model`` moves every
-``set_timing_derate`` aside while it writes and has no option to keep them.
-A view written after ``unset_timing_derate`` was identical to the byte. Two
-other ways were tried and found unusable:
+``write_timing_model`` moves every ``set_timing_derate`` aside while it
+writes and has no option to keep them. An ``ocv_derate`` group in the view
+was read by OpenSTA and not applied, and a factor on the check arcs cannot
+stand in, because the missing margin is 5% of the data delay and of the clock
+latency inside the block, while the arc is their difference. Each view is
+therefore written underated in the Liberty session and finished by
+``scripts/view_liberty.py`` in two steps.
 
-- An ``ocv_derate`` group with ``default_ocv_derate_group`` in a copy of the
-  ``func`` slow view, even at factors of 1.5 and 0.5, left every slack of the
-  integrator's check unchanged. OpenSTA reads the group and does not apply it.
-- A factor on the check arcs (``set_timing_derate -cell_check`` or Liberty
-  scale factors) cannot give the missing margin, because the margin is 5% of
-  the data delay and of the clock latency inside the block, while the arc is
-  their difference. At slow in ``func``, ``s_axi_wvalid`` has a setup arc of
-  1.80 ns and is 0.29 ns optimistic, and ``scan_in[9]`` has one of 0.01 ns
-  and is 0.21 ns optimistic.
+The first step adds the block's own derates to the check arcs, as for the
+tile (Stages, views). In the same session, ``flow/lib/view_derates.tcl``
+times the worst setup and hold slack from every input with the 5% derates and
+without them, each input launched from an ideal edge of its clock, and the
+difference goes onto the input's setup or hold arc. A reset in ``func``,
+which the SDC bounds by ``set_max_delay`` alone, is timed from the clock of
+its first synchronizer stage for this. The clock-to-output arcs stay
+underated, since the chip's derates act on them as on any cell's.
 
-Apply the 5% derates in the SDC that reads the views, as sign-off does, and
-add the margin that the integrator's check reports at the inputs (below).
+The second step corrects each pin for the way the chip sees it. A Liberty pin
+is a capacitance alone, so the chip's driver sees the whole net at once,
+while inside the block the wire's resistance shields part of it and its slew
+reaches the first cell sooner. Behind ``sg13g2_buf_2`` at slow, ``clk``
+therefore arrived 38 ps later at its first buffers in the chip's timing than
+in sign-off's, ``axi_clk`` 36 ps later and ``scan_in[6]`` up to 91 ps later.
+The Liberty session records the arrival behind every input's first buffer or
+inverter, or at its first other load, once from the ideal edge that the view
+is written with and once behind the specification's driver.
+``scripts/handoff_pin_delays.py`` links the underated view in a wrapper with
+the same driver on every input and records the arrival at each pin. The
+difference, taken over the pin's loads on the side that keeps the view from
+being optimistic, moves the arcs:
+
+================================  =============================================
+Arc                               Change
+================================  =============================================
+setup at a data pin               plus the clock's delay error, less the data
+                                  pin's
+hold at a data pin                plus the data pin's delay error, less the
+                                  clock's
+clock to output                   less the clock's delay error
+================================  =============================================
+
+The correction holds for the specification's driver, which is also what every
+port budget assumes. A stronger driver in the chip shields less, so the views
+then read the inputs' setup slightly pessimistic and their hold slightly
+optimistic.
+
+Time the views with the 5% derates on cells and nets in your own SDC, as
+sign-off does. They act on the clock-to-output arcs as they should. Do not add
+``set_timing_derate -cell_check``, because the check arcs already carry the
+block's derates, and a check derate would count them twice.
 
 Manifest
 ~~~~~~~~
@@ -1248,7 +1316,7 @@ hand-off::
 ``scripts/handoff_check.py`` writes a wrapper netlist with one ``stap``
 instance and a port for each signal pin of the LEF, links it in OpenROAD with
 the kit's LEFs and the hand-off LEF and the Liberty view of the mode, and
-times it at slow and fast, in both modes, with constraints written from the
+times it at slow, typical and fast, in both modes, with constraints written from the
 specification's limits in ``signoff/stap.toml``:
 
 ==================  =======================================================================

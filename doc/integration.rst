@@ -381,27 +381,20 @@ so your router can use only TopMetal2 above it. The pins lie at the die edge
 inside that obstruction, so each is reached from outside the block on its own
 layer.
 
-The Liberty views hold delays without the 5% derates, which OpenSTA's
-``write_timing_model`` leaves out. Apply the derates in your constraints, as
-the block's sign-off does. Even so, each input's setup and hold margin lacks
-5% of the data delay and clock latency inside the block, so the views are
-optimistic at the inputs. Your paths into the block's inputs must keep at
-least this much slack:
+Time the Liberty views with 5% derates, early and late, on cells and nets,
+as the block's sign-off does. The check arcs at the inputs already carry the
+block's own derates inside, and the derates in your constraints act on the
+clock-to-output arcs, so nothing else is needed and no margin must be kept
+by hand. Do not derate check arcs (``set_timing_derate -cell_check``), or the
+block's derates count twice.
 
-===========  ==============================  =============  ===================
-Corner       Setup, every input but resets   Hold           Setup, resets in
-                                                            ``shift``
-===========  ==============================  =============  ===================
-slow         0.29 ns                         0.17 ns        0.40 ns
-fast         0.12 ns                         0.08 ns        0.16 ns
-===========  ==============================  =============  ===================
-
-These are the largest differences from sign-off's slack in either mode
-(287 ps and 170 ps at slow, 120 ps and 78 ps at fast, and 400 ps and 154 ps
-on ``rst_n`` in shift), rounded up. At the outputs the views agree with
-sign-off within 40 ps, and only hold is optimistic, by up to 36 ps at slow.
-The typical views are written in the same way but were not compared with
-sign-off.
+A Liberty pin is a capacitance alone, while inside the block the wire behind
+each pin shields part of its load from your driver. The views are corrected
+for ``sg13g2_buf_2`` on every input, the clock pins included, which is also
+what every budget assumes. Behind a stronger driver the inputs read their
+setup slightly pessimistic and their hold slightly optimistic. The flow
+guide (Hand-off, Liberty views) describes both corrections, and the
+integrator's check below gives how closely the views follow sign-off.
 
 The functional view gives each reset a setup arc to its clock pin, with the
 clock's latency inside the block already taken off. A bound with
