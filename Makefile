@@ -122,12 +122,12 @@ $(1)-eco: $(1)-route-fix
 
 $(1)-final: $(1)-eco
 	@$$(call STAGE,$(1),final) --outputs build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v $$(call corner_spefs,$(1),6_final) \
-	  --inputs build/$(1)/5_4_eco.odb flow/lib/final.tcl $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/fill.json $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --inputs build/$(1)/5_4_eco.odb flow/lib/final.tcl scripts/fill_rules.py $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/fill.json $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $$(OPENROAD_$(1)) flow/lib/final.tcl
 
-$(1)-gds: $(1)-final
+$(1)-gds: $(GDS_FIRST_$(1)) $(1)-final
 	@$$(call STAGE,$(1),gds) --outputs build/$(1)/6_final.gds \
-	  --inputs build/$(1)/6_final.def scripts/write_gds.sh $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	  --inputs build/$(1)/6_final.def scripts/write_gds.sh $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $$(GDS_MACROS_$(1)) \
 	  -- scripts/write_gds.sh $(1)
 
 $(1)-views: $(1)-place
@@ -169,10 +169,16 @@ signoff-$(1): $(1)-gds
 clean-$(1):
 	rm -rf build/$(1)
 endef
+# finish the tile before the top's GDS
+# Listed ahead of the top's own stages, the tile's GDS is made first, so that
+# the tile's views are then written from its final database.
+GDS_FIRST_stap := stap_tile-gds
 $(foreach b,$(BLOCKS),$(eval $(call block_rules,$(b))))
 
-# the top reads the tile's views
+# the top reads the tile's views, and its GDS takes in the tile's and the SRAMs'
 stap-synth: stap_tile-views
+GDS_MACROS_stap := build/stap_tile/6_final.gds \
+  $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds)
 
 # stage checks on broken inputs
 # The tile's placed database takes the timing and placement faults, and the

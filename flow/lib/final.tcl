@@ -4,8 +4,15 @@ source flow/lib/common.tcl
 open_stage 5_4_eco
 set_block_layers
 
-# fill metal to the density rules
-density_fill -rules $platform_dir/fill.json
+# fill metal to the density rules on the block's own layers
+# TopMetal2 above the top is the chip's, and TopMetal1 above a tile carries
+# the top's straps, so neither is filled there.
+set fill_layers [dict get {
+  stap {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+  stap_tile {Metal1 Metal2 Metal3 Metal4 Metal5}
+} $top]
+puts "\[flow\] [exec python3 scripts/fill_rules.py $platform_dir/fill.json $build_dir/fill.json {*}$fill_layers]"
+density_fill -rules $build_dir/fill.json
 global_connect
 check_supplies
 
