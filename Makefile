@@ -54,6 +54,9 @@ help:
 	@echo "  handoff            every view of the top for the chip in build/handoff, HANDOFF_RUN=$(HANDOFF_RUN)"
 	@echo "  handoff-check      integrator's timing of the hand-off views against sign-off"
 	@echo "  handoff-check-faults  the integrator's check on broken views"
+	@echo "  density-fill       copy of the top's GDS filled by the kit's filler, in build/density"
+	@echo "  density            the kit's density rules through sign-off on the top's GDS and the filled copy"
+	@echo "  density-faults     the density checks on broken inputs"
 
 define block_rules
 RTL_$(1) ?= $$(call rtl_files,$(1))

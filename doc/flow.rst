@@ -65,6 +65,12 @@ Target                     What it does
 ``handoff-check``          the integrator's timing of the views against
                            sign-off's port slacks
 ``handoff-check-faults``   the integrator's check on broken views
+``density-fill``           a copy of the top's GDS filled by the kit's filler,
+                           ``build/density/stap_filled.gds``
+``density``                the kit's density rules through sign-off on the
+                           top's GDS and on the filled copy, in
+                           ``build/density``, for the integration guide
+``density-faults``         the density checks on broken inputs
 ``ci``                     everything that CI runs, in the order below
 ``clean-B``                removes ``build/B``
 =========================  ======================================================

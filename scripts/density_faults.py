@@ -92,6 +92,14 @@ def main():
     (broken / "drc/density.lyrdb").write_text("<report-database><items>")
     expect("unreadable marker file", report(broken, dense, work / "broken.log"), 2, work / "broken.log", "cannot be parsed")
 
+    # a run without the density rules
+    plain = work / "plain"
+    shutil.copytree(dense_run, plain)
+    verdict = json.loads((plain / "report.json").read_text())
+    verdict["checks"]["drc"]["items"][0]["text"] = "ran 590 KLayout rules"
+    (plain / "report.json").write_text(json.dumps(verdict))
+    expect("run without density", report(plain, dense, work / "plain.log"), 2, work / "plain.log", "without the density rules")
+
     # a filled copy that lost a drawn shape
     marked, filled = work / "marked.gds", work / "filled.gds"
     run([PYTHON, "scripts/density_fill.py", "mark", dense, marked], work / "mark.log")
