@@ -140,7 +140,10 @@ def census(layout, cell):
 
 
 def placements(layout, cell):
-    return Counter(layout.cell(instance.cell_index).name for instance in cell.each_inst())
+    counts = Counter()
+    for instance in cell.each_inst():
+        counts[layout.cell(instance.cell_index).name] += instance.size()
+    return counts
 
 
 def strip(args):
