@@ -347,6 +347,135 @@ top's own cells                   72.3 mW    r08
 
 The top's own cells include its clock network, 29.5 mW.
 
+Fill and density
+----------------
+
+Your chip's fill fills the block's area. The block is delivered with the
+metal fill of its own flow and with no Activ or GatPoly fill, and you run your
+fill over the merged GDS as over the rest of the die. The final stage of each
+level runs OpenROAD's ``density_fill`` with the platform's rules, which draw
+fill on Metal1 to TopMetal2 (datatype 22) in the cells ``stap_DEF_FILL`` and
+``stap_tile_DEF_FILL``.
+
+The fill is left to the chip for these reasons:
+
+* The LEF obstructs Metal1 to TopMetal1 over the whole block, so nothing of
+  the chip but its fill reaches inside, and a fill run on the merged GDS sees
+  every shape of the block.
+* The kit's global rules are taken over the whole die, and its 800 um windows
+  cross the block's edge, so only the chip can judge them.
+* Sign-off judges the GDS that is delivered, so a block delivered filled
+  would have to be signed off again on the filled GDS, for the small gain
+  shown below.
+
+Note that the flow's fill also covers TopMetal2, which the LEF leaves free for
+you. The GDS of release 1.0 holds 4.21 mm2 of TopMetal2 fill that the LEF does
+not show, so your TopMetal2 wiring over the block will meet it in your DRC.
+There, 0.29 mm2 of the top's TopMetal2 fill and 0.21 mm2 of its TopMetal1
+fill also overlap the tiles' own fill.
+
+Density
+~~~~~~~
+
+The table gives the kit's density rules on the GDS of run r09 (release 1.0)
+and on a copy filled by the kit's filler. The delivered GDS is ``build/stap/6_final.gds``, which sign-off
+judges and which equals ``build/handoff/stap.gds`` byte for byte. Global
+figures are the deck's, over the die's 7.518 mm2. Window figures are the
+lowest and the highest of the 40 windows of 800 by 800 um that the deck places
+on the die, measured again by the target and held to the deck's markers.
+
+=========  =============  =========  ======  ===========  ===============  ===============
+Layer      Global rule    Delivered  Filled  Window rule  Delivered        Filled
+                                                          windows          windows
+=========  =============  =========  ======  ===========  ===============  ===============
+Activ      35 to 55%      27.69%     32.67%  25 to 65%    23.11 to 32.62%  24.94 to 36.68%
+GatPoly    15% at least   17.36%     20.37%
+Metal1     35 to 60%      29.21%     29.55%  25 to 75%    16.37 to 37.89%  16.60 to 38.09%
+Metal2     35 to 60%      24.82%     25.79%  25 to 75%    13.56 to 34.73%  14.20 to 35.57%
+Metal3     35 to 60%      28.04%     28.33%  25 to 75%    18.79 to 36.55%  19.01 to 36.87%
+Metal4     35 to 60%      33.30%     34.07%  25 to 75%    22.44 to 41.72%  23.21 to 42.49%
+Metal5     35 to 60%      36.55%     36.91%  25 to 75%    25.77 to 43.10%  25.91 to 43.50%
+TopMetal1  25 to 70%      43.40%     43.41%
+TopMetal2  25 to 70%      56.00%     56.00%
+LBE        20% at most    0.00%      0.00%
+=========  =============  =========  ======  ===========  ===============  ===============
+
+No layer and no window is over its maximum in either GDS, so nothing in the
+block limits your fill. Both GDS miss minima. Activ and Metal1 to Metal4 are
+under 35% over the die (AFil.g, M1.j to M4.j), and windows are under 25% on
+Activ (7 delivered, 1 filled), Metal1 (6), Metal2 (19), Metal3 (16) and
+Metal4 (3). GatPoly, Metal5 and both top metals meet
+their minima. The kit's filler raises Activ by 5.0 points and each metal by
+less than one, because the flow's fill already takes most of the room that the
+filler's spacing allows. Your chip can make up the global figures elsewhere on
+the die, but not the windows that lie inside the block, so those misses stay
+open until the block's own metal fill is made denser.
+
+Filled copy
+~~~~~~~~~~~
+
+The kit's filler (``filler.py``) fills only inside the holes of the EdgeSeal
+layer (39/0). ``make density-fill`` therefore draws a temporary ring on that
+layer whose hole is the die outline, and a TopMetal2 no-fill shape (134/23)
+over the die to keep TopMetal2 free. It runs the filler from
+``$PDK_ROOT/ihp-sg13g2`` with ``PDK=ihp-sg13g2`` and ``KLAYOUT_PATH`` set, and
+then removes both shapes. The filler's Activ and GatPoly step reads every
+layer flat and passed 23 GB within seven minutes on the whole top, so that
+step runs on eight pieces of the die (4 by 2) without the metal layers, each
+in a ring of its own, and the fill cells are gathered into the copy. The
+filler aligns its patterns to the origin, so the pieces' fill lies on one
+grid. Before it writes ``build/density/stap_filled.gds``, the target checks
+that every cell of the delivered GDS is unchanged and that the new cells hold
+only fill on datatype 22.
+
+The filler adds these shapes, part of them inside the tiles and the SRAMs,
+because neither carries a no-fill layer:
+
+=========  ======  ==========  ============  ============
+Layer      Shapes  Area (mm2)  Inside tiles  Inside SRAMs
+=========  ======  ==========  ============  ============
+Activ      32,391  0.374       0.008         0
+GatPoly    32,391  0.227       0.006         0
+Metal1     9,280   0.026       0.008         0
+Metal2     50,201  0.073       0.012         0
+Metal3     13,199  0.022       0.006         0
+Metal4     35,146  0.058       0.012         0.010
+Metal5     15,401  0.027       0.006         0.001
+TopMetal1  16      0.001       0             0
+=========  ======  ==========  ============  ============
+
+``make density`` then runs the drc check of sign-off with the density rules on
+each GDS, and prints the figures above. Its configurations,
+``build/density/delivered/stap.toml`` and ``build/density/filled/stap.toml``,
+differ from ``signoff/stap.toml`` only in ``density = true`` under
+``[decks]`` and, for the copy, in ``files.gds``. The density rules run only
+inside the drc check, which also runs the kit's main deck. ``make
+density-faults`` runs the target's own checks on broken inputs (a window over
+its maximum, markers of another layout, a missing or cut report, a run
+without the density rules, a fill that removed a shape, a copy without the
+marks and a configuration without ``[decks]``), and each must fail.
+
+The figures above come from the steps of ``make density`` at commit
+ff88ca7, run one at a time, with these times on this machine:
+
+=======================================  ========  ===========
+Step                                     Time      Peak memory
+=======================================  ========  ===========
+metal and TopMetal1 fill, whole die      9.8 min   6.8 GB
+Activ and GatPoly fill, eight pieces     33 min    6.5 GB
+drc with density, delivered, ``-j 2``    48 min    4.8 GB
+drc with density, filled copy, ``-j 3``  38 min    4.8 GB
+figures of each GDS                      7 min     10.9 GB
+=======================================  ========  ===========
+
+The density deck alone took 2,159 s on the delivered GDS and 1,765 s on the
+copy. The main deck's three parts took 1,114, 589 and 551 s on the delivered
+GDS and 952, 496 and 496 s on the copy, so the fill adds nothing to its time.
+On the copy, the main deck left one M2.b marker inside a tile, where the
+kit's fill lies within 3 um of the tile's own Metal2 and sign-off keeps that
+metal without its Via1 pads. Sign-off counts it as the tile's, and the tile's
+GDS has the pad that closes the gap.
+
 Views
 -----
 
