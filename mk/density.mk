@@ -52,6 +52,8 @@ density: density-fill
 	@if [ -f build/handoff/stap.gds ]; then \
 	  cmp -s build/handoff/stap.gds $(DENSITY_GDS) && echo "density: build/handoff/stap.gds equals $(DENSITY_GDS)" \
 	    || echo "density: build/handoff/stap.gds differs from $(DENSITY_GDS)"; \
+	else \
+	  echo "density: no build/handoff/stap.gds to compare with $(DENSITY_GDS)"; \
 	fi
 	@python3 scripts/density_config.py signoff/stap.toml $(DENSITY_DIR)/delivered/stap.toml
 	@python3 scripts/density_config.py signoff/stap.toml $(DENSITY_DIR)/filled/stap.toml --gds $(DENSITY_DIR)/stap_filled.gds
