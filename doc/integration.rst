@@ -476,6 +476,11 @@ kit's fill lies within 3 um of the tile's own Metal2 and sign-off keeps that
 metal without its Via1 pads. Sign-off counts it as the tile's, and the tile's
 GDS has the pad that closes the gap.
 
+``make density-fill`` was then run whole at commit d3b5b87. It took 40
+minutes and wrote the same layout as the steps above, by ``strmcmp``.
+``make density`` itself has not been run from start to end, and would take
+about two and a half hours with ``THREADS=3``.
+
 Views
 -----
 
