@@ -73,6 +73,12 @@ Target                           What it does
 ``handoff-route-check-faults``   the routing trial on broken copies of the LEF
 ``drc-extra``                    sign-off's ``drc`` on the top with the kit's extra
                                  rules, in ``build/signoff/stap.extra``
+``density-fill``                 a copy of the top's GDS filled by the kit's filler,
+                                 ``build/density/stap_filled.gds``
+``density``                      the kit's density rules through sign-off on the
+                                 top's GDS and on the filled copy, in
+                                 ``build/density``, for the integration guide
+``density-faults``               the density checks on broken inputs
 ``ci``                           everything that CI runs, in the two lanes below
 ``clean-B``                      removes ``build/B``
 ===============================  ======================================================
