@@ -83,9 +83,12 @@ Target                           What it does
 ``clean-B``                      removes ``build/B``
 ===============================  ======================================================
 
-The top's stages make the tile's views first. Each sign-off target writes
-to a folder of its own under ``build/signoff`` (``B.early``,
-``B.early_synth``, ``B.quick`` and ``B.mutants``).
+The top's stages make the tile's views first. ``stap-gds`` makes the tile's
+GDS before any of them, so that the views then come from the tile's final
+database, and the top's GDS stage also depends on the tile's and the SRAMs'
+GDS that it merges. Each sign-off target writes to a folder of its own under
+``build/signoff`` (``B.early``, ``B.early_synth``, ``B.quick`` and
+``B.mutants``).
 
 Each target makes the stages before it. A stage runs again only when the hash
 of its inputs changes: its scripts, the block's settings and every file they
@@ -257,8 +260,13 @@ parasitics through unchanged, byte for byte, so that the views of a met
 block do not change. On the top's trial the first round ended at -0.483 ns
 and the second at -0.087 ns (run r07); on the rebuilt top the second round
 also cleared every electrical miss (run r08). The final stage adds metal
-fill to the kit's density rules, writes ``6_final.odb``, its DEF, a netlist
-without fill cells, and its parasitics at each corner. ``scripts/write_gds.sh`` merges the DEF with
+fill to the kit's density rules on the layers that the level owns (Metal1 to
+TopMetal1 at the top, Metal1 to Metal5 in the tile), writes ``6_final.odb``,
+its DEF, a netlist without fill cells, and its parasitics at each corner.
+TopMetal2 above the top belongs to the chip and TopMetal1 above a tile to the
+top's straps. Until run r10 both levels filled every layer up to TopMetal2,
+which left 4.21 mm2 of fill under the chip's TopMetal2 that the LEF did not
+show. ``scripts/write_gds.sh`` merges the DEF with
 the cells' GDS in KLayout, and fails on a missing view, an empty cell or a lost
 via.
 
@@ -1354,9 +1362,10 @@ the block taken off. With the latency ignored, the resets read 1.8 ns
 therefore counts the bound from the clock's late arrival, as it counts every
 port budget, and keeps the clock latency. This costs the setup uncertainty of
 0.26 ns, which sign-off's bound leaves out, so both resets come out
-pessimistic. The remainder, up to 0.15 ns, comes from the derates on the
-clock's arrival and from the synchronizers' clock, which arrives a little off
-the mean register's.
+pessimistic, by up to 0.55 ns at slow. The remainder comes from the derates,
+which the reset arcs now carry for the clock latency inside the block while
+sign-off's bound ignores it, and from the synchronizers' clock, which arrives
+a little off the mean register's.
 
 ``build/handoff_check/report.txt`` gives, for each port group and side, the
 largest difference (wrapper slack less sign-off slack, positive where the
@@ -1369,36 +1378,28 @@ the inputs of each corner, which the check also prints as it ends.
 Verdict    Exit status  When
 =========  ===========  ===============================================================
 ``PASS``   0            no port is timed on one side only, and no port is optimistic
-                        by more than 0.5 ns
+                        by more than 20 ps at any corner in either mode
 ``FAIL``   1            otherwise
 ``ERROR``  2            a missing or empty file, a session with an error or a warning,
                         a reference that differs from sign-off, or an unread arrival
 =========  ===========  ===============================================================
 
-The limit of 0.5 ns lies above what the views' underated margins can give.
-``write_timing_model`` takes each input's setup and hold margin from the
-underated data delay and clock arrival inside the block, so the margins lack
-5% of both. At the outputs the wrapper derates the view's clock-to-output
-arcs as sign-off derates the paths, but each arc comes from the latest path to
-its output, so hold reads slightly optimistic there. The check of run r08 gave
-these differences, in ps (``make handoff-check`` at commit 1e9b8d4):
+The views of release 1.0, which lacked both corrections (Liberty views,
+above), fail the check on the layout of that release: 1,611 checks are
+optimistic by more than 20 ps, up to 400 ps at setup and 170 ps at hold at
+slow (``rst_n`` in ``shift`` and ``scan_in[6]`` in ``func``). The views of
+run r10 pass on the layout of that run, with these differences in ps
+(``make handoff-check`` at commit 02ee523):
 
-==========================  ================  ================  ================  ================
-Ports                       Setup slow        Hold slow         Setup fast        Hold fast
-==========================  ================  ================  ================  ================
-other inputs                -1 to +287        +33 to +170       -11 to +120       +2 to +78
-``rst_n``, ``func``         -411                                -344
-``axi_rst_n``, ``func``     -271                                -254
-``rst_n``, ``shift``        +400              +61               +154              +8
-``axi_rst_n``, ``shift``    +347              +99               +149              +35
-outputs                     -40 to -34        +31 to +36        -34 to -22        +20 to +31
-==========================  ================  ================  ================  ================
-
-The largest optimism at the other inputs lies at ``s_axi_wvalid`` in
-``func`` (setup) and at ``scan_in[6]`` in both modes (hold). In ``shift`` the
-worst path from ``rst_n`` to the reset logic runs 5.5 ns inside the block at
-slow, after a clock latency of 2.4 ns, so the resets lack the largest share of
-the derates, up to 0.40 ns. The resets in ``func`` have no hold check.
+==============================  ===============  ===============  ===============
+Ports, side                     Slow             Typical          Fast
+==============================  ===============  ===============  ===============
+inputs, setup (resets aside)    -9.7 to -1.3     -8.5 to -1.2     -8.4 to -0.9
+inputs, hold                    -10.4 to -1.4    -9.7 to -1.2     -8.8 to -0.8
+outputs, setup                  -0.5 to +5.8     -0.4 to +5.2     -0.1 to +5.5
+outputs, hold                   -5.2 to +0.5     -4.7 to +0.4     -5.0 to +0.1
+resets in ``func``, setup       -534 to -383     -433 to -332     -375 to -305
+==============================  ===============  ===============  ===============
 
 ``make handoff-check-faults`` runs the check on two broken copies of the
 Liberty views and takes the reference slacks of the last ``handoff-check``.

@@ -66,16 +66,17 @@ placement at commit c43b9d5               19,899    56,535      136,131    r02, 
 synthesis, buffers and ties left out      18,310    45,937      119,177    r06, r08
 placement                                 19,923    54,928      134,620    r06, r07
 final layout, fill left out               20,799    58,212      141,408    r06, r08
+final layout of release 1.1               20,799    58,539      141,735    r06, r10
 ========================================  ========  ==========  =========  ==========
 
 Run r01 records the top's first synthesis and the total as round figures. The
 synthesis row is sign-off's count of the netlist that was signed off. The
-final layout adds to it 9,307 buffers, 854 delay cells, 1,264 tie cells, 809
-antenna diodes and 41 inverters at the top, and 2,018 buffers, 59 delay cells,
-276 tie cells, 135 inverters and one diode in the tile, from repair, the clock
-trees, hold repair, antenna repair and the shared ties. Sign-off holds each
-level's synthesized logic to 1.5 times the count locked in its limits, so to
-48,000 cells for the top and 51,000 for the tile.
+final layout of r08 adds to it 9,307 buffers, 854 delay cells, 1,264 tie
+cells, 809 antenna diodes and 41 inverters at the top, and 2,018 buffers, 59
+delay cells, 276 tie cells, 135 inverters and one diode in the tile, from
+repair, the clock trees, hold repair, antenna repair and the shared ties.
+Sign-off holds each level's synthesized logic to 1.5 times the count locked in
+its limits, so to 48,000 cells for the top and 51,000 for the tile.
 
 The largest units come from a synthesis of the signed-off RTL with its
 hierarchy kept, on one thread, with the flow's slow Liberty and ABC script.
