@@ -815,38 +815,44 @@ Step  Target                         What it checks                             
 ====  =============================  ==============================================  =======  ==========
 1     ``signoff-lock``               the locked files                                other    1
 2     ``design-files``               file lists of both design descriptions          other    1
-3     ``model-tests``                ``tests/model/run_all.py`` and                  other    5
+3     ``model-tests``                ``tests/model/run_all.py`` and                  other    4
                                      ``tests/model/test_schedule.py``
-4     ``quick-stap_tile``            lock, design and bench of the tile              other    57
-5     ``quick-stap``                 lock, design and bench of the top               other    55
-6     ``mutants-stap``               the top's mutants                               mutants  2,401
-7     ``coverage-stap``              line and branch coverage of the bench           other    420
-8     ``xprop``                      the four-state simulation                       other    7
-9     ``loop-latency``               the R element and row loops and the line        other    67
+4     ``quick-stap_tile``            lock, design and bench of the tile              other    41
+5     ``quick-stap``                 lock, design and bench of the top               other    33
+6     ``mutants-stap``               the top's mutants                               mutants  1,575
+7     ``coverage-stap``              line and branch coverage of the bench           other    297
+8     ``xprop``                      the four-state simulation                       other    5
+9     ``loop-latency``               the R element and row loops and the line        other    56
                                      latencies in simulation
-10    ``stap_tile-place``            the tile's flow through placement               other    94
-11    ``check-floorplan-stap_tile``  the tile's floorplan and scan targets           other    4
-12    ``early-stap_tile``            early sign-off on the tile's ``4_place.odb``    other    39
-13    ``check-faults-stap_tile``     the stage checks on broken tile databases       other    14
-14    ``stap-synth``                 the tile's views and the top's synthesis        other    71
-15    ``early-synth-stap``           early sign-off on the top's ``1_synth.v``       other    81
-16    ``check-faults-stap``          the top's floorplan and power grid, and the     other    21
+10    ``stap_tile-place``            the tile's flow through placement               other    58
+11    ``check-floorplan-stap_tile``  the tile's floorplan and scan targets           other    2
+12    ``early-stap_tile``            early sign-off on the tile's ``4_place.odb``    other    11
+13    ``check-faults-stap_tile``     the stage checks on broken tile databases       other    8
+14    ``stap-synth``                 the tile's views and the top's synthesis        other    83
+15    ``early-synth-stap``           early sign-off on the top's ``1_synth.v``       other    46
+16    ``check-faults-stap``          the top's floorplan and power grid, and the     other    26
                                      stage checks on broken copies
-17    ``stap-place``                 the top's flow through placement                other    263
-18    ``check-floorplan-stap``       the top's floorplan and scan targets            other    7
-19    ``early-stap``                 early sign-off on the top's ``4_place.odb``     other    87
+17    ``stap-place``                 the top's flow through placement                other    326
+18    ``check-floorplan-stap``       the top's floorplan and scan targets            other    6
+19    ``early-stap``                 early sign-off on the top's ``4_place.odb``     other    40
 ====  =============================  ==============================================  =======  ==========
 
-The times come from ``env -i PATH=$PATH HOME= THREADS=4 bash .ci/run`` in a
-fresh clone of commit 12c0296 with an empty build folder, on a machine that
-other jobs kept at a load of about 13 on its 15 cores. The mutants lane ran
-at 3 threads and the other lane at 1. The run took 2,401 s, the time of the
-mutants lane, and the other lane ended after 1,294 s. Before the lanes, at
-commit 8545d35 on the same machine, ``make mutants-stap THREADS=4`` alone took
-2,507 s and ``make coverage-stap THREADS=4`` 368 s, and every step waited for
-the one before. Step 9 builds with Verilator on two threads whatever
-``THREADS`` is. A stage that is up to date is not run again, so a second run
-takes little more than the sign-off steps.
+The times come from ``env -i PATH=$PATH HOME= bash .ci/run``, at its
+default of ``THREADS=15``, in a fresh clone of commit d6c8339 with an empty
+build folder (run r10). The machine was not quiet: the top's release
+sign-off (``-j 6``) and two density runs (``-j 3``) ran beside it, and CI ran
+at a lower priority. The mutants lane ran at 9 threads and the other lane at
+6. The run took 1,575 s, the time of the mutants lane, and the other lane's
+steps added up to 1,044 s. An earlier run of the lanes at ``THREADS=4``, at
+commit 12c0296 on a machine kept at a load of about 13, took 2,401 s. Before
+the lanes, at commit 8545d35, ``.ci/run`` took 2,966 s at ``THREADS=6``,
+``make mutants-stap THREADS=4`` alone 2,507 s and ``make coverage-stap
+THREADS=4`` 368 s, and every step waited for the one before. CI stays over
+the specification's aim of 20 minutes, because the mutants check runs
+``long_line`` three times one after another (twice before any mutant and
+once for the mutants that the listed runs do not catch). Step 9 builds with
+Verilator on two threads whatever ``THREADS`` is. A stage that is up to date
+is not run again, so a second run takes little more than the sign-off steps.
 
 Lanes and threads
 ~~~~~~~~~~~~~~~~~
@@ -878,7 +884,8 @@ proved equivalent afterwards, and the four survivors of the bench guide. Each
 holds a thread for 400 to 460 s at this load, so 3 threads take three rounds
 of them, and so do 4. With 9 threads they can all run at once, and the
 mutants lane should then end at about three ``long_line`` runs plus the
-draw, near 1,300 s. That figure is derived and has not been measured. The
+draw, near 1,300 s on a quiet machine. With other runs beside it, the lane
+took 1,575 s at 9 threads (run r10). The
 other lane needs about 1,300 s on one thread, over half of it coverage's own
 ``long_line`` run and the top's placement, so two fifths of the threads
 leave it well ahead of the mutants.
@@ -1280,8 +1287,9 @@ The second step corrects each pin for the way the chip sees it. A Liberty pin
 is a capacitance alone, so the chip's driver sees the whole net at once,
 while inside the block the wire's resistance shields part of it and its slew
 reaches the first cell sooner. Behind ``sg13g2_buf_2`` at slow, ``clk``
-therefore arrived 38 ps later at its first buffers in the chip's timing than
-in sign-off's, ``axi_clk`` 36 ps later and ``scan_in[6]`` up to 91 ps later.
+therefore arrived up to 45 ps later behind its first buffers in the chip's
+timing than in sign-off's, ``axi_clk`` up to 38 ps and ``scan_in[2]`` up to
+42 ps (run r10).
 The Liberty session records the arrival behind every input's first buffer or
 inverter, or at its first other load, once from the ideal edge that the view
 is written with and once behind the specification's driver.

@@ -8,18 +8,16 @@ chip. The function, the ports and the registers are given in the interface
 document, and this guide adds what you need to place the block, clock it,
 reset it and feed it.
 
-Figures of the top come from its sign-off in run r08 and figures of the tile
-from its sign-off in run r06, unless a table names another run. Both runs
-ended SIGNOFF PASS. Run r09 rebuilt both levels from an empty build for
-release 1.0 and repeated their final databases, netlists and views byte for
-byte, and their GDS shape for shape, so every figure here holds for the
-release.
+This guide describes release 1.1. Figures of the top come from its sign-off
+in run r10 and figures of the tile from its sign-off in run r06, which run
+r10 repeated on the tile's GDS without its top-metal fill, unless a table
+names another run. Every sign-off run named here ended SIGNOFF PASS.
 
 Block
 -----
 
 =======================  ====================================================
-Item                     Final layout (run r08)
+Item                     Final layout (run r10)
 =======================  ====================================================
 die                      4,058.88 x 1,852.20 um
 signal pins              196, on the west, east and north edges
@@ -59,7 +57,7 @@ registers. The chip's registers on each interface must therefore see their
 clock edge when the block's registers do on average, so your tree must balance
 them against the block's mean insertion delay below. The table gives the
 arrivals at the top's register clock pins (6,044 on ``clk`` and 511 on
-``axi_clk``) in the final database of run r08, with its extracted parasitics
+``axi_clk``) in the final database of run r10, with its extracted parasitics
 at each corner, one corner in each OpenROAD session. Times count from the
 clock edge at the input of the driver that sign-off assumes on every input
 pin, an ``sg13g2_buf_2``. The column "first cells" is the arrival at the
@@ -71,12 +69,12 @@ it.
 ==========  ===========  ===========  ===========  ===========  ===========  ============
 Corner      Clock        First cells  Min (ns)     Mean (ns)    Max (ns)     Pin load (pF)
 ==========  ===========  ===========  ===========  ===========  ===========  ============
-slow        ``clk``      0.502        2.086        2.290        2.556        0.208
-slow        ``axi_clk``  0.414        2.121        2.226        2.273        0.171
-typical     ``clk``      0.313        1.295        1.441        1.659        0.194
-typical     ``axi_clk``  0.247        1.327        1.387        1.428        0.153
-fast        ``clk``      0.198        0.841        0.959        1.141        0.181
-fast        ``axi_clk``  0.148        0.875        0.910        0.946        0.135
+slow        ``clk``      0.509        2.133        2.299        2.564        0.211
+slow        ``axi_clk``  0.351        2.121        2.156        2.255        0.144
+typical     ``clk``      0.318        1.341        1.446        1.656        0.197
+typical     ``axi_clk``  0.209        1.310        1.339        1.407        0.129
+fast        ``clk``      0.201        0.888        0.958        1.128        0.183
+fast        ``axi_clk``  0.125        0.855        0.883        0.936        0.114
 ==========  ===========  ===========  ===========  ===========  ===========  ============
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
@@ -90,8 +88,9 @@ them out. The SRAMs are clocked early on purpose, and each tile's tree is set
 so that its registers see ``clk`` with the top's. Timed flat with the tiles'
 own netlists, the mean over every register, SRAMs and tiles included, is
 0.015 ns later than the top's own at slow and 0.005 ns later at fast (flat
-timing of run r08). At sign-off the port registers lie within 0.21 ns
-(``clk``) and 0.11 ns (``axi_clk``) of their means at slow.
+timing of run r08). At the sign-off of run r10 the functional port
+registers lie within 0.15 ns (``clk``) and 0.09 ns (``axi_clk``) of their
+means at slow.
 
 Resets
 ------
@@ -189,7 +188,7 @@ Scan chains
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the
 two clocks. The lengths are those that the scan shift simulation traced and
-flushed on the final netlists of run r08.
+flushed on the final netlists of runs r08 and r10.
 
 ======  ===========  ============  =================================
 Chain   Clock        Flip-flops    Flip-flops of
@@ -287,7 +286,7 @@ snapshot. The schedule test checks the generator's figure of 10 cycles.
 Every path across the tile edge runs in one cycle from a flip-flop on one
 side to a port register on the other. The table gives the worst slack through
 each group of tile pins, timed flat with both levels' sign-off netlists and
-parasitics (the top's of run r08, the tile's of run r06) and the top's
+parasitics (the top's of run r10, the tile's of run r06) and the top's
 functional constraints, one corner in each OpenSTA session. The flat timing
 check does not split its report by interface, so these rows come from
 ``make loop-timing``, described below.
@@ -295,17 +294,18 @@ check does not split its report by interface, so these rows come from
 =============================  ==========  ======  ==========  ==========  ==========  ==========
 Tile pins                      Loop        Pins    Setup slow  Hold slow   Setup fast  Hold fast
 =============================  ==========  ======  ==========  ==========  ==========  ==========
-``bc_quad``, ``bc_phase``,     both        136     +4.393 ns   +0.870 ns   +7.006 ns   +0.244 ns
+``bc_quad``, ``bc_phase``,     both        136     +5.541 ns   +0.947 ns   +7.233 ns   +0.335 ns
 ``bc_angle``
-``ctl_``                       R element   16      +4.871 ns   +0.909 ns   +7.081 ns   +0.329 ns
-``sd_``                        row         148     +2.832 ns   +1.428 ns   +6.482 ns   +0.452 ns
-``sn_``                        none        148     +4.144 ns   +1.114 ns   +6.883 ns   +0.378 ns
-``dr_``                        none        180     +5.867 ns   +0.427 ns   +7.488 ns   +0.112 ns
+``ctl_``                       R element   16      +5.959 ns   +0.892 ns   +7.397 ns   +0.327 ns
+``sd_``                        row         148     +3.227 ns   +1.278 ns   +6.642 ns   +0.401 ns
+``sn_``                        none        148     +5.540 ns   +1.052 ns   +7.390 ns   +0.361 ns
+``dr_``                        none        180     +5.781 ns   +0.430 ns   +7.444 ns   +0.118 ns
 =============================  ==========  ======  ==========  ==========  ==========  ==========
 
-The worst setup path of the row loop runs from tile 3's ``sd_data[6]`` into
-``u_boundary.in_q[6]``, and the worst hold path of both loops from
-``bc_phase[11]`` into tile 0.
+The worst setup path of the row loop runs from tile 3's ``sd_data[18]`` into
+``u_boundary.in_q[18]``. ``make loop-timing-views`` times the same pins as
+the top's sign-off does, with the tile's views, and every group lies within
+14 ps of the flat figures above (run r10).
 
 Power
 -----
@@ -328,7 +328,7 @@ supply.
 =======  ==========  ========  ========  ========
 Level    Share       VDD       VSS       Run
 =======  ==========  ========  ========  ========
-top      1.5%        0.076%    0.130%    r08
+top      1.5%        0.099%    0.090%    r10
 tile     1.5%        0.090%    0.064%    r06
 =======  ==========  ========  ========  ========
 
@@ -339,10 +339,10 @@ without cell delays and so leaves out glitch power.
 ================================  =========  =====
 Part                              Power      Run
 ================================  =========  =====
-whole block                       182.4 mW   r08
+whole block                       182.9 mW   r10
 each tile, counted four times     27.29 mW   r06
-ten SRAMs                         0.92 mW    r08
-top's own cells                   72.3 mW    r08
+ten SRAMs                         0.92 mW    r10
+top's own cells                   72.9 mW    r10
 ================================  =========  =====
 
 The top's own cells include its clock network, 29.5 mW.
@@ -353,9 +353,10 @@ Fill and density
 Your chip's fill fills the block's area. The block is delivered with the
 metal fill of its own flow and with no Activ or GatPoly fill, and you run your
 fill over the merged GDS as over the rest of the die. The final stage of each
-level runs OpenROAD's ``density_fill`` with the platform's rules, which draw
-fill on Metal1 to TopMetal2 (datatype 22) in the cells ``stap_DEF_FILL`` and
-``stap_tile_DEF_FILL``.
+level runs OpenROAD's ``density_fill`` with the platform's rules on the
+layers that the level owns, Metal1 to TopMetal1 at the top and Metal1 to
+Metal5 in the tile (datatype 22, in the cells ``stap_DEF_FILL`` and
+``stap_tile_DEF_FILL``). The block draws nothing on TopMetal2.
 
 The fill is left to the chip for these reasons:
 
@@ -368,35 +369,35 @@ The fill is left to the chip for these reasons:
   would have to be signed off again on the filled GDS, for the small gain
   shown below.
 
-Note that the flow's fill also covers TopMetal2, which the LEF leaves free for
-you. The GDS of release 1.0 holds 4.21 mm2 of TopMetal2 fill that the LEF does
-not show, so your TopMetal2 wiring over the block will meet it in your DRC.
-There, 0.29 mm2 of the top's TopMetal2 fill and 0.21 mm2 of its TopMetal1
-fill also overlap the tiles' own fill.
+The GDS of release 1.0 held 4.21 mm2 of TopMetal2 fill that the LEF does not
+show, and the tiles' GDS held fill on TopMetal1 and TopMetal2 under the top's
+straps. Release 1.1 (run r10) leaves both out. Use no GDS of release 1.0
+under your TopMetal2 wiring.
 
 Density
 ~~~~~~~
 
-The table gives the kit's density rules on the GDS of run r09 (release 1.0)
-and on a copy filled by the kit's filler. The delivered GDS is ``build/stap/6_final.gds``, which sign-off
-judges and which equals ``build/handoff/stap.gds`` byte for byte. Global
-figures are the deck's, over the die's 7.518 mm2. Window figures are the
-lowest and the highest of the 40 windows of 800 by 800 um that the deck places
-on the die, measured again by the target and held to the deck's markers.
+The table gives the kit's density rules on the GDS of run r10 (release 1.1)
+and on a copy filled by the kit's filler. The delivered GDS is
+``build/stap/6_final.gds``, which sign-off judges and which the hand-off
+copies unchanged. Global figures are the deck's, over the die's 7.518 mm2.
+Window figures are the lowest and the highest of the 40 windows of 800 by
+800 um that the deck places on the die, measured again by the target and
+held to the deck's markers.
 
 =========  =============  =========  ======  ===========  ===============  ===============
 Layer      Global rule    Delivered  Filled  Window rule  Delivered        Filled
                                                           windows          windows
 =========  =============  =========  ======  ===========  ===============  ===============
-Activ      35 to 55%      27.69%     32.67%  25 to 65%    23.11 to 32.62%  24.94 to 36.68%
+Activ      35 to 55%      27.72%     32.70%  25 to 65%    23.12 to 32.77%  24.93 to 36.73%
 GatPoly    15% at least   17.36%     20.37%
-Metal1     35 to 60%      29.21%     29.55%  25 to 75%    16.37 to 37.89%  16.60 to 38.09%
-Metal2     35 to 60%      24.82%     25.79%  25 to 75%    13.56 to 34.73%  14.20 to 35.57%
-Metal3     35 to 60%      28.04%     28.33%  25 to 75%    18.79 to 36.55%  19.01 to 36.87%
-Metal4     35 to 60%      33.30%     34.07%  25 to 75%    22.44 to 41.72%  23.21 to 42.49%
-Metal5     35 to 60%      36.55%     36.91%  25 to 75%    25.77 to 43.10%  25.91 to 43.50%
-TopMetal1  25 to 70%      43.40%     43.41%
-TopMetal2  25 to 70%      56.00%     56.00%
+Metal1     35 to 60%      29.23%     29.58%  25 to 75%    16.37 to 37.94%  16.60 to 38.14%
+Metal2     35 to 60%      24.92%     25.86%  25 to 75%    13.52 to 35.00%  14.12 to 36.24%
+Metal3     35 to 60%      27.99%     28.31%  25 to 75%    18.76 to 36.58%  19.04 to 36.79%
+Metal4     35 to 60%      33.39%     34.14%  25 to 75%    22.65 to 42.07%  23.37 to 42.75%
+Metal5     35 to 60%      36.59%     36.93%  25 to 75%    25.59 to 43.08%  25.74 to 43.46%
+TopMetal1  25 to 70%      35.20%     35.21%
+TopMetal2  25 to 70%      0.00%      0.00%
 LBE        20% at most    0.00%      0.00%
 =========  =============  =========  ======  ===========  ===============  ===============
 
@@ -404,12 +405,13 @@ No layer and no window is over its maximum in either GDS, so nothing in the
 block limits your fill. Both GDS miss minima. Activ and Metal1 to Metal4 are
 under 35% over the die (AFil.g, M1.j to M4.j), and windows are under 25% on
 Activ (7 delivered, 1 filled), Metal1 (6), Metal2 (19), Metal3 (16) and
-Metal4 (3). GatPoly, Metal5 and both top metals meet
-their minima. The kit's filler raises Activ by 5.0 points and each metal by
-less than one, because the flow's fill already takes most of the room that the
-filler's spacing allows. Your chip can make up the global figures elsewhere on
-the die, but not the windows that lie inside the block, so those misses stay
-open until the block's own metal fill is made denser.
+Metal4 (3). TopMetal2 is empty (TM2.c), because it is yours. GatPoly, Metal5
+and TopMetal1 meet their minima. The kit's filler raises Activ by 5.0 points
+and each metal by less than one, because the flow's fill already takes most
+of the room that the filler's spacing allows. Your chip can make up the
+global figures elsewhere on the die and with its own TopMetal2, but not the
+windows that lie inside the block, so those misses stay open until the
+block's own metal fill is made denser.
 
 Filled copy
 ~~~~~~~~~~~
@@ -428,8 +430,8 @@ grid. Before it writes ``build/density/stap_filled.gds``, the target checks
 that every cell of the delivered GDS is unchanged and that the new cells hold
 only fill on datatype 22.
 
-The filler adds these shapes, part of them inside the tiles and the SRAMs,
-because neither carries a no-fill layer:
+On the GDS of release 1.0 the filler added these shapes, part of them inside
+the tiles and the SRAMs, because neither carries a no-fill layer:
 
 =========  ======  ==========  ============  ============
 Layer      Shapes  Area (mm2)  Inside tiles  Inside SRAMs
@@ -444,6 +446,10 @@ Metal5     15,401  0.027       0.006         0.001
 TopMetal1  16      0.001       0             0
 =========  ======  ==========  ============  ============
 
+On the GDS of run r10 it placed the same 32,391 Activ and GatPoly fill cells
+and 9,209, 49,197, 13,896, 34,301, 14,529 and 16 shapes on Metal1 to
+TopMetal1.
+
 ``make density`` then runs the drc check of sign-off with the density rules on
 each GDS, and prints the figures above. Its configurations,
 ``build/density/delivered/stap.toml`` and ``build/density/filled/stap.toml``,
@@ -455,8 +461,11 @@ its maximum, markers of another layout, a missing or cut report, a run
 without the density rules, a fill that removed a shape, a copy without the
 marks and a configuration without ``[decks]``), and each must fail.
 
-The figures above come from the steps of ``make density`` at commit
-ff88ca7, run one at a time, with these times on this machine:
+The figures of run r10 come from the steps of ``make density`` at commit
+d6c8339, run one at a time: ``make density-fill``, then the drc check with
+the density rules and ``-j 3`` and the figures, first on the delivered GDS
+(2,595 s in the drc check) and then on the copy (2,169 s). The steps took
+these times at commit ff88ca7 on the GDS of release 1.0:
 
 =======================================  ========  ===========
 Step                                     Time      Peak memory
@@ -485,9 +494,9 @@ Views
 -----
 
 ``make handoff`` writes the views that you need in ``build/handoff`` from
-the final layout of run r08, and the flow guide (Hand-off) describes how
-each is made. The figures below are from ``make handoff-check`` at commit
-1e9b8d4 on the same build.
+the final layout, and the flow guide (Hand-off) describes how each is made.
+The figures below are from ``make handoff-check`` at commit 02ee523 on the
+layout of run r10.
 
 ===============================  ==================================================
 File                             Use
@@ -511,9 +520,10 @@ both at 1, so neither has an arc on those two pins, and your constraints must
 hold them at the same values.
 
 The LEF obstructs every layer from Metal1 to TopMetal1 over the whole block,
-so your router can use only TopMetal2 above it. The pins lie at the die edge
-inside that obstruction, so each is reached from outside the block on its own
-layer.
+so your router can use only TopMetal2 above it. The block's GDS draws
+nothing on TopMetal2 (the GDS of release 1.0 held fill there). The pins lie
+at the die edge inside that obstruction, so each is reached from outside the
+block on its own layer.
 
 Time the Liberty views with 5% derates, early and late, on cells and nets,
 as the block's sign-off does. The check arcs at the inputs already carry the
@@ -527,15 +537,16 @@ each pin shields part of its load from your driver. The views are corrected
 for ``sg13g2_buf_2`` on every input, the clock pins included, which is also
 what every budget assumes. Behind a stronger driver the inputs read their
 setup slightly pessimistic and their hold slightly optimistic. The flow
-guide (Hand-off, Liberty views) describes both corrections, and the
-integrator's check below gives how closely the views follow sign-off.
+guide (Hand-off, Liberty views) describes both corrections. Timed so in a
+wrapper, every port of the views of run r10 lies within 6 ps of sign-off at
+slow, typical and fast in both modes, and no input reads optimistic.
 
 The functional view gives each reset a setup arc to its clock pin, with the
 clock's latency inside the block already taken off. A bound with
 ``-ignore_clock_latency``, as the block's SDC sets it, would therefore read
 about 2 ns optimistic. Count the 8.68 ns bound from the clock's late arrival
-that the SDC of the corner states (``clk`` 2.40 ns at slow) and keep the
-clock latency. That is 0.25 to 0.41 ns pessimistic against sign-off.
+that the SDC of the corner states (``clk`` 2.41 ns at slow) and keep the
+clock latency. That is 0.31 to 0.53 ns pessimistic against sign-off.
 
 What rests on an estimate
 -------------------------
@@ -556,15 +567,16 @@ The tile's abstract
     no antenna gate area, so sign-off's antenna check leaves out the tile
     inputs, and the flow places a diode beside each of them. The top's DRC and
     LVS treat the tiles and the SRAMs as black boxes. The tile's own DRC and
-    LVS passed in run r06, and the SRAMs are the kit's.
+    LVS passed in run r10, and the SRAMs are the kit's.
 
 DRC decks
     The top's DRC runs the kit's main deck alone, as a release of over 10,000
-    cells does. The kit's extra decks were not run on the final GDS. They
-    last ran on the GDS of run r05, where all six ended with no marker, the
-    latch-up rules LU.c and LU.c1 after 5.3 hours. Density was not checked. A
-    stricter copy of the kit's antenna deck, run once by hand on the final
-    GDS, found no marker (run r08).
+    cells does. The kit's extra decks have not run on the GDS of release 1.1.
+    They last ended on the GDS of run r05, where all six ended with no
+    marker, the latch-up rules LU.c and LU.c1 after 5.3 hours. The density
+    rules ran on the GDS of release 1.1 (Fill and density, above). A
+    stricter copy of the kit's antenna deck, run once by hand on the GDS of
+    run r08, found no marker, and was not run again.
 
 Rebuilding
 ----------
@@ -572,16 +584,16 @@ Rebuilding
 ``make signoff`` rebuilds both levels to GDS, runs the whole sign-off of
 each, and runs the project's own checks (scan shift simulation, four-state
 simulation and flat timing). From an empty build it took four and a half hours
-in run r09::
+in run r09, and run r10 rebuilt the top alone in about an hour and a half::
 
     make signoff THREADS=8 THREADS_stap_tile=8 THREADS_stap=8
 
 The OpenROAD stages repeat exactly only at the thread counts of the recorded
 build, so keep ``THREADS_stap_tile`` and ``THREADS_stap`` at 8.
-``make handoff`` writes the views above in about nine minutes with
-``THREADS=3``, and ``make handoff-check`` gives their figures in about four.
+``make handoff`` writes the views above in about eleven minutes with
+``THREADS=2``, and ``make handoff-check`` gives their figures in about five.
 
-Three targets renew the figures of this guide that sign-off does not report.
+Four targets renew the figures of this guide that sign-off does not report.
 Each prints its figures as it goes, and the two timing targets run one
 session a corner.
 
@@ -596,6 +608,9 @@ Target                     What it writes
                            with ``scripts/loop_timing.tcl``, from the sign-off
                            folders that ``make flat-timing`` reads, into
                            ``build/flat_timing/loops``
+``make loop-timing-views`` the same slack with the tile's Liberty views in
+                           place of its netlist, into
+                           ``build/flat_timing/loops_views``
 ``make clock-insertion``   the register clock arrivals in
                            ``build/stap/6_final.odb`` at each corner, with
                            ``scripts/clock_insertion.tcl``, into
@@ -603,7 +618,7 @@ Target                     What it writes
 =========================  =====================================================
 
 The slack and arrival figures above were made with ``THREADS=2`` from the
-builds of runs r06 and r08, and the latencies from the RTL at commit e5bcf9b.
+build of run r10, and the latencies from the RTL at commit e5bcf9b.
 ``make loop-timing`` stops with status 2, as the flat timing check does, when
 an input is missing or empty, a SPEF cannot be read, a loaded driver has no
 parasitics or a group of pins has no path.

@@ -1,6 +1,91 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 keeps the RTL of commit 5201d18 and the tile's layout, and
+hands over views that carry the on-chip variation. The top was rebuilt on
+the tile's new views, and both levels were signed off again in run r10.
+
+Changes
+~~~~~~~
+
+- Timing views. Every check arc of the tile's views and of the hand-off
+  views now carries what the block's own 5% derates take from its margin.
+  The tile's views are tables over the clock's and the data pin's slew, and
+  the hand-off views are corrected for the lumped pin that the chip's driver
+  sees. The top's timing at the tile pins lies within 14 ps of flat timing
+  (it was up to 468 ps optimistic), and the hand-off views within 6 ps of
+  sign-off at every port (up to 400 ps optimistic). The integration guide no
+  longer asks for a margin kept by hand.
+- Integrator's check. ``make handoff-check`` now times slow, typical and
+  fast in both modes and fails on a port more than 20 ps optimistic. The
+  views of release 1.0 fail it at 1,611 checks.
+- Fill. Both levels filled every layer up to TopMetal2, which left 4.21 mm2
+  of fill under the chip's TopMetal2. The top now fills Metal1 to TopMetal1
+  and the tile Metal1 to Metal5.
+- Flow. The top's GDS stage depends on the tile's and the SRAMs' GDS that it
+  merges, and the tile's GDS is built before the tile's views are written.
+- New targets. ``make handoff-route-check`` routes the hand-off LEF in a
+  wrapper die, ``make density`` runs the kit's density rules on the GDS and
+  on a copy filled by the kit's filler, ``make drc-extra`` runs the kit's
+  extra DRC rules on the top, and ``make loop-timing-views`` times the tile
+  pins as the top's sign-off does.
+- CI. The mutants check runs in a lane of its own beside the other steps.
+
+Sign-off
+~~~~~~~~
+
+=================================  =====================  =====================
+Item                               ``stap_tile``          ``stap``
+=================================  =====================  =====================
+Whole sign-off run (run r10)       SIGNOFF PASS, 28       SIGNOFF PASS, 30
+                                   checks                 checks
+Release run (``--release``)        SIGNOFF PASS           SIGNOFF PASS
+Setup, slow, 8.68 ns               +0.234 ns              +0.044 ns
+Hold, worst corner and mode        +0.069 ns              +0.045 ns
+DRC (kit's main deck), LVS         clean                  clean
+Static IR drop, worst rail         0.09%                  0.10%
+Power at typical, workload         27.3 mW                182.9 mW
+Placed cells                       20,799                 58,539
+=================================  =====================  =====================
+
+The top's setup slack fell from +0.165 ns to +0.044 ns. Its worst path now
+runs inside the top (``dp_k[1]`` to ``sv_a[18]``), not at a tile pin. The
+run record ``runs/r10_views_release.rst`` gives the comparisons.
+
+Checks on the GDS
+~~~~~~~~~~~~~~~~~
+
+- Density. The kit's density rules ran on the GDS of this release and on a
+  copy filled by the kit's filler. No layer and no window is over a maximum.
+  Activ and Metal1 to Metal4 miss their minima over the die and in some
+  windows, and TopMetal2 is empty, which the chip's own fill and wiring must
+  make up. Windows inside the block stay under 25% on Metal1 to Metal4 and
+  Activ even after the kit's filler. The integration guide (Fill and
+  density) gives the figures and the arrangement.
+- Chip-level routing. ``make handoff-route-check`` routed all 196 signal
+  pins of the hand-off LEF to a wrapper's edges without a router marker, and
+  fed every TopMetal1 strap from a TopMetal2 grid.
+- Extra DRC rules. Not run on the GDS of this release. The latch-up rules
+  took 5.3 hours on the top of run r05, longer than the session left after
+  the rebuild. A run on the GDS of release 1.0 was stopped after three hours,
+  unfinished, to free memory for the sign-off of this release.
+
+Known limits
+~~~~~~~~~~~~
+
+- The open items of release 1.0 stand: the size (141,735 placed cells in
+  this layout against 84,000), the two model misses and the four surviving
+  control mutants.
+- The kit's extra DRC rules have not run on this GDS.
+- The density minima above.
+- The hand-off views are corrected for ``sg13g2_buf_2`` on every input. A
+  stronger driver reads the inputs' hold slightly optimistic.
+- CI took 26 minutes at 15 threads with other runs on the machine, against
+  the specification's aim of 20.
+
 Release 1.0
 -----------
 
@@ -8,9 +93,11 @@ Release 1.0 is the suppressor ``stap`` as one hard macro in IHP SG13G2: the
 top level with four hardened rotation tiles ``stap_tile`` and ten SRAMs,
 signed off at 115.2 MHz. The layouts of this release were rebuilt from an
 empty build folder by ``make signoff`` at commit 14bdf4b (run r09). Every
-final database, netlist and view of both levels repeated those of the
-signed-off runs r06 and r08 byte for byte, and each GDS shape for shape. The RTL is that of commit 5201d18. Release 1.0 is commit 8545d35, and its ``make handoff`` writes the views
-from the same build, since no stage of the flow changed after commit 14bdf4b.
+final database, netlist and view of both levels repeated those of the signed-
+off runs r06 and r08 byte for byte, and each GDS shape for shape. The RTL is
+that of commit 5201d18. Release 1.0 is commit 8545d35, and its ``make
+handoff`` writes the views from the same build, since no stage of the flow
+changed after commit 14bdf4b.
 
 Sign-off
 ~~~~~~~~

@@ -46,6 +46,10 @@ r08     stap         6a99571    second round     +0.165    0           +0.052   
 r08     stap         2d82068    sign-off         +0.165    0           +0.052     --        0    --
 r09     stap_tile    14bdf4b    sign-off         +0.234    0           +0.069     --        0    333,830
 r09     stap         14bdf4b    sign-off         +0.165    0           +0.052     --        0    936,348
+r10     stap         068bd88    global route     -0.016    -0.016      +0.078     0         --   936,198
+r10     stap         068bd88    ECO, extracted   +0.044    0           +0.045     0         0    --
+r10     stap_tile    6b7920a    sign-off         +0.234    0           +0.069     --        0    333,830
+r10     stap         6b7920a    sign-off         +0.044    0           +0.045     --        0    943,080
 ======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
 
 Records:
@@ -69,3 +73,6 @@ Records:
   ``make signoff``
 - ``r09_empty_build.rst``: both levels rebuilt from an empty build by
   ``make signoff``, their sign-off and release runs, for release 1.0
+- ``r10_views_release.rst``: derated and slew-tabled views of both levels,
+  the top rebuilt on the tile's new views, the fill taken off TopMetal2,
+  density, the routing trial and release 1.1

@@ -10,41 +10,46 @@ in four identical hardened tiles, `stap_tile`, beside the top's boundary unit,
 and the R factors drain into two 256x48 SRAMs. AXI4-Lite at 57.6 MHz sets the
 loading, the steering vector and the block and guard sizes.
 
-<img src="runs/img/top_final.png" alt="Top level GDS" width="560">
+<img src="runs/img/r10_top_final.png" alt="Top level GDS" width="560">
 
-The picture shows the top's GDS after routing, with the eight echo SRAMs in
+The picture shows the top's GDS of release 1.1, with the eight echo SRAMs in
 two rows along the north edge, the two R banks east and the four tiles along
-the south edge. The routed tile is in `runs/img/r09_tile_final.png`.
+the south edge. The routed tile is in `runs/img/r10_tile_final.png`.
 
 ## Status
 
-Release 1.0 (commit 8545d35). Both levels are signed off: the whole sign-off run
-of each is SIGNOFF PASS, and so is `signoff run --release` at each level.
-The figures come from run r09, a `make signoff` from an empty build folder
-in a clean clone of commit 14bdf4b, which repeated the databases of runs r06
-(tile) and r08 (top) byte for byte and their GDS shape for shape. The RTL is frozen at commit 5201d18.
+Release 1.1. Both levels are signed off: the whole sign-off run of each is
+SIGNOFF PASS, and so is `signoff run --release` at each level. The figures
+come from run r10, which rebuilt the top on the tile's derated views with
+the flow of commit 6b7920a and signed both levels off again at commit
+02ee523, which adds only documents and the density targets to it. The tile's layout is that
+of release 1.0 with its fill on TopMetal1 and TopMetal2 taken out, and its
+timing figures are those of r06 and r09. Release 1.0 is commit 8545d35. The
+RTL is frozen at commit 5201d18.
 
 | Target | Value | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile +0.234 ns, top +0.165 ns | r09, 14bdf4b |
-| Hold at slow and fast, func and shift | met | tile +0.069 ns, top +0.052 ns | r09, 14bdf4b |
-| AXI4-Lite clock | 17.36 ns | port registers' arrivals within 0.11 ns of their mean | r09, 14bdf4b |
-| Clock slew at typical | at most 150 ps | top 124 ps at worst | r09, 14bdf4b |
-| Scan shift | 40 ns | all eleven chains flushed on the final netlists | r09, 14bdf4b |
-| Snapshot interval | 18 cycles | 18.00 | r09 bench `workload`, 14bdf4b |
-| Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,054 | r09 bench `workload`, `small_blocks`, 14bdf4b |
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile +0.234 ns, top +0.044 ns | r10, 6b7920a |
+| Hold at slow and fast, func and shift | met | tile +0.069 ns, top +0.045 ns | r10, 6b7920a |
+| AXI4-Lite clock | 17.36 ns | register clock arrivals within 0.10 ns of their mean at slow | r10, 6b7920a |
+| Clock slew at typical | at most 150 ps | top 109 ps at worst | r10, 6b7920a |
+| Scan shift | 40 ns | all eleven chains flushed on the final netlists | r10, 6b7920a |
+| Snapshot interval | 18 cycles | 18.00 | r10 bench `workload`, 6b7920a |
+| Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,054 | r10 bench `workload`, `small_blocks`, 6b7920a |
 | R element loop | at most 18 cycles | 10 on every R write | `make loop-latency`, e5bcf9b |
 | Row loop | at most 23 cycles | 23 on every return of x[i+1] | `make loop-latency`, e5bcf9b |
 | Utilization at the floorplan | 62% tile, 56% top | 62.4%, 55.1% | r09, 14bdf4b |
-| Outline | 705.6 um square tile, 4,058.88 x 1,852.20 um top | as planned | r09, 14bdf4b |
+| Outline | 705.6 um square tile, 4,058.88 x 1,852.20 um top | as planned | r10, 6b7920a |
 | Channels between tiles | at most 20 um | 19.68 um | r03, c43b9d5 |
-| Size | 84,000 placed cells | 141,408 in the final layout (miss) | r09, 14bdf4b |
-| Static IR drop | 3% a rail over both levels | tile 0.09%, top 0.13% | r09, 14bdf4b |
-| Power at typical in the bench workload | | tile 27.3 mW; top 182.4 mW with its four tiles | r09, 14bdf4b |
-| Paths across the tile boundary, flat | met | setup +2.788 ns, hold +0.112 ns | r09, 14bdf4b |
-| DRC (kit's main deck) and LVS | clean | clean at both levels | r09, 14bdf4b |
-| Bit-exact outputs | against the model | every output of ten bench runs | r09, 14bdf4b |
-| Mutants caught | | 30 of 30, 16 of 20 in control logic (bench alone 96.7%) | `make mutants-stap`, 401695e |
+| Size | 84,000 placed cells | 141,735 in the final layout (miss) | r10, 6b7920a |
+| Static IR drop | 3% a rail over both levels | tile 0.09%, top 0.10% | r10, 6b7920a |
+| Power at typical in the bench workload | | tile 27.3 mW; top 182.9 mW with its four tiles | r10, 6b7920a |
+| Paths across the tile boundary, flat | met | setup +2.250 ns, hold +0.118 ns | r10, 6b7920a |
+| Tile pins, top's timing with the tile's views against flat | | within 14 ps, against up to 468 ps optimistic with the views of 1.0 | r10, 6b7920a |
+| Hand-off views against sign-off | at most 20 ps optimistic | every port within 6 ps, no input optimistic | r10 `make handoff-check`, 02ee523 |
+| DRC (kit's main deck) and LVS | clean | clean at both levels | r10, 6b7920a |
+| Bit-exact outputs | against the model | every output of ten bench runs | r10, 6b7920a |
+| Mutants caught | | 30 of 30, 16 of 20 in control logic (bench alone 96.7%) | r10, 6b7920a |
 
 ## Hand-off views
 
@@ -63,9 +68,17 @@ committed.
 | Parasitics, both levels, each corner | `stap.CORNER.spef`, `stap_tile.CORNER.spef` |
 | Stand-alone constraints | `stap_MODE_CORNER.sdc` |
 
+Each Liberty view carries the block's own derates on its check arcs and is
+corrected for the lumped pin that the chip's driver sees. `make handoff-check`
+fails where a view is more than 20 ps optimistic at any port, and the views
+of run r10 lie within 6 ps of sign-off at every port. `make
+handoff-route-check` routes the LEF in a wrapper die, and `make density`
+runs the kit's density rules on the GDS and on a copy filled by the kit's
+filler.
+
 Use the recorded thread counts, so that no stage runs again:
 
-    make handoff THREADS=4 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r09
+    make handoff THREADS=2 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r10
 
 ## Using it
 
@@ -100,26 +113,33 @@ simulation and flat timing). It takes hours and runs outside CI.
 | `doc/design_review.rst` | review findings with their tests and results |
 | `doc/flow.rst` | flow, floorplans, constraints and CI |
 | `doc/integration.rst` | clocks, resets, pins, budgets, latency and power for the chip |
-| `doc/release_notes.rst` | release 1.0: runs, views and known limits |
+| `doc/release_notes.rst` | releases 1.0 and 1.1: runs, views and known limits |
 | `tb/README.rst` | bench runs |
 | `runs/README.rst` | table of runs and their records |
 
 ## Closed, open and not run
 
-Closed: both levels signed off from an empty build (r09), the release runs
-of both levels, the hand-off views and their integrator's check, the
-integration guide and the corrected planned size.
+Closed: both levels signed off from an empty build (r09, release 1.0), and
+in release 1.1 (r10) the derated and slew-tabled views of both levels, the
+top rebuilt on the tile's new views and signed off again, the fill taken off
+TopMetal2, the tightened integrator's check, the chip-level routing trial of
+the LEF and the density runs.
 
 Open items stand in `signoff/pending` with their reasons: the size against
 the planned 84,000 cells (the specification, Planned size, gives the cause),
 and two model misses of the 18-bit truncating CORDIC (strong-clutter
 suppression and the loading of silent snapshots, listed in
 `tests/model/misses.txt`). Four mutants of control logic survive, with the
-argument for each in `tb/README.rst`.
+argument for each in `tb/README.rst`. The kit's density rules find Activ
+and Metal1 to Metal4 under their minima in windows inside the block, which
+the chip's fill cannot make up (`doc/integration.rst`, Fill and density).
+CI takes longer than the specification's aim of 20 minutes (`doc/flow.rst`,
+CI).
 
-Not run: the kit's extra DRC decks and the density rules on the final top.
-On the r05 GDS all six extra decks ended with no marker, the latch-up rules
-after 5.3 hours. A stricter copy of the kit's antenna deck, run once by hand
-on the final top, found no marker (r08). The Liberty views leave out the 5%
-on-chip variation, so they read up to 0.29 ns optimistic at the inputs at
-slow; `doc/integration.rst` gives the margin to keep.
+Not run: the kit's extra DRC rules on the GDS of release 1.1 (`make
+drc-extra`). Its latch-up rules took 5.3 hours on the r05 GDS. A run on the
+GDS of release 1.0 was stopped unfinished after 3 hours, with no marker in
+the decks that had ended. A stricter copy of the kit's antenna deck last ran
+on the r08 GDS. The hand-off views are corrected for `sg13g2_buf_2` on every
+input, so behind a stronger driver the inputs read their hold slightly
+optimistic.
