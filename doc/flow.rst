@@ -1417,8 +1417,8 @@ Each fault must end with exit status 1 and name its port in the verdict:
 Fault             Views                                            Verdict
 ================  ===============================================  ================================
 ``broken_arc``    ``s_echo_data[0]`` with 0.5 ns less setup         ``FAIL``, optimistic at
-                  margin                                            ``s_echo_data[0]`` (656 ps at
-                                                                    slow, 580 ps at fast)
+                  margin                                            ``s_echo_data[0]`` (498 to 499
+                                                                    ps at each corner, run r10)
 ``missing_arc``   ``m_det_data[0]`` without its clock-to-output     ``FAIL``, timed on one side
                   arc                                               only at ``m_det_data[0]``
 ================  ===============================================  ================================

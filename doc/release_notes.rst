@@ -147,7 +147,8 @@ Known limits
 - Timing views. The Liberty views leave out the 5% on-chip variation, which
   ``write_timing_model`` sets aside, so they are optimistic at the inputs by
   up to 0.29 ns at setup and 0.17 ns at hold at the slow corner. The
-  integration guide (Views) gives the slack to keep at each corner.
+  integration guide of that release (Views) gave the slack to keep at each
+  corner. Release 1.1 corrects the views.
 - DRC. Sign-off runs the kit's main deck on the top. The kit's extra decks
   (well, latch-up and metal spacing rule sets) and the density rules were not
   run on the final GDS. They ran on the GDS of run r05, where all six extra

@@ -193,7 +193,11 @@ handoff``) wrote the 24 views from the final layout in 649 s::
     handoff manifest: 24 files of run r10 at commit 02ee523b6aefb93d06bfe86541069a721e53b1e9-modified
     handoff: done in 649 s, build/handoff/manifest.tsv
 
-The checkout held uncommitted documents at the time. Each view's Liberty
+The checkout held uncommitted documents at the time. The hand-off was
+written again at commit 96c2f4a, with the checkout clean, in 487 s
+(``handoff manifest: 24 files of run r10 at commit 96c2f4a5bbd1962a41134d5a9065e8a741f44aa2``),
+and ``make handoff-check THREADS=2`` passed on it too, in 259 s, with the
+same largest optimism of 5.8 ps. Each view's Liberty
 session logged its corrections, for example at slow in ``func``::
 
     view liberty: driver errors of 412 pin edges, largest 45.3 ps at clk fall max, 170 delay tables moved by -37.7 to -31.2 ps
@@ -371,9 +375,6 @@ Not run or open
   driver alone. Only the tile's views are tables over the slews.
 - The short VDD piece on TopMetal1 that the routing trial found with 2 vias
   was not traced to its source.
-- The hand-off manifest names commit 02ee523 with ``-modified``, since the
-  checkout held uncommitted documents and pictures when it was written. No
-  flow file differed from that commit.
 - A stricter copy of the kit's antenna deck was not run on this GDS, and LVS
   was not run on the filled copy.
 - ``make density`` was not run from start to end as one command. Its steps
