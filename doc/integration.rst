@@ -571,9 +571,11 @@ The tile's abstract
 
 DRC decks
     The top's DRC runs the kit's main deck alone, as a release of over 10,000
-    cells does. The kit's extra decks have not run on the GDS of release 1.1.
-    They last ended on the GDS of run r05, where all six ended with no
-    marker, the latch-up rules LU.c and LU.c1 after 5.3 hours. The density
+    cells does. The kit's extra decks have not finished on the GDS of release
+    1.1: LU.a, LU.d, LU.d1 and the metal rules ended with no marker, and
+    LU.c, LU.c1 and the well rules had not ended (run r10). All six last
+    ended on the GDS of run r05, with no marker, the latch-up rules LU.c and
+    LU.c1 after 5.3 hours. The density
     rules ran on the GDS of release 1.1 (Fill and density, above). A
     stricter copy of the kit's antenna deck, run once by hand on the GDS of
     run r08, found no marker, and was not run again.

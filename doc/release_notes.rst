@@ -68,10 +68,10 @@ Checks on the GDS
 - Chip-level routing. ``make handoff-route-check`` routed all 196 signal
   pins of the hand-off LEF to a wrapper's edges without a router marker, and
   fed every TopMetal1 strap from a TopMetal2 grid.
-- Extra DRC rules. Not run on the GDS of this release. The latch-up rules
-  took 5.3 hours on the top of run r05, longer than the session left after
-  the rebuild. A run on the GDS of release 1.0 was stopped after three hours,
-  unfinished, to free memory for the sign-off of this release.
+- Extra DRC rules. Not finished on the GDS of this release. Four of the
+  six decks (LU.a, LU.d, LU.d1 and 93 metal rules) ended with no marker,
+  while LU.c, LU.c1 and the well rules were still running when the release
+  landed. The latch-up rules took 5.3 hours on the top of run r05.
 
 Known limits
 ~~~~~~~~~~~~
@@ -79,7 +79,7 @@ Known limits
 - The open items of release 1.0 stand: the size (141,735 placed cells in
   this layout against 84,000), the two model misses and the four surviving
   control mutants.
-- The kit's extra DRC rules have not run on this GDS.
+- The kit's extra DRC rules have not finished on this GDS.
 - The density minima above.
 - The hand-off views are corrected for ``sg13g2_buf_2`` on every input. A
   stronger driver reads the inputs' hold slightly optimistic.

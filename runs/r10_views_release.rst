@@ -283,9 +283,24 @@ on Activ and Metal1 to Metal4 even after the kit's filler. The integration
 guide (Fill and density) gives every layer and the arrangement: the chip's
 fill runs over the block. Those window minima stay open.
 
-Extra rules. ``make drc-extra`` was not run on this run's GDS, since the
-latch-up deck alone took 5.3 hours on the top of run r05 and the GDS was
-final too late in the session. At the start of the session the same
+Extra rules. ``make drc-extra THREADS=8`` started on this run's GDS at
+commit 96c2f4a once the sign-off was done, with no time left in the session
+for the latch-up deck, which alone took 5.3 hours on the top of run r05. It
+was still running when the release landed, so sign-off wrote no verdict.
+The decks' own logs read as follows when the release landed:
+
+======================  ================  ===========  ========
+Deck                    Rules             Markers      Time (s)
+======================  ================  ===========  ========
+extra1                  LU.a              0            1,714
+extra2                  LU.d              0            815
+extra5                  93 metal rules    0            501
+extra3                  LU.d1             0            811
+extra0                  wells and more    --           not ended
+extra4                  LU.c, LU.c1       --           not ended
+======================  ================  ===========  ========
+
+At the start of the session the same
 configuration (``extra_rules = true``, all else as ``signoff/stap.toml``)
 ran on the GDS of release 1.0. It was stopped after 2 h 56 min, unfinished,
 to free memory for this run's sign-off, so sign-off wrote no verdict. The
@@ -303,7 +318,7 @@ extra0                  wells and more    0 in the 97  not ended
 extra4                  LU.c, LU.c1       --           not ended
 ======================  ================  ===========  ========
 
-Neither is a result for this release's GDS.
+The decks of the release 1.0 run are no result for this release's GDS.
 
 Chip-level routing trial
 ------------------------
@@ -361,9 +376,10 @@ flow guide (Continuous integration) gives every step's time.
 Not run or open
 ---------------
 
-- The kit's extra DRC rules have not run on this release's GDS. ``make
-  drc-extra`` must run first in the next session, in the background, since
-  the latch-up rules need over five hours.
+- The kit's extra DRC rules have not finished on this release's GDS (four
+  of six decks ended, with no marker). ``make drc-extra`` must run first in
+  the next session, in the background, since the latch-up rules need over
+  five hours.
 - The density window minima inside the block (Activ and Metal1 to Metal4)
   are not met, even with the kit's filler over the block. The block's own
   metal fill would have to be denser. Not worked on.

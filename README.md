@@ -136,10 +136,11 @@ the chip's fill cannot make up (`doc/integration.rst`, Fill and density).
 CI takes longer than the specification's aim of 20 minutes (`doc/flow.rst`,
 CI).
 
-Not run: the kit's extra DRC rules on the GDS of release 1.1 (`make
-drc-extra`). Its latch-up rules took 5.3 hours on the r05 GDS. A run on the
-GDS of release 1.0 was stopped unfinished after 3 hours, with no marker in
-the decks that had ended. A stricter copy of the kit's antenna deck last ran
+Not finished: the kit's extra DRC rules on the GDS of release 1.1 (`make
+drc-extra`). Its latch-up rules took 5.3 hours on the r05 GDS. The run on
+this GDS had ended four of its six decks (LU.a, LU.d, LU.d1 and 93 metal
+rules) with no marker when the release landed, and LU.c, LU.c1 and the well
+rules had not ended. A stricter copy of the kit's antenna deck last ran
 on the r08 GDS. The hand-off views are corrected for `sg13g2_buf_2` on every
 input, so behind a stronger driver the inputs read their hold slightly
 optimistic.
