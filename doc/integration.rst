@@ -711,9 +711,14 @@ pin's layer, 15,718 um in all, without a via or a marker.
 
 VDD has one TopMetal1 shape besides its 67 straps. It is 205.38 um long, at
 x = 3,413.12 to 3,416.12 um and y = 997.29 to 1,202.67 um of the block, and
-lies 6.26 um east of a VSS strap. It got 2 vias in the trial, against 20 or
-21 on every strap. Your TopMetal2 grid must cross it with VDD, so keep the
-pitch of your VDD stripes below 205 um or place a stripe over that span.
+lies 6.26 um east of a VSS strap. The power grid generator adds it in the
+100 um channel between the two bank SRAMs, because the two VDD straps that
+cross the channel get no via down to the cell rails beside the SRAM grids.
+The rows in the channel between y = 1,039.50 and 1,158.28 um therefore reach
+TopMetal1 only through this piece, by 16 via stacks. It got 2 vias in the
+trial, against 20 or 21 on every strap. Your TopMetal2 grid must cross it
+with VDD, so keep the pitch of your VDD stripes below 205 um or place a
+stripe over that span.
 
 The trial routes against the block's own abstract and so tests the LEF,
 not the layout behind it. The wrapper holds no other block, pad or chip
