@@ -79,6 +79,12 @@ Target                           What it does
                                  top's GDS and on the filled copy, in
                                  ``build/density``, for the integration guide
 ``density-faults``               the density checks on broken inputs
+``antenna-strict``               the kit's antenna deck with diode credit only above
+                                 the diode's own metal, on the top's GDS, in
+                                 ``build/antenna_strict`` (integration guide, DRC
+                                 decks)
+``antenna-strict-faults``        the stricter deck and its report reader on six
+                                 small cases
 ``ci``                           everything that CI runs, in the two lanes below
 ``clean-B``                      removes ``build/B``
 ===============================  ======================================================

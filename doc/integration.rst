@@ -535,11 +535,34 @@ block's derates count twice.
 A Liberty pin is a capacitance alone, while inside the block the wire behind
 each pin shields part of its load from your driver. The views are corrected
 for ``sg13g2_buf_2`` on every input, the clock pins included, which is also
-what every budget assumes. Behind a stronger driver the inputs read their
-setup slightly pessimistic and their hold slightly optimistic. The flow
-guide (Hand-off, Liberty views) describes both corrections. Timed so in a
-wrapper, every port of the views of run r10 lies within 6 ps of sign-off at
-slow, typical and fast in both modes, and no input reads optimistic.
+what every budget assumes. The flow guide (Hand-off, Liberty views)
+describes both corrections. Timed so in a wrapper, every port of the views
+of run r10 lies within 6 ps of sign-off at slow, typical and fast in both
+modes, and no input reads optimistic.
+
+The correction holds for that driver alone. ``make handoff-check
+HANDOFF_DRIVER=CELL`` drives every data input from another cell, in the
+wrapper and in the reference alike. On the views of run r10 (run r11) the
+inputs read optimistic by up to these figures, in ps, in either mode:
+
+==================  ==============  ==============  ==============
+Driver              Slow            Typical         Fast
+                    setup / hold    setup / hold    setup / hold
+==================  ==============  ==============  ==============
+``sg13g2_buf_1``    102 / --        53 / --         26 / --
+``sg13g2_buf_2``    -- / --         -- / --         -- / --
+``sg13g2_buf_4``    2 / 57          1 / 22          0 / 10
+``sg13g2_buf_8``    -- / 89         -- / 40         -- / 18
+``sg13g2_buf_16``   -- / 106        -- / 47         -- / 21
+==================  ==============  ==============  ==============
+
+A dash stands for no optimistic input. Every figure over 20 ps lies at
+``s_echo_last`` or ``scan_in[2]``, ``scan_in[3]``, ``scan_in[5]`` and
+``scan_in[6]``, whose first cell lies 240 to 1,240 um inside the block, so
+the wire behind the pin is long and its delay depends on your driver. Drive
+those five inputs with ``sg13g2_buf_2``, or keep the figures of your driver
+as margin on them: hold behind a stronger driver, setup behind a weaker
+one. Every other input stays within 18 ps with each of these drivers.
 
 The functional view gives each reset a setup arc to its clock pin, with the
 clock's latency inside the block already taken off. A bound with

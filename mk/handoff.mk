@@ -11,7 +11,8 @@ handoff: stap-gds
 
 # integrator's timing of the views against sign-off's port slacks
 handoff-check:
-	@python3 scripts/handoff_check.py --threads $(THREADS) --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR)
+	@python3 scripts/handoff_check.py --threads $(THREADS) --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR) \
+	  $(if $(HANDOFF_DRIVER),--driver $(HANDOFF_DRIVER))
 
 # The faults take the reference slacks of the last handoff-check, and each
 # must end with exit status 1 and the port that it breaks in the verdict.

@@ -120,7 +120,7 @@ def reference_arrivals(sdc_path):
     return arrivals
 
 
-def write_wrapper_sdc(path, mode, corner, configuration, ports, port_clocks, arrivals):
+def write_wrapper_sdc(path, mode, corner, configuration, ports, port_clocks, arrivals, driver):
     timing = configuration["timing"]
     clocks = sorted({clock for related in port_clocks.values() for clock in related})
     lines = [f"# Wrapper around one stap, {mode} mode, {corner}",
@@ -151,7 +151,8 @@ def write_wrapper_sdc(path, mode, corner, configuration, ports, port_clocks, arr
     outputs = [name for name, direction in ports if direction == "output"]
     for name in inputs:
         entry = first_entry(timing["port"], name, mode, "driver")
-        lines.append(f"set_driving_cell -lib_cell {entry['driver']} [get_ports {{{name}}}]")
+        cell = driver if driver and name not in clocks else entry["driver"]
+        lines.append(f"set_driving_cell -lib_cell {cell} [get_ports {{{name}}}]")
     for name in outputs:
         entry = first_entry(timing["port"], name, mode, "load_ff")
         lines.append(f"set_load {entry['load_ff'] / 1000.0} [get_ports {{{name}}}]")
@@ -299,6 +300,7 @@ def main():
     parser.add_argument("--threads", default="4")
     parser.add_argument("--reference", help="folder of an earlier run whose reference slacks are taken again")
     parser.add_argument("--fault", choices=FAULTS, help="check a copy of the Liberty views with this fault")
+    parser.add_argument("--driver", help="drive every data input from this cell on both sides, not the specification's")
     args = parser.parse_args()
     liberty_dir = args.liberty or args.handoff
     if args.fault:
@@ -319,6 +321,10 @@ def main():
     wrapper = os.path.join(args.work, "stap_wrapper.v")
     write_wrapper(ports, wrapper)
     progress(f"wrapper {wrapper} with {len(ports)} ports from {lef}, Liberty from {liberty_dir}")
+    if args.driver:
+        if args.reference:
+            fail("--driver needs reference slacks of its own, not --reference")
+        progress(f"every input but the clocks driven by {args.driver} in the wrapper and the reference")
 
     rows = []
     for mode in MODES:
@@ -328,10 +334,11 @@ def main():
             port_clocks = liberty_clocks(lib)
             arrivals = reference_arrivals(os.path.join(args.handoff, f"stap_{mode}_{role}.sdc"))
             sdc = os.path.join(args.work, f"wrapper_{mode}_{corner}.sdc")
-            write_wrapper_sdc(sdc, mode, corner, configuration, ports, port_clocks, arrivals)
+            write_wrapper_sdc(sdc, mode, corner, configuration, ports, port_clocks, arrivals, args.driver)
 
             environment = {"CHECK_WORK": args.work, "CHECK_MODE": mode, "CHECK_CORNER": corner,
-                           "CHECK_LEF": lef, "CHECK_LIB": lib, "CHECK_SDC": sdc, "CHECK_WRAPPER": wrapper, "BLOCK": "stap"}
+                           "CHECK_LEF": lef, "CHECK_LIB": lib, "CHECK_SDC": sdc, "CHECK_WRAPPER": wrapper, "BLOCK": "stap",
+                           "CHECK_DRIVER": args.driver or ""}
             openroad = ["openroad", "-no_init", "-no_splash", "-threads", args.threads, "-exit"]
             run_session(f"wrapper {mode} {corner}", openroad + ["scripts/handoff_check.tcl"],
                         os.path.join(args.work, f"wrapper_{mode}_{corner}.log"), environment)

@@ -19,6 +19,10 @@ unset -nocomplain ::flow_context
 set ::clock_tree_built 1
 read_sdc constraints/${top}_$mode.sdc
 set_propagated_clock [all_clocks]
+if {$::env(CHECK_DRIVER) ne ""} {
+  set_driving_cell -lib_cell $::env(CHECK_DRIVER) -pin X [all_inputs -no_clocks]
+  puts "handoff check: reference inputs but the clocks driven by $::env(CHECK_DRIVER)"
+}
 read_spef $spef
 
 set start [clock seconds]
