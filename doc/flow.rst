@@ -1415,6 +1415,13 @@ outputs, hold                   -5.2 to +0.5     -4.7 to +0.4     -5.0 to +0.1
 resets in ``func``, setup       -534 to -383     -433 to -332     -375 to -305
 ==============================  ===============  ===============  ===============
 
+``HANDOFF_DRIVER=CELL`` drives every data input from that cell in the
+wrapper and in the reference, in place of the specification's
+``sg13g2_buf_2``. The clock pins keep ``sg13g2_buf_2``, because their driver
+moves every clock arrival of the reference away from sign-off's. With
+``sg13g2_buf_2`` named so, the views of run r10 pass as above, and the
+integration guide (Views) gives the figures for the other buffers.
+
 ``make handoff-check-faults`` runs the check on two broken copies of the
 Liberty views and takes the reference slacks of the last ``handoff-check``.
 Each fault must end with exit status 1 and name its port in the verdict:
