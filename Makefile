@@ -60,6 +60,7 @@ help:
 	@echo "  density-fill       copy of the top's GDS filled by the kit's filler, in build/density"
 	@echo "  density            the kit's density rules through sign-off on the top's GDS and the filled copy"
 	@echo "  density-faults     the density checks on broken inputs"
+	@echo "  density-windows    every density window of the delivered GDS and what lies under the low ones"
 	@echo "  antenna-strict     the kit's antenna deck with stricter diode credit on the top's GDS (and -faults)"
 
 define block_rules

@@ -14,7 +14,7 @@ FILLER := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(
 # the GDS that signoff/stap.toml judges
 DENSITY_GDS := $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/stap.toml', 'rb'))['files']['gds'])")
 
-.PHONY: density density-fill density-faults
+.PHONY: density density-fill density-faults density-windows
 
 # fill a copy with the kit's filler inside temporary marks
 density-fill:
@@ -71,3 +71,11 @@ density: density-fill
 # the density checks on broken inputs
 density-faults:
 	@$(PYTHON_KLAYOUT) scripts/density_faults.py $(DENSITY_DIR)/faults
+
+# each 800 um window of the delivered GDS and what lies under the low ones
+# The figures must agree with the deck's run of make density on the same GDS.
+density-windows:
+	@$(PYTHON_KLAYOUT) scripts/density_windows.py --gds $(DENSITY_GDS) --def build/stap/6_final.def \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef build/stap_tile/stap_tile.lef \
+	  --jobs $(THREADS) --json $(DENSITY_DIR)/windows.json --deck $(DENSITY_DIR)/delivered/figures.json
