@@ -6,6 +6,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/tapcell.tcl /opt/signoff/sdc.tcl
+# the kit's fill rules, which scripts/fill_rules.py reads
+FILL_DECKS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/,sg13g2_tech_default.json sg13g2_maximal.drc)
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # the extracted parasitics of a stage, one SPEF a corner
 corner_spefs = $(foreach corner,$(VIEW_CORNERS),build/$(1)/$(2).$(corner).spef)
@@ -127,7 +129,7 @@ $(1)-eco: $(1)-route-fix
 
 $(1)-final: $(1)-eco
 	@$$(call STAGE,$(1),final) --outputs build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v $$(call corner_spefs,$(1),6_final) \
-	  --inputs build/$(1)/5_4_eco.odb flow/lib/final.tcl scripts/fill_rules.py $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/fill.json $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --inputs build/$(1)/5_4_eco.odb flow/lib/final.tcl scripts/fill_rules.py $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/fill.json $(FILL_DECKS) $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $$(OPENROAD_$(1)) flow/lib/final.tcl
 
 $(1)-gds: $(GDS_FIRST_$(1)) $(1)-final

@@ -2,7 +2,60 @@
 # Fill rules for the layers that a block owns
 
 import json
+import os
+import re
 import sys
+from pathlib import Path
+
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+
+# fill shapes of Metal1 to Metal5, long side first, tried in this order
+SHAPES = [(5.0, 2.0), (5.0, 1.0), (2.0, 1.0), (1.0, 1.0)]
+
+# space between fill shapes
+# Metal2 and Metal3 carry most of the tile's routing and need the closer
+# space to reach 25% in every window over the tiles. Metal1, Metal4 and
+# Metal5 keep the platform's 1.2 um, which holds Metal5 near 52% at most.
+SPACE_TO_FILL = {"Metal1": 1.2, "Metal2": 0.6, "Metal3": 0.6, "Metal4": 1.2, "Metal5": 1.2}
+
+
+def fail(message):
+    print(f"fill_rules: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
+def kit_limits():
+    """The kit's fill rules of Metal1 to Metal5: (minimum width, maximum width, fill space, space to metal)."""
+    decks = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
+    values, maximal = decks / "sg13g2_tech_default.json", decks / "sg13g2_maximal.drc"
+    for path in (values, maximal):
+        if not path.is_file():
+            fail(f"{path} is missing")
+    rules = json.loads(values.read_text())["drc_rules"]
+    text = maximal.read_text()
+    limits = {}
+    for number, name in enumerate(METALS, 1):
+        # MnFil.a1 and MnFil.b are written into the deck, not read from the JSON.
+        width = re.search(rf"Metal{number}_filler\.ext_width\(([\d.]+)\.um\)", text)
+        space = re.search(rf"Metal{number}_filler\.ext_space\(([\d.]+)\.um\)", text)
+        if not width or not space or "MFil_a2" not in rules or "MFil_c" not in rules:
+            fail(f"cannot read the M{number}Fil rules from {maximal} and {values}")
+        limits[name] = (float(width[1]), float(rules["MFil_a2"]), float(space[1]), float(rules["MFil_c"]))
+    return limits
+
+
+def metal_rules(rules, name, limits):
+    smallest, largest, fill_space, metal_space = limits[name]
+    for width, height in SHAPES:
+        if min(width, height) < smallest or max(width, height) > largest:
+            fail(f"{name} fill of {width:g} x {height:g} um is outside the kit's {smallest:g} to {largest:g} um")
+    if SPACE_TO_FILL[name] < fill_space:
+        fail(f"{name} fill space {SPACE_TO_FILL[name]:g} um is under the kit's {fill_space:g} um")
+    shapes = rules["non-opc"]
+    shapes["width"] = [width for width, _ in SHAPES]
+    shapes["height"] = [height for _, height in SHAPES]
+    shapes["space_to_fill"] = SPACE_TO_FILL[name]
+    shapes["space_to_non_fill"] = metal_space
 
 
 def main():
@@ -13,13 +66,21 @@ def main():
     rules = json.load(open(source))
     missing = [layer for layer in layers if layer not in rules["layers"]]
     if missing:
-        print(f"fill_rules: {source} has no rules for {' '.join(missing)}", file=sys.stderr)
-        sys.exit(2)
+        fail(f"{source} has no rules for {' '.join(missing)}")
     left = sorted(set(rules["layers"]) - set(layers))
     rules["layers"] = {name: value for name, value in rules["layers"].items() if name in layers}
+
+    # take the kit's closest spacing and smaller shapes on Metal1 to Metal5
+    limits = kit_limits()
+    for name in layers:
+        if name in METALS:
+            metal_rules(rules["layers"][name], name, limits)
+
     with open(output, "w") as stream:
         json.dump(rules, stream, indent=4)
-    print(f"fill_rules: {output} fills {' '.join(layers)}, leaves {' '.join(left) or 'nothing'}")
+    spaces = ", ".join(f"{name} {SPACE_TO_FILL[name]:g}" for name in layers if name in METALS)
+    print(f"fill_rules: {output} fills {' '.join(layers)}, leaves {' '.join(left) or 'nothing'}; "
+          f"metal fill space {spaces} um, {limits[METALS[0]][3]:g} um to metal")
 
 
 if __name__ == "__main__":
