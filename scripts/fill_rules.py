@@ -12,11 +12,11 @@ METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 # fill shapes of Metal1 to Metal5, long side first, tried in this order
 SHAPES = [(5.0, 2.0), (5.0, 1.0), (2.0, 1.0), (1.0, 1.0)]
 
-# space between fill shapes
-# Metal2 and Metal3 carry most of the tile's routing and need the closer
-# space to reach 25% in every window over the tiles. Metal1, Metal4 and
-# Metal5 keep the platform's 1.2 um, which holds Metal5 near 52% at most.
-SPACE_TO_FILL = {"Metal1": 1.2, "Metal2": 0.6, "Metal3": 0.6, "Metal4": 1.2, "Metal5": 1.2}
+# space between fill shapes, and from fill to other metal
+# Metal2 and Metal3 carry most of the tile's routing and reach 25% in every
+# window over the tiles only this close to the wires. The other metals keep
+# the platform's spacing, so that their wires see no nearer fill than before.
+SPACING = {"Metal1": (1.2, 1.0), "Metal2": (0.6, 0.42), "Metal3": (0.6, 0.42), "Metal4": (1.2, 1.0), "Metal5": (1.2, 1.0)}
 
 
 def fail(message):
@@ -49,13 +49,16 @@ def metal_rules(rules, name, limits):
     for width, height in SHAPES:
         if min(width, height) < smallest or max(width, height) > largest:
             fail(f"{name} fill of {width:g} x {height:g} um is outside the kit's {smallest:g} to {largest:g} um")
-    if SPACE_TO_FILL[name] < fill_space:
-        fail(f"{name} fill space {SPACE_TO_FILL[name]:g} um is under the kit's {fill_space:g} um")
+    to_fill, to_metal = SPACING[name]
+    if to_fill < fill_space:
+        fail(f"{name} fill space {to_fill:g} um is under the kit's {fill_space:g} um")
+    if to_metal < metal_space:
+        fail(f"{name} space from fill to metal {to_metal:g} um is under the kit's {metal_space:g} um")
     shapes = rules["non-opc"]
     shapes["width"] = [width for width, _ in SHAPES]
     shapes["height"] = [height for _, height in SHAPES]
-    shapes["space_to_fill"] = SPACE_TO_FILL[name]
-    shapes["space_to_non_fill"] = metal_space
+    shapes["space_to_fill"] = to_fill
+    shapes["space_to_non_fill"] = to_metal
 
 
 def main():
@@ -70,7 +73,7 @@ def main():
     left = sorted(set(rules["layers"]) - set(layers))
     rules["layers"] = {name: value for name, value in rules["layers"].items() if name in layers}
 
-    # take the kit's closest spacing and smaller shapes on Metal1 to Metal5
+    # take smaller shapes and closer spacing on Metal1 to Metal5
     limits = kit_limits()
     for name in layers:
         if name in METALS:
@@ -78,9 +81,9 @@ def main():
 
     with open(output, "w") as stream:
         json.dump(rules, stream, indent=4)
-    spaces = ", ".join(f"{name} {SPACE_TO_FILL[name]:g}" for name in layers if name in METALS)
-    print(f"fill_rules: {output} fills {' '.join(layers)}, leaves {' '.join(left) or 'nothing'}; "
-          f"metal fill space {spaces} um, {limits[METALS[0]][3]:g} um to metal")
+    spaces = ", ".join(f"{name} {SPACING[name][0]:g} and {SPACING[name][1]:g} um" for name in layers if name in METALS)
+    print(f"fill_rules: {output} fills {' '.join(layers)}, leaves {' '.join(left) or 'nothing'}"
+          + (f"; space to fill and to metal {spaces}" if spaces else ""))
 
 
 if __name__ == "__main__":
