@@ -258,14 +258,20 @@ its slew or capacitance limit is sized up a step at a time, and a macro
 output, or the strongest cell of its kind, gets a buffer beside it. SRAM
 outputs are held to 57.6 fF, 90% of the 64 fF of their delay tables to which
 sign-off holds them, since their views set no limit and the timer does not
-check them. The session then resizes cells on the failing paths without
-adding buffers, repairs hold, mends the misses once more, legalizes the new
-and resized cells and reroutes the nets that changed. Where the first round
-met timing and left no electrical miss, the second passes its database and
-parasitics through unchanged, byte for byte, so that the views of a met
-block do not change. On the top's trial the first round ended at -0.483 ns
-and the second at -0.087 ns (run r07); on the rebuilt top the second round
-also cleared every electrical miss (run r08). The final stage adds metal
+check them. An input whose nearest load lies more than 100 um from its pin
+gets an ``sg13g2_buf_4`` at the pin. ``buffer_ports`` leaves out a port whose
+loads are all buffers, and timing-driven global placement puts long-wire
+buffers on some port nets, so on the release 1.1 top the first cell of five
+data inputs and ``test_mode`` lay 237 to 1,236 um inside the block, and
+their timing depended on the chip's driver. The session then resizes cells
+on the failing paths without adding buffers, repairs hold, mends the misses
+once more, legalizes the new and resized cells and reroutes the nets that
+changed. Where the first round met timing, left no electrical miss and no
+far input, the second passes its database and parasitics through unchanged,
+byte for byte, so that the views of a met block do not change. On the
+top's trial the first round ended at -0.483 ns and the second at -0.087 ns
+(run r07); on the rebuilt top the second round also cleared every
+electrical miss (run r08). The final stage adds metal
 fill to the kit's density rules on the layers that the level owns (Metal1 to
 TopMetal1 at the top, Metal1 to Metal5 in the tile), writes ``6_final.odb``,
 its DEF, a netlist without fill cells, and its parasitics at each corner.

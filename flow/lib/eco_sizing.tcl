@@ -29,11 +29,17 @@ set tie_radius 100
 # 64.6 fF at sign-off was not seen here (run r08).
 set macro_scene slow_1p08V_125C
 set macro_limit 0.0576
+# An input whose nearest load is further than input_reach from its pin gets a
+# buffer there. On the release 1.1 top every other input had a cell within
+# 62 um.
+set input_reach 100
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 set misses [electrical_misses $clock_scene $clock_slew_limit $tie_span $macro_scene $macro_limit]
-puts [format "\[flow\] after the first round: setup %.3f ns, hold %.3f ns, electrical misses %s" $setup_slack $hold_slack $misses]
-set electrical_met [expr {[tcl::mathop::+ {*}[dict values $misses]] == 0}]
+set far_input_count [llength [far_inputs $input_reach]]
+puts [format "\[flow\] after the first round: setup %.3f ns, hold %.3f ns, electrical misses %s, far inputs %d" \
+  $setup_slack $hold_slack $misses $far_input_count]
+set electrical_met [expr {[tcl::mathop::+ {*}[dict values $misses]] == 0 && $far_input_count == 0}]
 if {$setup_slack >= $sizing_setup_margin && $hold_slack >= $sizing_hold_margin && $electrical_met} {
   file copy -force $build_dir/5_3_eco.odb $build_dir/5_4_eco.odb
   foreach corner [dict keys $rc_scale] {
@@ -47,12 +53,14 @@ if {$setup_slack >= $sizing_setup_margin && $hold_slack >= $sizing_hold_margin &
 set before [electrical_snapshot]
 
 # mend the electrical misses
-# Ties first, then the register clock pins, each of which gets a buffer of
-# its own beside it, then slew and load pin by pin on the routed wires.
+# Inputs far from their first cell first, then ties, then the register clock
+# pins, each of which gets a buffer of its own beside it, then slew and load
+# pin by pin on the routed wires.
 # repair_design found the top's 26 capacitance misses, but with no estimate
 # for the nets that it changed it left 19 of them (run r08).
 remove_fillers
 global_route -start_incremental
+buffer_far_inputs $input_reach sg13g2_buf_4
 split_far_ties $tie_span $tie_radius
 buffer_clock_pins [slow_clock_pins $clock_scene $clock_slew_limit] sg13g2_buf_2
 repair_electrical_pins sg13g2_buf_4 $macro_scene $macro_limit

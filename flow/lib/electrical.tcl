@@ -324,3 +324,65 @@ proc electrical_misses {clock_scene clock_limit_ns tie_span_um macro_scene macro
     clock_pins [llength [slow_clock_pins $clock_scene $clock_limit_ns]] \
     far_ties [llength [far_tie_nets $tie_span_um]]]
 }
+
+# input ports whose nearest load lies further than reach_um from the pin
+# Clock ports are left to the clock tree. Each entry is {port net distance_um}.
+proc far_inputs {reach_um} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    if {[llength [$net getITerms]] == 0} continue
+    lassign [electrical_pin_centre $bterm] px py
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [electrical_pin_centre $iterm] x y
+      set distance [expr {(abs($x - $px) + abs($y - $py)) / double($unit)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $reach_um} {
+      lappend found [list [$bterm getName] [$net getName] $nearest]
+    }
+  }
+  return $found
+}
+
+# give each such input a buffer at its pin, which then drives the old loads
+# buffer_ports leaves out a port whose loads are all buffers, and timing-driven
+# global placement had put long-wire buffers on some port nets far inside the
+# top. With no cell near the pin the wire behind it, and the views' timing,
+# depend on the chip's driver. The buffer is placed in the core next to the
+# pin and legalized with the other new cells.
+proc buffer_far_inputs {reach_um cell} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set count 0
+  foreach entry [far_inputs $reach_um] {
+    lassign $entry port net_name distance
+    lassign [electrical_pin_centre [$block findBTerm $port]] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    set net [get_nets $net_name]
+    if {[llength $net] != 1} {
+      error "net $net_name of port $port not found"
+    }
+    insert_buffer -buffer_cell $cell -net $net \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+      -buffer_name input_buf -net_name input_net
+    set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    puts [format "\[flow\] %s: nearest load %.0f um from the pin, buffered by %s" $port $distance [$buffer getName]]
+    incr count
+  }
+  return $count
+}
