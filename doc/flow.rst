@@ -266,7 +266,11 @@ data inputs and ``test_mode`` lay 237 to 1,236 um inside the block, and
 their timing depended on the chip's driver. The session then resizes cells
 on the failing paths without adding buffers, repairs hold, mends the misses
 once more, legalizes the new and resized cells and reroutes the nets that
-changed. Where the first round met timing, left no electrical miss and no
+changed. Its antenna repair holds every metal to 180, 10% under the kit's
+cumulative limit of 200. The kit's LEF gives the metals only cumulative
+limits, which the ``-ratio_margin`` of ``repair_antennas`` does not narrow,
+and OpenROAD leaves out the metal inside cells and macros, which the kit's
+deck counts. Where the first round met timing, left no electrical miss and no
 far input, the second passes its database and parasitics through unchanged,
 byte for byte, so that the views of a met block do not change. On the
 top's trial the first round ended at -0.483 ns and the second at -0.087 ns

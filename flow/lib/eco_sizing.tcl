@@ -73,8 +73,32 @@ repair_timing -setup -setup_margin $sizing_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $sizing_hold_margin -verbose
 repair_electrical_pins sg13g2_buf_4 $macro_scene $macro_limit
 
+# narrow the metals' cumulative antenna limits by margin percent
+# The kit's LEF gives the metals a cumulative limit only, and the -ratio_margin
+# of repair_antennas narrows partial limits only, so no margin reached them.
+# OpenROAD also leaves out the metal inside cells and macros, which the kit's
+# deck counts: three gates of the release 1.1 top at 198.5 to 199.9 here were
+# at 200.5 to 208.6 in the deck. The old limits are returned, to be put back
+# before the database is saved.
+proc narrow_antenna_limits {margin} {
+  set limits {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} continue
+    set rule [$layer getDefaultAntennaRule]
+    dict set limits [$layer getName] [$rule getCAR]
+    $rule setCAR [expr {[$rule getCAR] * (1 - $margin / 100.0)}]
+  }
+  return $limits
+}
+
+proc restore_antenna_limits {limits} {
+  dict for {name limit} $limits {
+    [[[ord::get_db_tech] findLayer $name] getDefaultAntennaRule] setCAR $limit
+  }
+}
+
 # legalize the new, moved and resized cells, reroute the changed nets,
-# repair antennas on them, save and extract
+# repair antennas on every net within the margin, save and extract
 proc reroute_changes {before} {
   global block report_dir
   set locked {}
@@ -105,6 +129,7 @@ proc reroute_changes {before} {
   check_legal_placement
   detailed_route -output_drc $report_dir/eco_sizing_drc.rpt -droute_end_iter 64 -verbose 1
 
+  set limits [narrow_antenna_limits 10]
   for {set round 1} {$round <= 5 && [check_antennas -report_file $report_dir/eco_sizing_antennas.txt] > 0} {incr round} {
     puts "\[flow\] antenna repair round $round"
     remove_fillers
@@ -115,6 +140,7 @@ proc reroute_changes {before} {
     detailed_route -output_drc $report_dir/eco_sizing_drc.rpt -droute_end_iter 64 -verbose 1
   }
   check_antennas -report_file $report_dir/eco_sizing_antennas.txt
+  restore_antenna_limits $limits
   check_supplies
   save_stage 5_4_eco
   extract_corners 5_4_eco
