@@ -277,7 +277,11 @@ top's trial the first round ended at -0.483 ns and the second at -0.087 ns
 (run r07); on the rebuilt top the second round also cleared every
 electrical miss (run r08). The final stage adds metal
 fill to the kit's density rules on the layers that the level owns (Metal1 to
-TopMetal1 at the top, Metal1 to Metal5 in the tile), writes ``6_final.odb``,
+TopMetal1 at the top, Metal1 to Metal5 in the tile). On Metal1 to Metal5 it
+places shapes from 5 x 2 down to 1 x 1 um, 0.6 um apart and 0.42 um from
+other metal on Metal2 and Metal3 and 1.2 and 1.0 um on the others, which
+``scripts/fill_rules.py`` holds to the kit's fill rules (MnFil.a1, a2, b
+and c), and TopMetal1 keeps the platform's rules (run r12). It writes ``6_final.odb``,
 its DEF, a netlist without fill cells, and its parasitics at each corner.
 TopMetal2 above the top belongs to the chip and TopMetal1 above a tile to the
 top's straps. Until run r10 both levels filled every layer up to TopMetal2,
@@ -1425,12 +1429,16 @@ outputs, hold                   -5.2 to +0.5     -4.7 to +0.4     -5.0 to +0.1
 resets in ``func``, setup       -534 to -383     -433 to -332     -375 to -305
 ==============================  ===============  ===============  ===============
 
+The views of run r12 pass on that run's layout (commit 9e608b4) with the
+inputs -9.6 to -0.8 ps, the outputs -5.2 to +5.7 ps and the resets in
+``func`` -532 to -374 ps.
+
 ``HANDOFF_DRIVER=CELL`` drives every data input from that cell in the
 wrapper and in the reference, in place of the specification's
 ``sg13g2_buf_2``. The clock pins keep ``sg13g2_buf_2``, because their driver
 moves every clock arrival of the reference away from sign-off's. With
-``sg13g2_buf_2`` named so, the views of run r10 pass as above, and the
-integration guide (Views) gives the figures for the other buffers.
+``sg13g2_buf_2`` named so, the views of runs r10 and r12 pass as above, and
+the integration guide (Views) gives the figures for the other buffers.
 
 ``make handoff-check-faults`` runs the check on two broken copies of the
 Liberty views and takes the reference slacks of the last ``handoff-check``.

@@ -350,24 +350,28 @@ The top's own cells include its clock network, 29.5 mW.
 Fill and density
 ----------------
 
-Your chip's fill fills the block's area. The block is delivered with the
-metal fill of its own flow and with no Activ or GatPoly fill, and you run your
-fill over the merged GDS as over the rest of the die. The final stage of each
-level runs OpenROAD's ``density_fill`` with the platform's rules on the
-layers that the level owns, Metal1 to TopMetal1 at the top and Metal1 to
+The block fills its own metal, and your chip's fill adds Activ, GatPoly and
+TopMetal2. The final stage of each level runs OpenROAD's ``density_fill`` on
+the layers that the level owns, Metal1 to TopMetal1 at the top and Metal1 to
 Metal5 in the tile (datatype 22, in the cells ``stap_DEF_FILL`` and
-``stap_tile_DEF_FILL``). The block draws nothing on TopMetal2.
+``stap_tile_DEF_FILL``). From run r12 on, Metal1 to Metal5 are filled with
+shapes from 5 x 2 down to 1 x 1 um, 0.6 um apart and 0.42 um from other
+metal on Metal2 and Metal3, and 1.2 and 1.0 um on the other metals, so that
+every window inside the block meets the kit's minimum on those layers.
+TopMetal1 keeps the platform's rules. Release 1.1 (run r10) was filled with
+the platform's 2 x 5 um shapes alone and leaves windows under their minimum
+(Density, below). The block draws nothing on TopMetal2.
 
-The fill is left to the chip for these reasons:
+Activ, GatPoly and TopMetal2 are left to the chip for these reasons:
 
 * The LEF obstructs Metal1 to TopMetal1 over the whole block, so nothing of
   the chip but its fill reaches inside, and a fill run on the merged GDS sees
   every shape of the block.
 * The kit's global rules are taken over the whole die, and its 800 um windows
   cross the block's edge, so only the chip can judge them.
-* Sign-off judges the GDS that is delivered, so a block delivered filled
-  would have to be signed off again on the filled GDS, for the small gain
-  shown below.
+
+Note that the flow's extraction does not read fill, so the coupling of the
+fill 0.42 um from Metal2 and Metal3 wires is not in the block's timing.
 
 The GDS of release 1.0 held 4.21 mm2 of TopMetal2 fill that the LEF does not
 show, and the tiles' GDS held fill on TopMetal1 and TopMetal2 under the top's
@@ -410,8 +414,28 @@ and TopMetal1 meet their minima. The kit's filler raises Activ by 5.0 points
 and each metal by less than one, because the flow's fill already takes most
 of the room that the filler's spacing allows. Your chip can make up the
 global figures elsewhere on the die and with its own TopMetal2, but not the
-windows that lie inside the block, so those misses stay open until the
-block's own metal fill is made denser.
+windows that lie inside the block. On Metal2 and Metal3 the windows over
+the tiles hold 13% and 19%, and the SRAMs are not the cause
+(``make density-windows``, run r11).
+
+The denser fill of run r12 meets every global and window rule on Metal1 to
+Metal5 in the delivered GDS, and the kit's deck marks only Activ (AFil.g,
+and AFil.g2 in 7 windows) and TopMetal2 (TM2.c), which are yours:
+
+=========  =============  ===========  =========================
+Layer      Global rule    Global       Windows (rule 25 to 75%)
+=========  =============  ===========  =========================
+Activ      35 to 55%      27.72%       23.12 to 32.77%
+Metal1     35 to 60%      36.48%       33.79 to 39.90%
+Metal2     35 to 60%      40.21%       28.81 to 56.15%
+Metal3     35 to 60%      41.73%       31.69 to 56.58%
+Metal4     35 to 60%      37.23%       28.07 to 43.98%
+Metal5     35 to 60%      40.90%       30.10 to 47.52%
+TopMetal1  25 to 70%      35.20%
+TopMetal2  25 to 70%      0.00%
+=========  =============  ===========  =========================
+
+The filled copy below was made from the GDS of run r10 only.
 
 Filled copy
 ~~~~~~~~~~~
@@ -496,7 +520,7 @@ Views
 ``make handoff`` writes the views that you need in ``build/handoff`` from
 the final layout, and the flow guide (Hand-off) describes how each is made.
 The figures below are from ``make handoff-check`` at commit 02ee523 on the
-layout of run r10.
+layout of run r10 and at commit 9e608b4 on that of run r12.
 
 ===============================  ==================================================
 File                             Use
@@ -536,33 +560,36 @@ A Liberty pin is a capacitance alone, while inside the block the wire behind
 each pin shields part of its load from your driver. The views are corrected
 for ``sg13g2_buf_2`` on every input, the clock pins included, which is also
 what every budget assumes. The flow guide (Hand-off, Liberty views)
-describes both corrections. Timed so in a wrapper, every port of the views
-of run r10 lies within 6 ps of sign-off at slow, typical and fast in both
+describes both corrections. Timed so in a wrapper, the views of runs r10
+and r12 are at most 6 ps optimistic at any output and at most 11 ps
+pessimistic at any input but the resets, at slow, typical and fast in both
 modes, and no input reads optimistic.
 
 The correction holds for that driver alone. ``make handoff-check
 HANDOFF_DRIVER=CELL`` drives every data input from another cell, in the
-wrapper and in the reference alike. On the views of run r10 (run r11) the
-inputs read optimistic by up to these figures, in ps, in either mode:
+wrapper and in the reference alike. The inputs then read optimistic by up
+to these figures, in ps, in either mode (setup / hold, a dash for none):
 
-==================  ==============  ==============  ==============
-Driver              Slow            Typical         Fast
-                    setup / hold    setup / hold    setup / hold
-==================  ==============  ==============  ==============
-``sg13g2_buf_1``    102 / --        53 / --         26 / --
-``sg13g2_buf_2``    -- / --         -- / --         -- / --
-``sg13g2_buf_4``    2 / 57          1 / 22          0 / 10
-``sg13g2_buf_8``    -- / 89         -- / 40         -- / 18
-``sg13g2_buf_16``   -- / 106        -- / 47         -- / 21
-==================  ==============  ==============  ==============
+==================  ============  ============  ============  ============  ============  ============
+Driver              Release 1.1   Release 1.1   Release 1.1   Run r12       Run r12       Run r12
+                    slow          typical       fast          slow          typical       fast
+==================  ============  ============  ============  ============  ============  ============
+``sg13g2_buf_1``    102 / --      53 / --       26 / --       20 / --       10 / --       4 / --
+``sg13g2_buf_2``    -- / --       -- / --       -- / --       -- / --       -- / --       -- / --
+``sg13g2_buf_4``    2 / 57        1 / 22        0 / 10        2 / 5         1 / 2         0 / 1
+``sg13g2_buf_8``    -- / 89       -- / 40       -- / 18       -- / 14       -- / 7        -- / 2
+``sg13g2_buf_16``   -- / 106      -- / 47       -- / 21       -- / 17       -- / 8        -- / 3
+==================  ============  ============  ============  ============  ============  ============
 
-A dash stands for no optimistic input. Every figure over 20 ps lies at
-``s_echo_last`` or ``scan_in[2]``, ``scan_in[3]``, ``scan_in[5]`` and
-``scan_in[6]``, whose first cell lies 240 to 1,240 um inside the block, so
-the wire behind the pin is long and its delay depends on your driver. Drive
-those five inputs with ``sg13g2_buf_2``, or keep the figures of your driver
-as margin on them: hold behind a stronger driver, setup behind a weaker
-one. Every other input stays within 18 ps with each of these drivers.
+In release 1.1 every figure over 20 ps lies at ``s_echo_last`` or
+``scan_in[2]``, ``scan_in[3]``, ``scan_in[5]`` and ``scan_in[6]``, whose
+first cell lies 240 to 1,240 um inside the block, so the wire behind the pin
+is long and its delay depends on your driver. Drive those five inputs with
+``sg13g2_buf_2`` there, or keep the figures of your driver as margin on
+them: hold behind a stronger driver, setup behind a weaker one. Every other
+input stays within 18 ps with each of these drivers. From run r12 on, each
+data input has a cell within 62 um of its pin, and only ``s_axi_awaddr[3]``
+behind ``sg13g2_buf_1`` reaches 20 ps.
 
 The functional view gives each reset a setup arc to its clock pin, with the
 clock's latency inside the block already taken off. A bound with
@@ -594,14 +621,14 @@ The tile's abstract
 
 DRC decks
     The top's DRC runs the kit's main deck alone, as a release of over 10,000
-    cells does. The kit's extra decks have not finished on the GDS of release
-    1.1: LU.a, LU.d, LU.d1 and the metal rules ended with no marker, and
-    LU.c, LU.c1 and the well rules had not ended (run r10). All six last
-    ended on the GDS of run r05, with no marker, the latch-up rules LU.c and
-    LU.c1 after 5.3 hours. The density
-    rules ran on the GDS of release 1.1 (Fill and density, above). A
-    stricter copy of the kit's antenna deck, run once by hand on the GDS of
-    run r08, found no marker, and was not run again.
+    cells does. ``make drc-extra`` ran the six extra decks on the GDS of
+    release 1.1 with no marker, in 4.9 hours (run r11), so all 862 rules of
+    the kit have run on it. On the GDS of run r12 they have not ended
+    (run r12). The tile's own sign-off runs all 862 rules on its
+    GDS. The density rules ran on the GDS of release 1.1 and of run r12
+    (Fill and density, above). ``make antenna-strict``, a stricter copy of
+    the kit's antenna deck, marks three gates at ratios of 200.5 to 208.6 in
+    release 1.1 and none in run r12.
 
 Rebuilding
 ----------

@@ -1,6 +1,27 @@
 Release notes
 =============
 
+Next release, run r12
+---------------------
+
+Run r12 (commit 9e608b4) mends the three faults that run r11 found on the
+GDS of release 1.1, and both levels are signed off again on the new layout
+(SIGNOFF PASS, and ``--release`` at both levels). It is not released yet,
+because the kit's extra DRC decks have not ended on its GDS.
+
+- Port buffers. Six inputs had no cell near their pin. The top's second ECO
+  session now buffers each input whose nearest load is over 100 um away, and
+  the views behind ``sg13g2_buf_1`` to ``sg13g2_buf_16`` read at most
+  20.3 ps optimistic, against 106 ps.
+- Antennas. Repair runs with the metals' cumulative limits 10% lower, and
+  the stricter antenna deck finds no marker.
+- Fill. Metal1 to Metal5 are filled with smaller shapes closer to the wires,
+  and the kit's density deck marks no metal layer, against 44 low windows
+  and four global minima in release 1.1. Activ and TopMetal2 stay the
+  chip's.
+- Timing. Setup at the top is +0.072 ns and hold +0.063 ns (release 1.1:
+  +0.044 and +0.045 ns). The flow's extraction does not read fill.
+
 Release 1.1
 -----------
 
@@ -68,10 +89,16 @@ Checks on the GDS
 - Chip-level routing. ``make handoff-route-check`` routed all 196 signal
   pins of the hand-off LEF to a wrapper's edges without a router marker, and
   fed every TopMetal1 strap from a TopMetal2 grid.
-- Extra DRC rules. Not finished on the GDS of this release. Four of the
-  six decks (LU.a, LU.d, LU.d1 and 93 metal rules) ended with no marker,
-  while LU.c, LU.c1 and the well rules were still running when the release
-  landed. The latch-up rules took 5.3 hours on the top of run r05.
+- Extra DRC rules. All six extra decks ended on the GDS of this release
+  with no marker, in 17,668 s (run r11), so every one of the kit's 862 rules
+  has run on it.
+- Stricter antenna rules. A copy of the kit's antenna deck that credits a
+  diode only on the metals that it has joined (``make antenna-strict``)
+  marks three gates at ratios of 200.5 to 208.6 against 200, which the
+  kit's deck and sign-off pass (run r11).
+- Drivers. Behind other drivers than ``sg13g2_buf_2`` five inputs read up to
+  106 ps optimistic (``make handoff-check HANDOFF_DRIVER=CELL``, run r11).
+  The integration guide (Views) gives the figures.
 
 Known limits
 ~~~~~~~~~~~~
@@ -79,10 +106,12 @@ Known limits
 - The open items of release 1.0 stand: the size (141,735 placed cells in
   this layout against 84,000), the two model misses and the four surviving
   control mutants.
-- The kit's extra DRC rules have not finished on this GDS.
 - The density minima above.
-- The hand-off views are corrected for ``sg13g2_buf_2`` on every input. A
-  stronger driver reads the inputs' hold slightly optimistic.
+- The three gates of the stricter antenna reading.
+- The hand-off views are corrected for ``sg13g2_buf_2`` on every input. At
+  ``s_echo_last`` and ``scan_in[2]``, ``[3]``, ``[5]`` and ``[6]`` a
+  stronger driver reads hold and a weaker one setup optimistic, by the
+  figures of the integration guide (Views).
 - CI took 26 minutes at 15 threads with other runs on the machine, against
   the specification's aim of 20.
 

@@ -67,6 +67,7 @@ synthesis, buffers and ties left out      18,310    45,937      119,177    r06, 
 placement                                 19,923    54,928      134,620    r06, r07
 final layout, fill left out               20,799    58,212      141,408    r06, r08
 final layout of release 1.1               20,799    58,539      141,735    r06, r10
+final layout of run r12                   20,799    58,632      141,828    r06, r12
 ========================================  ========  ==========  =========  ==========
 
 Run r01 records the top's first synthesis and the total as round figures. The

@@ -50,6 +50,9 @@ r10     stap         068bd88    global route     -0.016    -0.016      +0.078   
 r10     stap         068bd88    ECO, extracted   +0.044    0           +0.045     0         0    --
 r10     stap_tile    6b7920a    sign-off         +0.234    0           +0.069     --        0    333,830
 r10     stap         6b7920a    sign-off         +0.044    0           +0.045     --        0    943,080
+r12     stap         9e608b4    ECO, extracted   +0.072    0           +0.063     0         0    --
+r12     stap_tile    9e608b4    sign-off         +0.234    0           +0.069     --        0    333,830
+r12     stap         9e608b4    sign-off         +0.072    0           +0.063     --        0    943,659
 ======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
 
 Records:
@@ -76,3 +79,8 @@ Records:
 - ``r10_views_release.rst``: derated and slew-tabled views of both levels,
   the top rebuilt on the tile's new views, the fill taken off TopMetal2,
   density, the routing trial and release 1.1
+- ``r11_release_gds_checks.rst``: the kit's extra DRC decks on the release
+  1.1 GDS, a stricter antenna deck, the views behind other drivers, the
+  density windows and a trial of denser fill
+- ``r12_ports_antennas_fill.rst``: inputs buffered at their pins, antenna
+  repair with margin and the denser fill, with both levels signed off again

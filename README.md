@@ -10,46 +10,52 @@ in four identical hardened tiles, `stap_tile`, beside the top's boundary unit,
 and the R factors drain into two 256x48 SRAMs. AXI4-Lite at 57.6 MHz sets the
 loading, the steering vector and the block and guard sizes.
 
-<img src="runs/img/r10_top_final.png" alt="Top level GDS" width="560">
+<img src="runs/img/r12_top_final.png" alt="Top level GDS" width="560">
 
-The picture shows the top's GDS of release 1.1, with the eight echo SRAMs in
-two rows along the north edge, the two R banks east and the four tiles along
-the south edge. The routed tile is in `runs/img/r10_tile_final.png`.
+The picture shows the top's GDS of run r12, with the eight echo SRAMs in two
+rows along the north edge, the two R banks east and the four tiles along the
+south edge. The routed tile is in `runs/img/r10_tile_final.png`.
 
 ## Status
 
-Release 1.1. Both levels are signed off: the whole sign-off run of each is
-SIGNOFF PASS, and so is `signoff run --release` at each level. The figures
-come from run r10, which rebuilt the top on the tile's derated views with
-the flow of commit 6b7920a and signed both levels off again at commit
-02ee523, which adds only documents and the density targets to it. The tile's layout is that
-of release 1.0 with its fill on TopMetal1 and TopMetal2 taken out, and its
-timing figures are those of r06 and r09. Release 1.0 is commit 8545d35. The
-RTL is frozen at commit 5201d18.
+Release 1.1 (run r10, layout of commit 6b7920a) is the released hand-off,
+signed off at both levels with every rule of the kit run on its GDS.
+
+The flow has moved on in run r12 (commit 9e608b4). The top's second ECO
+session buffers six inputs at their pins and repairs antennas with 10% of
+margin on the metals' cumulative limit, and both levels fill Metal1 to
+Metal5 more densely, so that every 800 um window meets the kit's density
+rules on those layers. Both levels of that layout are signed off again:
+the whole sign-off run of each is SIGNOFF PASS, and so is `signoff run
+--release` at each level. The table gives its figures. It becomes release
+1.2 once the kit's extra DRC decks have run on its GDS (Not finished,
+below). The RTL is frozen at commit 5201d18, and release 1.0 is commit
+8545d35.
 
 | Target | Value | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile +0.234 ns, top +0.044 ns | r10, 6b7920a |
-| Hold at slow and fast, func and shift | met | tile +0.069 ns, top +0.045 ns | r10, 6b7920a |
-| AXI4-Lite clock | 17.36 ns | register clock arrivals within 0.10 ns of their mean at slow | r10, 6b7920a |
-| Clock slew at typical | at most 150 ps | top 109 ps at worst | r10, 6b7920a |
-| Scan shift | 40 ns | all eleven chains flushed on the final netlists | r10, 6b7920a |
-| Snapshot interval | 18 cycles | 18.00 | r10 bench `workload`, 6b7920a |
-| Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,054 | r10 bench `workload`, `small_blocks`, 6b7920a |
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile +0.234 ns, top +0.072 ns | r12, 9e608b4 |
+| Hold at slow and fast, func and shift | met | tile +0.069 ns, top +0.063 ns | r12, 9e608b4 |
+| AXI4-Lite clock | 17.36 ns | port register clock arrivals within 0.09 ns of their mean at slow | r12, 9e608b4 |
+| Clock slew at typical | at most 150 ps | top 108 ps at worst | r12, 9e608b4 |
+| Scan shift | 40 ns | all eleven chains flushed on the final netlists | r12, 9e608b4 |
+| Snapshot interval | 18 cycles | 18.00 | r12 bench `workload`, 9e608b4 |
+| Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,054 | r12 bench `workload`, `small_blocks`, 9e608b4 |
 | R element loop | at most 18 cycles | 10 on every R write | `make loop-latency`, e5bcf9b |
 | Row loop | at most 23 cycles | 23 on every return of x[i+1] | `make loop-latency`, e5bcf9b |
 | Utilization at the floorplan | 62% tile, 56% top | 62.4%, 55.1% | r09, 14bdf4b |
-| Outline | 705.6 um square tile, 4,058.88 x 1,852.20 um top | as planned | r10, 6b7920a |
+| Outline | 705.6 um square tile, 4,058.88 x 1,852.20 um top | as planned | r12, 9e608b4 |
 | Channels between tiles | at most 20 um | 19.68 um | r03, c43b9d5 |
-| Size | 84,000 placed cells | 141,735 in the final layout (miss) | r10, 6b7920a |
-| Static IR drop | 3% a rail over both levels | tile 0.09%, top 0.10% | r10, 6b7920a |
-| Power at typical in the bench workload | | tile 27.3 mW; top 182.9 mW with its four tiles | r10, 6b7920a |
-| Paths across the tile boundary, flat | met | setup +2.250 ns, hold +0.118 ns | r10, 6b7920a |
+| Size | 84,000 placed cells | 141,828 in the final layout (miss) | r12, 9e608b4 |
+| Static IR drop | 3% a rail over both levels | tile 0.09%, top 0.10% | r12, 9e608b4 |
+| Power at typical in the bench workload | | tile 27.3 mW; top 182.9 mW with its four tiles | r12, 9e608b4 |
+| Paths across the tile boundary, flat | met | setup +2.290 ns, hold +0.118 ns | r12, 9e608b4 |
 | Tile pins, top's timing with the tile's views against flat | | within 14 ps, against up to 468 ps optimistic with the views of 1.0 | r10, 6b7920a |
-| Hand-off views against sign-off | at most 20 ps optimistic | every port within 6 ps, no input optimistic | r10 `make handoff-check`, 02ee523 |
-| DRC (kit's main deck) and LVS | clean | clean at both levels | r10, 6b7920a |
-| Bit-exact outputs | against the model | every output of ten bench runs | r10, 6b7920a |
-| Mutants caught | | 30 of 30, 16 of 20 in control logic (bench alone 96.7%) | r10, 6b7920a |
+| Hand-off views against sign-off | at most 20 ps optimistic | no input optimistic, outputs at most 6 ps; behind `sg13g2_buf_1` to `buf_16` at most 20 ps (release 1.1: 106 ps) | r12 `make handoff-check`, 9e608b4 |
+| DRC (kit's main deck) and LVS | clean | clean at both levels | r12, 9e608b4 |
+| Density, Metal1 to Metal5 (kit's rules) | 35% global, 25% a window | global 36.5 to 41.7%, windows 28.1 to 56.6%, no marker (Activ and TopMetal2 are the chip's) | r12, delivered GDS as in `make density`, 9e608b4 |
+| Bit-exact outputs | against the model | every output of ten bench runs | r12, 9e608b4 |
+| Mutants caught | | 30 of 30, 16 of 20 in control logic | r12, 9e608b4 |
 
 ## Hand-off views
 
@@ -70,15 +76,17 @@ committed.
 
 Each Liberty view carries the block's own derates on its check arcs and is
 corrected for the lumped pin that the chip's driver sees. `make handoff-check`
-fails where a view is more than 20 ps optimistic at any port, and the views
-of run r10 lie within 6 ps of sign-off at every port. `make
-handoff-route-check` routes the LEF in a wrapper die, and `make density`
-runs the kit's density rules on the GDS and on a copy filled by the kit's
-filler.
+fails where a view is more than 20 ps optimistic at any port
+(`HANDOFF_DRIVER=CELL` drives the inputs from another cell). `make
+handoff-route-check` routes the LEF in a wrapper die. `make density` runs
+the kit's density rules on the GDS and on a copy filled by the kit's filler,
+and `make density-windows` gives every 800 um window. `make antenna-strict`
+runs a stricter copy of the kit's antenna deck. `make drc-extra` runs the
+kit's extra DRC rules through sign-off, in more than five hours.
 
 Use the recorded thread counts, so that no stage runs again:
 
-    make handoff THREADS=2 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r10
+    make handoff THREADS=2 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r12
 
 ## Using it
 
@@ -119,28 +127,31 @@ simulation and flat timing). It takes hours and runs outside CI.
 
 ## Closed, open and not run
 
-Closed: both levels signed off from an empty build (r09, release 1.0), and
-in release 1.1 (r10) the derated and slew-tabled views of both levels, the
-top rebuilt on the tile's new views and signed off again, the fill taken off
+Closed: both levels signed off from an empty build (r09, release 1.0). In
+release 1.1 (r10) the derated and slew-tabled views of both levels, the top
+rebuilt on the tile's new views and signed off again, the fill taken off
 TopMetal2, the tightened integrator's check, the chip-level routing trial of
-the LEF and the density runs.
+the LEF and the density runs. On the release 1.1 GDS (r11) the kit's extra
+DRC rules, all 862 rules with the main deck, with no marker. In run r12 the
+six inputs without a cell near their pin, the three gates over a stricter
+reading of the antenna rules and the metal density windows inside the block,
+each found in r11, with both levels signed off again.
 
 Open items stand in `signoff/pending` with their reasons: the size against
 the planned 84,000 cells (the specification, Planned size, gives the cause),
 and two model misses of the 18-bit truncating CORDIC (strong-clutter
 suppression and the loading of silent snapshots, listed in
 `tests/model/misses.txt`). Four mutants of control logic survive, with the
-argument for each in `tb/README.rst`. The kit's density rules find Activ
-and Metal1 to Metal4 under their minima in windows inside the block, which
-the chip's fill cannot make up (`doc/integration.rst`, Fill and density).
+argument for each in `tb/README.rst`. Activ stays under its density minimum
+and TopMetal2 is empty, both for the chip's fill (`doc/integration.rst`,
+Fill and density). The flow's extraction does not read fill, so the coupling
+of the fill that run r12 places 0.42 um from Metal2 and Metal3 wires is not
+in the block's timing. Behind `sg13g2_buf_1` one input of the r12 views
+(`s_axi_awaddr[3]`) reads 20.3 ps optimistic, 0.3 ps over the check's limit.
 CI takes longer than the specification's aim of 20 minutes (`doc/flow.rst`,
 CI).
 
-Not finished: the kit's extra DRC rules on the GDS of release 1.1 (`make
-drc-extra`). Its latch-up rules took 5.3 hours on the r05 GDS. The run on
-this GDS had ended four of its six decks (LU.a, LU.d, LU.d1 and 93 metal
-rules) with no marker when the release landed, and LU.c, LU.c1 and the well
-rules had not ended. A stricter copy of the kit's antenna deck last ran
-on the r08 GDS. The hand-off views are corrected for `sg13g2_buf_2` on every
-input, so behind a stronger driver the inputs read their hold slightly
-optimistic.
+Not finished: the kit's extra DRC rules on the GDS of run r12 (`make
+drc-extra`), which release 1.2 needs. They take about 4.9 hours, most of it
+the latch-up rules. A run on this GDS started at the end of run r12 and had not ended when it landed. The filled copy of the r12 GDS
+(`make density-fill`) and its LVS were not run.
