@@ -623,8 +623,9 @@ DRC decks
     The top's DRC runs the kit's main deck alone, as a release of over 10,000
     cells does. ``make drc-extra`` ran the six extra decks on the GDS of
     release 1.1 with no marker, in 4.9 hours (run r11), so all 862 rules of
-    the kit have run on it. On the GDS of run r12 they have not ended
-    (run r12). The tile's own sign-off runs all 862 rules on its
+    the kit have run on it. On the GDS of run r12 they have not ended:
+    LU.a and LU.d ended with no marker, and the other four decks were still
+    running (run r12). The tile's own sign-off runs all 862 rules on its
     GDS. The density rules ran on the GDS of release 1.1 and of run r12
     (Fill and density, above). ``make antenna-strict``, a stricter copy of
     the kit's antenna deck, marks three gates at ratios of 200.5 to 208.6 in

@@ -158,9 +158,12 @@ Driver              Release 1.1 (r11)   This run
 ==================  ==================  ==================
 
 ``make handoff-route-check`` passed on the new LEF as on the old one (196
-nets, 0 markers, 135 straps fed, 6 s). The manifest names the commit as
-``9e608b4...-modified``, because the run records of this run lay uncommitted
-in the checkout.
+nets, 0 markers, 135 straps fed, 6 s). The first hand-off named its commit
+``9e608b4...-modified``, because the run records lay uncommitted in the
+checkout. ``make handoff`` ran again on the clean checkout of commit d28c05f
+(612 s), whose flow equals 9e608b4, and its manifest names that commit.
+``make handoff-check`` on those views passed again with the same figures
+(277 s).
 
 Density
 -------
@@ -199,8 +202,14 @@ Not run or open
 ---------------
 
 - The kit's extra DRC decks have not ended on this GDS, so the layout is not
-  released. ``make drc-extra THREADS=6`` started on it
-  at the end of this run and had not ended when the run landed.
+  released. ``make drc-extra THREADS=6`` started on it at 13:14, after the
+  sign-off runs. When the run landed, LU.a (1,926 s) and LU.d (949 s) had
+  ended with no marker, and the well rules, LU.d1, LU.c, LU.c1 and the metal
+  rules had not ended.
+- CI passed on a clean clone of commit d28c05f with an empty HOME at
+  ``THREADS=8``, 19 of 19 steps in 1,948 s, while the extra decks and a
+  hand-off run shared the machine. The other lane's steps added up to
+  1,144 s.
 - The flow's extraction does not read fill, and sign-off's parasitics were
   not compared with and without fill, so the coupling of fill 0.42 um from
   Metal2 and Metal3 wires is not in the timing.

@@ -153,5 +153,7 @@ CI).
 
 Not finished: the kit's extra DRC rules on the GDS of run r12 (`make
 drc-extra`), which release 1.2 needs. They take about 4.9 hours, most of it
-the latch-up rules. A run on this GDS started at the end of run r12 and had not ended when it landed. The filled copy of the r12 GDS
-(`make density-fill`) and its LVS were not run.
+the latch-up rules. A run on this GDS, started at 13:14 after the sign-off
+runs, had ended LU.a and LU.d with no marker when the work landed, and the
+other four decks had not ended. The filled copy of the r12 GDS (`make
+density-fill`) and its LVS were not run.
