@@ -16,8 +16,8 @@ and no stage of the flow ran again.
 Extra DRC rules
 ---------------
 
-``make drc-extra THREADS=8 THREADS_stap_tile=8 THREADS_stap=8`` ran first in
-the session, from 08:15, on the GDS that release 1.1 carries. Its
+``make drc-extra THREADS=8 THREADS_stap_tile=8 THREADS_stap=8`` ran from
+08:15, ahead of every other run, on the GDS that release 1.1 carries. Its
 configuration differs from ``signoff/stap.toml`` only in ``extra_rules =
 true``. It ended after 17,668 s with no marker in any deck::
 
