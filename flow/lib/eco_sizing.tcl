@@ -33,13 +33,35 @@ set macro_limit 0.0576
 # buffer there. On the release 1.1 top every other input had a cell within
 # 62 um.
 set input_reach 100
+# The top instead wants every data input buffered, and every output driven,
+# by a cell of its own within port_cell_reach um of the pin, so that the
+# hand-off views do not depend on where the placer put the first cell. Behind
+# sg13g2_buf_1 the views read one input 20.3 ps optimistic, whose first cell
+# stood 51 um from the pin (run r12). A cell placed at the pin is legalized
+# among its neighbours there.
+if {$top eq "stap"} {
+  set port_cell_reach 20
+}
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 set misses [electrical_misses $clock_scene $clock_slew_limit $tie_span $macro_scene $macro_limit]
-set far_input_count [llength [far_inputs $input_reach]]
-puts [format "\[flow\] after the first round: setup %.3f ns, hold %.3f ns, electrical misses %s, far inputs %d" \
-  $setup_slack $hold_slack $misses $far_input_count]
-set electrical_met [expr {[tcl::mathop::+ {*}[dict values $misses]] == 0 && $far_input_count == 0}]
+# A level that sets port_cell_reach instead wants every data input buffered,
+# and every output driven, by a cell of its own within that reach of the pin.
+proc port_misses {} {
+  global port_cell_reach input_reach
+  if {[info exists port_cell_reach]} {
+    return [list inputs [unbuffered_inputs $port_cell_reach] outputs [undriven_outputs $port_cell_reach]]
+  }
+  return [list inputs [far_inputs $input_reach] outputs {}]
+}
+proc port_miss_count {} {
+  set misses [port_misses]
+  return [expr {[llength [dict get $misses inputs]] + [llength [dict get $misses outputs]]}]
+}
+set port_miss_count [port_miss_count]
+puts [format "\[flow\] after the first round: setup %.3f ns, hold %.3f ns, electrical misses %s, ports without a cell at the pin %d" \
+  $setup_slack $hold_slack $misses $port_miss_count]
+set electrical_met [expr {[tcl::mathop::+ {*}[dict values $misses]] == 0 && $port_miss_count == 0}]
 if {$setup_slack >= $sizing_setup_margin && $hold_slack >= $sizing_hold_margin && $electrical_met} {
   file copy -force $build_dir/5_3_eco.odb $build_dir/5_4_eco.odb
   foreach corner [dict keys $rc_scale] {
@@ -60,7 +82,9 @@ set before [electrical_snapshot]
 # for the nets that it changed it left 19 of them (run r08).
 remove_fillers
 global_route -start_incremental
-buffer_far_inputs $input_reach sg13g2_buf_4
+set port_misses [port_misses]
+buffer_inputs [dict get $port_misses inputs] sg13g2_buf_4
+drive_outputs [dict get $port_misses outputs] sg13g2_buf_4
 split_far_ties $tie_span $tie_radius
 buffer_clock_pins [slow_clock_pins $clock_scene $clock_slew_limit] sg13g2_buf_2
 repair_electrical_pins sg13g2_buf_4 $macro_scene $macro_limit
@@ -164,8 +188,19 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # report
+# A port left without its cell at the pin, after legalization, fails the
+# stage once the database is saved.
 report_stage eco_sizing
+set port_misses [port_misses]
+foreach side {inputs outputs} {
+  foreach entry [dict get $port_misses $side] {
+    puts [format "\[flow\] %s %s: nearest cell %.0f um from the pin" [string range $side 0 end-1] [lindex $entry 0] [lindex $entry 2]]
+  }
+}
 set misses [electrical_misses $clock_scene $clock_slew_limit $tie_span $macro_scene $macro_limit]
 puts [format "\[flow\] after the second round: setup %.3f ns, hold %.3f ns, electrical misses %s" \
   [worst_slack -max] [worst_slack -min] $misses]
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_sizing_electrical.txt
+if {[port_miss_count] > 0} {
+  error "[port_miss_count] ports without a cell of their own at the pin"
+}

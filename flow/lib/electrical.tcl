@@ -325,27 +325,38 @@ proc electrical_misses {clock_scene clock_limit_ns tie_span_um macro_scene macro
     far_ties [llength [far_tie_nets $tie_span_um]]]
 }
 
-# input ports whose nearest load lies further than reach_um from the pin
-# Clock ports are left to the clock tree. Each entry is {port net distance_um}.
-proc far_inputs {reach_um} {
-  set block [ord::get_db_block]
-  set unit [$block getDbUnitsPerMicron]
-  set clock_ports {}
+# names of the clock ports
+# Clock ports are left to the clock tree.
+proc electrical_clock_ports {} {
+  set ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
+      lappend ports [get_full_name $source]
     }
   }
+  return $ports
+}
+
+# distance in um between the centres of two pins
+proc electrical_distance {a b} {
+  lassign [electrical_pin_centre $a] ax ay
+  lassign [electrical_pin_centre $b] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# input ports whose nearest load lies further than reach_um from the pin
+# Each entry is {port net distance_um}.
+proc far_inputs {reach_um} {
+  set block [ord::get_db_block]
+  set clock_ports [electrical_clock_ports]
   set found {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
     if {[llength [$net getITerms]] == 0} continue
-    lassign [electrical_pin_centre $bterm] px py
     set nearest ""
     foreach iterm [$net getITerms] {
-      lassign [electrical_pin_centre $iterm] x y
-      set distance [expr {(abs($x - $px) + abs($y - $py)) / double($unit)}]
+      set distance [electrical_distance $bterm $iterm]
       if {$nearest eq "" || $distance < $nearest} {
         set nearest $distance
       }
@@ -357,32 +368,148 @@ proc far_inputs {reach_um} {
   return $found
 }
 
-# give each such input a buffer at its pin, which then drives the old loads
+# data inputs without a buffer of their own at the pin
+# An input passes when its net has one load, the input of a buffer within
+# reach_um of the pin. Inputs that nothing reads are left out. Each entry is
+# {port net distance_um}, the distance to the nearest load.
+proc unbuffered_inputs {reach_um} {
+  set block [ord::get_db_block]
+  set clock_ports [electrical_clock_ports]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    set nearest ""
+    foreach iterm $loads {
+      set distance [electrical_distance $bterm $iterm]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [$master getName]] && $nearest <= $reach_um} continue
+    lappend found [list [$bterm getName] [$net getName] $nearest]
+  }
+  return $found
+}
+
+# outputs without a cell of their own at the pin
+# An output passes when its net has one driver within reach_um of the pin and
+# no other load. Each entry is {port net distance_um}, the distance to the
+# driver.
+proc undriven_outputs {reach_um} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {[llength $drivers] != 1} {
+      error "output $bterm has [llength $drivers] drivers"
+    }
+    set distance [electrical_distance $bterm [lindex $drivers 0]]
+    if {$loads == 0 && [llength [$net getBTerms]] == 1 && $distance <= $reach_um} continue
+    lappend found [list [$bterm getName] [$net getName] $distance]
+  }
+  return $found
+}
+
+# place of a port's pin, moved into the core, in um
+proc electrical_pin_site {bterm} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  lassign [electrical_pin_centre $bterm] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  return [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+}
+
+# give each listed input a buffer at its pin, which then drives the old loads
 # buffer_ports leaves out a port whose loads are all buffers, and timing-driven
 # global placement had put long-wire buffers on some port nets far inside the
 # top. With no cell near the pin the wire behind it, and the views' timing,
 # depend on the chip's driver. The buffer is placed in the core next to the
 # pin and legalized with the other new cells.
-proc buffer_far_inputs {reach_um cell} {
+proc buffer_inputs {entries cell} {
   set block [ord::get_db_block]
-  set unit [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set count 0
-  foreach entry [far_inputs $reach_um] {
+  foreach entry $entries {
     lassign $entry port net_name distance
-    lassign [electrical_pin_centre [$block findBTerm $port]] x y
-    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
     set net [get_nets $net_name]
     if {[llength $net] != 1} {
       error "net $net_name of port $port not found"
     }
-    insert_buffer -buffer_cell $cell -net $net \
-      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+    insert_buffer -buffer_cell $cell -net $net -location [electrical_pin_site [$block findBTerm $port]] \
       -buffer_name input_buf -net_name input_net
     set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
-    puts [format "\[flow\] %s: nearest load %.0f um from the pin, buffered by %s" $port $distance [$buffer getName]]
-    incr count
+    puts [format "\[flow\] input %s: nearest load %.0f um from the pin, buffered by %s" $port $distance [$buffer getName]]
   }
-  return $count
+  return [llength $entries]
+}
+
+proc buffer_far_inputs {reach_um cell} {
+  return [buffer_inputs [far_inputs $reach_um] $cell]
+}
+
+# give each listed output a cell of its own at the pin
+# A tie cell's output gets a tie of its own there; a logic driver gets a
+# buffer there that drives the port alone, and keeps its other loads. A tie
+# left without a load is removed.
+proc drive_outputs {entries cell} {
+  global electrical_serial
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster $cell]
+  if {![info exists electrical_serial]} {
+    set electrical_serial 0
+  }
+  foreach entry $entries {
+    lassign $entry port net_name distance
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set driver_inst [$driver getInst]
+    set tie [string match sg13g2_tie* [[$driver_inst getMaster] getName]]
+    incr electrical_serial
+    set new_net [odb::dbNet_create $block "output_net_$electrical_serial"]
+    $bterm disconnect
+    $bterm connect $new_net
+    if {$tie} {
+      set cell_inst [odb::dbInst_create $block [$driver_inst getMaster] "output_tie_$electrical_serial"]
+      [$cell_inst findITerm [[$driver getMTerm] getName]] connect $new_net
+    } else {
+      set cell_inst [odb::dbInst_create $block $buffer_master "output_buf_$electrical_serial"]
+      [$cell_inst findITerm A] connect $net
+      [$cell_inst findITerm X] connect $new_net
+    }
+    lassign [electrical_pin_site $bterm] x y
+    $cell_inst setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+    $cell_inst setPlacementStatus PLACED
+    puts [format "\[flow\] output %s: driver %s %.0f um from the pin, now driven by %s" \
+      $port [$driver_inst getName] $distance [$cell_inst getName]]
+    if {$tie && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      puts "\[flow\] tie [$driver_inst getName] has no load left and is removed"
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $net
+    } elseif {$tie && [$net getWire] ne "NULL"} {
+      # the old wire still reaches the pin
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [llength $entries]
 }
