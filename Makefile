@@ -64,6 +64,7 @@ help:
 	@echo "  density-faults     the density checks on broken inputs"
 	@echo "  density-windows    every density window of the delivered GDS and what lies under the low ones"
 	@echo "  antenna-strict     the kit's antenna deck with stricter diode credit on the top's GDS (and -faults)"
+	@echo "  fill-timing        both levels and the flat design timed with the metal fill grounded (and -faults)"
 
 define block_rules
 RTL_$(1) ?= $$(call rtl_files,$(1))
@@ -129,7 +130,7 @@ $(1)-eco: $(1)-route-fix
 
 $(1)-final: $(1)-eco
 	@$$(call STAGE,$(1),final) --outputs build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v $$(call corner_spefs,$(1),6_final) \
-	  --inputs build/$(1)/5_4_eco.odb flow/lib/final.tcl scripts/fill_rules.py $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/fill.json $(FILL_DECKS) $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --inputs build/$(1)/5_4_eco.odb flow/lib/final.tcl flow/lib/fill_clearance.tcl scripts/fill_rules.py $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/fill.json $(FILL_DECKS) $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $$(OPENROAD_$(1)) flow/lib/final.tcl
 
 $(1)-gds: $(GDS_FIRST_$(1)) $(1)-final
@@ -265,7 +266,7 @@ ci:
 # project's own checks run on the final netlists. It takes hours, so it runs
 # outside CI.
 SIGNOFF_STEPS := stap_tile-gds stap_tile-views signoff-stap_tile stap-gds signoff-stap \
-  scan-flush-stap_tile scan-flush-stap xprop flat-timing
+  scan-flush-stap_tile scan-flush-stap xprop flat-timing fill-timing
 
 signoff:
 	@$(call run_steps,signoff,$(SIGNOFF_STEPS))

@@ -1,6 +1,7 @@
 # Metal fill, extraction and final views
 
 source flow/lib/common.tcl
+source flow/lib/fill_clearance.tcl
 open_stage 5_4_eco
 set_block_layers
 
@@ -13,6 +14,16 @@ set fill_layers [dict get {
 } $top]
 puts "\[flow\] [exec python3 scripts/fill_rules.py $platform_dir/fill.json $build_dir/fill.json {*}$fill_layers]"
 density_fill -rules $build_dir/fill.json
+
+# clear the fill beside the paths that it slows most
+# Neither the flow's extraction nor sign-off's reads fill. With the fill as
+# grounded metal, the top's setup slack at slow fell from 0.072 to -0.316 ns,
+# with 0.58 ns lost on one endpoint, most of it on long wires driven by small
+# buffers and on the clock ports' wires (run r13). Each round here times the
+# block with its fill grounded and removes the fill within 1.5 um of each
+# wire of a path under 0.1 ns of setup slack, and within 0.5 um on the layers
+# above and below. make fill-timing checks the result against sign-off.
+lassign [clear_fill_for_timing 0.1 1.5 0.5 3] fill_setup fill_hold
 global_connect
 check_supplies
 
