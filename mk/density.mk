@@ -47,7 +47,8 @@ density-fill:
 	@rm -f $(DENSITY_DIR)/stap_marked.gds $(DENSITY_DIR)/stap_metal_marked.gds $(DENSITY_DIR)/stap_filled_marked.gds \
 	  $(DENSITY_DIR)/piece_*.gds
 
-# the kit's density rules through sign-off, on the delivered GDS and on the filled copy
+# the kit's density rules through sign-off, on the delivered GDS and on the
+# filled copy, and sign-off's LVS on the filled copy
 density: density-fill
 	@if [ -f build/handoff/stap.gds ]; then \
 	  cmp -s build/handoff/stap.gds $(DENSITY_GDS) && echo "density: build/handoff/stap.gds equals $(DENSITY_GDS)" \
@@ -66,6 +67,9 @@ density: density-fill
 	  $(PYTHON_KLAYOUT) scripts/density_report.py --run $(DENSITY_DIR)/$$copy/signoff --gds $$gds --label $$copy \
 	    --json $(DENSITY_DIR)/$$copy/figures.json || { status=$$?; [ $$status -eq 1 ] || exit 2; failed=1; }; \
 	done; \
+	echo "density: signoff lvs on $(DENSITY_DIR)/stap_filled.gds, out $(DENSITY_DIR)/filled/lvs"; \
+	status=0; $(SIGNOFF) $(DENSITY_DIR)/filled/stap.toml --only lvs --out $(DENSITY_DIR)/filled/lvs || status=$$?; \
+	case $$status in 0) ;; 1) failed=1 ;; *) echo "density: signoff lvs stopped with status $$status"; exit 2 ;; esac; \
 	exit $$failed
 
 # the density checks on broken inputs
