@@ -82,7 +82,20 @@ set before [electrical_snapshot]
 # for the nets that it changed it left 19 of them (run r08).
 remove_fillers
 global_route -start_incremental
+if {$top eq "stap"} {
+  set moved_ports [move_north_pins {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*} $macro_halo 1.44]
+}
 set port_misses [port_misses]
+# every moved port must get a new cell, whose edit reroutes the port's net
+if {[info exists moved_ports]} {
+  set mended [lmap entry [concat [dict get $port_misses inputs] [dict get $port_misses outputs]] { lindex $entry 0 }]
+  foreach port $moved_ports {
+    set net [[$block findBTerm $port] getNet]
+    if {$port ni $mended && $net ne "NULL" && [llength [$net getITerms]]} {
+      error "moved port $port gets no cell of its own"
+    }
+  }
+}
 buffer_inputs [dict get $port_misses inputs] sg13g2_buf_4
 drive_outputs [dict get $port_misses outputs] sg13g2_buf_4
 split_far_ties $tie_span $tie_radius
@@ -173,8 +186,9 @@ reroute_changes $before
 
 # mend what the routed wires still miss
 # On the top, the reroute left three pins over their slew limit that the
-# edits before it had not shown (run r08).
-for {set pass 1} {$pass <= 2} {incr pass} {
+# edits before it had not shown (run r08), and after the AXI4-Lite pins moved
+# two passes left one output buffer over its capacitance limit (run r13).
+for {set pass 1} {$pass <= 4} {incr pass} {
   set misses [electrical_misses $clock_scene $clock_slew_limit $tie_span $macro_scene $macro_limit]
   puts [format "\[flow\] routed, pass %d: setup %.3f ns, hold %.3f ns, electrical misses %s" \
     $pass [worst_slack -max] [worst_slack -min] $misses]

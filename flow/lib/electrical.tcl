@@ -496,6 +496,14 @@ proc drive_outputs {entries cell} {
       set cell_inst [odb::dbInst_create $block $buffer_master "output_buf_$electrical_serial"]
       [$cell_inst findITerm A] connect $net
       [$cell_inst findITerm X] connect $new_net
+      # a small buffer that now drives a long wire to the pin gets the new
+      # buffer's size: after the AXI4-Lite pins moved, the old port buffers
+      # drove about 900 um and 0.30 to 0.36 pF against 0.30 (run r13)
+      set old_master [[$driver_inst getMaster] getName]
+      if {$distance > 100 && $old_master in {sg13g2_buf_1 sg13g2_buf_2}} {
+        $driver_inst swapMaster $buffer_master
+        puts "\[flow\] output $port: [$driver_inst getName] sized from $old_master to $cell"
+      }
     }
     lassign [electrical_pin_site $bterm] x y
     $cell_inst setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
@@ -512,4 +520,51 @@ proc drive_outputs {entries cell} {
     }
   }
   return [llength $entries]
+}
+
+# move a group of north pins, in bit order, to the stretch of the north edge
+# east of the last macro on that edge and its halo
+# The floorplan puts the AXI4-Lite pins over the 150 um gap between two echo
+# SRAMs, whose halos leave 70 um of rows under 140 um of pins, so that no
+# cell can stand within 20 um of most of them (run r13). East of the last
+# SRAM the rows reach the edge. Each moved port then gets its own cell at the
+# new pin, which reroutes its net. Returns the moved port names.
+proc move_north_pins {patterns halo_um pitch_um} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set west [$core xMin]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$core yMax] - [$box yMax] < round($halo_um * $unit)} {
+      set west [expr {max($west, [$box xMax] + round($halo_um * $unit))}]
+    }
+  }
+  set ports {}
+  foreach pattern $patterns {
+    set names {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+    lappend ports {*}[lsort -dictionary $names]
+  }
+  set span [expr {([llength $ports] - 1) * $pitch_um}]
+  set free [expr {double([$core xMax] - $west) / $unit}]
+  if {$span > $free} {
+    error "[llength $ports] pins need $span um, the north edge east of the macros has $free um"
+  }
+  # on the 0.48 um track grid, as the floorplan places them
+  set x [expr {round((double($west + [$core xMax]) / 2 / $unit - $span / 2) / 0.48) * 0.48}]
+  set y [expr {double([$die yMax]) / $unit - 0.48}]
+  foreach port $ports {
+    place_pin -pin_name $port -layer Metal2 -location [list $x $y] -pin_size {0.32 0.96} -force_to_die_boundary
+    set x [expr {$x + $pitch_um}]
+  }
+  puts [format "\[flow\] moved %d pins to the north edge from x %.2f to %.2f um" [llength $ports] \
+    [expr {$x - $pitch_um - $span}] [expr {$x - $pitch_um}]]
+  return $ports
 }
