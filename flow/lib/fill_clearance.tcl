@@ -108,48 +108,73 @@ proc clear_fill_near {nets same_um next_um} {
 }
 
 # extract with a grounded copy of the fill and read the corners' SPEF files
-# The copy lies on the ground net as special wires, which the extraction
-# reads, and is removed again, so that the database keeps only its fill.
+# The database is written out and extracted in a session of its own
+# (flow/lib/fill_extract.tcl), which leaves this one's wires as they are.
+# Each corner's copy is scaled as sign-off scales its own.
 proc extract_with_grounded_fill {name} {
   global build_dir rc_scale
-  set block [ord::get_db_block]
-  set wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
-  foreach fill [$block getFills] {
-    set box [$fill getRect]
-    odb::dbSBox_create $wire [$fill getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+  write_db $build_dir/$name.odb
+  set log [open $build_dir/$name.log w]
+  set status [catch {exec env FILL_DB=$build_dir/$name.odb FILL_SPEF=$build_dir/$name.spef \
+    openroad -no_init -no_splash -threads [ord::thread_count] -exit flow/lib/fill_extract.tcl >@ $log 2>@ $log} message]
+  close $log
+  if {$status || ![file exists $build_dir/$name.spef]} {
+    error "extraction with the fill grounded failed, see $build_dir/$name.log: $message"
   }
-  extract_corners $name
-  odb::dbSWire_destroy $wire
-  file delete $build_dir/$name.spef
+  set stream [open $build_dir/$name.spef]
+  set text [read $stream]
+  close $stream
+  dict for {corner scale} $rc_scale {
+    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
+      error "$build_dir/$name.spef has no '*C_UNIT 1 PF' line"
+    }
+    set stream [open $build_dir/$name.$corner.spef w]
+    puts -nonewline $stream $scaled
+    close $stream
+  }
+  unset text scaled
+  read_corner_spefs $name
+  file delete $build_dir/$name.odb $build_dir/$name.spef
   foreach corner [dict keys $rc_scale] {
     file delete $build_dir/$name.$corner.spef
   }
 }
 
 # time the block with its fill grounded, and clear the fill beside the paths
-# that miss margin_ns of setup slack there, until no new net needs it
-# Each round clears the nets that earlier rounds have not; the last one only
-# measures. Returns the worst setup and hold slack of the last round.
-proc clear_fill_for_timing {margin_ns same_um next_um rounds} {
-  set cleared [dict create]
+# that miss margin_ns of setup slack there
+# Each entry of levels is a pair of clearances in um, on the wire's own layer
+# and on the layers next to it. A net on such a path gets the first level;
+# a net that is still on one after its clearance gets the next. The rounds
+# end when no net gets a new level, or after the given number of rounds and
+# one more to measure. On the top's first try, one level of 1.5 and 0.5 um
+# left four paths at 0.007 ns with every net of theirs cleared (run r13).
+# Returns the worst setup and hold slack of the last round.
+proc clear_fill_for_timing {margin_ns levels rounds} {
+  set level_of [dict create]
   for {set round 1} {1} {incr round} {
     extract_with_grounded_fill fill_round
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     lassign [setup_critical_nets $margin_ns] ends nets
-    set new {}
+    set by_level [dict create]
+    set widened 0
     foreach net $nets {
-      if {![dict exists $cleared [$net getName]]} {
-        lappend new $net
-        dict set cleared [$net getName] 1
-      }
+      set name [$net getName]
+      set level [expr {[dict exists $level_of $name] ? [dict get $level_of $name] + 1 : 0}]
+      if {$level >= [llength $levels]} continue
+      dict set level_of $name $level
+      dict lappend by_level $level $net
+      incr widened
     }
-    puts [format "\[flow\] fill round %d: with the fill grounded setup %.3f ns, hold %.3f ns, %d endpoints under %.2f ns, %d new nets" \
-      $round $setup $hold $ends $margin_ns [llength $new]]
-    if {![llength $new] || $round > $rounds} {
+    puts [format "\[flow\] fill round %d: with the fill grounded setup %.3f ns, hold %.3f ns, %d endpoints under %.2f ns, %d nets to clear further" \
+      $round $setup $hold $ends $margin_ns $widened]
+    if {!$widened || $round > $rounds} {
       return [list $setup $hold]
     }
-    set removed [clear_fill_near $new $same_um $next_um]
-    puts "\[flow\] fill round $round: removed [tcl::mathop::+ 0 {*}[dict values $removed]] fill shapes ($removed)"
+    dict for {level group} $by_level {
+      lassign [lindex $levels $level] same_um next_um
+      set removed [clear_fill_near $group $same_um $next_um]
+      puts "\[flow\] fill round $round: [llength $group] nets at $same_um and $next_um um, removed [tcl::mathop::+ 0 {*}[dict values $removed]] fill shapes ($removed)"
+    }
   }
 }

@@ -17,13 +17,15 @@ density_fill -rules $build_dir/fill.json
 
 # clear the fill beside the paths that it slows most
 # Neither the flow's extraction nor sign-off's reads fill. With the fill as
-# grounded metal, the top's setup slack at slow fell from 0.072 to -0.316 ns,
-# with 0.58 ns lost on one endpoint, most of it on long wires driven by small
-# buffers and on the clock ports' wires (run r13). Each round here times the
-# block with its fill grounded and removes the fill within 1.5 um of each
-# wire of a path under 0.1 ns of setup slack, and within 0.5 um on the layers
-# above and below. make fill-timing checks the result against sign-off.
-lassign [clear_fill_for_timing 0.1 1.5 0.5 3] fill_setup fill_hold
+# grounded metal, the setup slack of the r12 top at slow fell from 0.072 to
+# -0.316 ns, with 0.58 ns lost on one endpoint, most of it on long wires
+# driven by small buffers and on the clock ports' wires (run r13). Each round
+# here times the block with its fill grounded and removes the fill within
+# 1.5 um of each wire of a path under 0.1 ns of setup slack, and within
+# 0.5 um on the layers above and below; a net still on such a path gets 3.0
+# and 1.5 um, then 5.0 and 3.0 um. make fill-timing checks the result against
+# sign-off.
+lassign [clear_fill_for_timing 0.1 {{1.5 0.5} {3.0 1.5} {5.0 3.0}} 4] fill_setup fill_hold
 global_connect
 check_supplies
 
