@@ -76,8 +76,9 @@ Target                           What it does
 ``density-fill``                 a copy of the top's GDS filled by the kit's filler,
                                  ``build/density/stap_filled.gds``
 ``density``                      the kit's density rules through sign-off on the
-                                 top's GDS and on the filled copy, in
-                                 ``build/density``, for the integration guide
+                                 top's GDS and on the filled copy, and sign-off's
+                                 LVS on the copy, in ``build/density``, for the
+                                 integration guide
 ``density-faults``               the density checks on broken inputs
 ``antenna-strict``               the kit's antenna deck with diode credit only above
                                  the diode's own metal, on the top's GDS, in
@@ -85,6 +86,12 @@ Target                           What it does
                                  decks)
 ``antenna-strict-faults``        the stricter deck and its report reader on six
                                  small cases
+``fill-timing``                  both levels extracted with their metal fill as
+                                 grounded metal and timed in both modes at slow
+                                 and fast against sign-off's slack of every
+                                 endpoint, and the flat design on those
+                                 parasitics, in ``build/fill_timing``
+``fill-timing-faults``           the fill timing check on four broken inputs
 ``ci``                           everything that CI runs, in the two lanes below
 ``clean-B``                      removes ``build/B``
 ===============================  ======================================================
@@ -258,12 +265,24 @@ its slew or capacitance limit is sized up a step at a time, and a macro
 output, or the strongest cell of its kind, gets a buffer beside it. SRAM
 outputs are held to 57.6 fF, 90% of the 64 fF of their delay tables to which
 sign-off holds them, since their views set no limit and the timer does not
-check them. An input whose nearest load lies more than 100 um from its pin
-gets an ``sg13g2_buf_4`` at the pin. ``buffer_ports`` leaves out a port whose
-loads are all buffers, and timing-driven global placement puts long-wire
-buffers on some port nets, so on the release 1.1 top the first cell of five
-data inputs and ``test_mode`` lay 237 to 1,236 um inside the block, and
-their timing depended on the chip's driver. The session then resizes cells
+check them. At the top every data input gets an ``sg13g2_buf_4`` of its own
+at its pin, and every output a cell of its own there (a buffer, or for a
+constant output a tie cell), unless its only cell already is one within
+20 um of the pin; the tile keeps the older rule, a buffer only for an input
+whose nearest load lies more than 100 um away. ``buffer_ports`` leaves out a
+port whose loads are all buffers, and timing-driven global placement puts
+long-wire buffers on some port nets, so on the release 1.1 top the first
+cell of five data inputs and ``test_mode`` lay 237 to 1,236 um inside the
+block, and their timing depended on the chip's driver. On the r12 top 50
+data inputs and 32 outputs still had their first cell 6 to 62 um from the
+pin, and two constant outputs shared one tie cell 3.3 mm away. The AXI4-Lite
+pins stand over the eastern gap of the northern SRAM row, where the SRAMs'
+halos leave 70 um of rows under 140 um of pins, so that the legalizer put
+their new cells up to 92 um from the pins (run r13). The session therefore
+first moves those 98 pins, in the same order and pitch, to the north edge
+east of the last SRAM, where rows reach the edge, and every moved port
+gets its cell there, which reroutes its net. The stage fails when a port is
+left without its cell within 20 um after legalization. The session then resizes cells
 on the failing paths without adding buffers, repairs hold, mends the misses
 once more, legalizes the new and resized cells and reroutes the nets that
 changed. Its antenna repair holds every metal to 180, 10% under the kit's
@@ -281,7 +300,15 @@ TopMetal1 at the top, Metal1 to Metal5 in the tile). On Metal1 to Metal5 it
 places shapes from 5 x 2 down to 1 x 1 um, 0.6 um apart and 0.42 um from
 other metal on Metal2 and Metal3 and 1.2 and 1.0 um on the others, which
 ``scripts/fill_rules.py`` holds to the kit's fill rules (MnFil.a1, a2, b
-and c), and TopMetal1 keeps the platform's rules (run r12). It writes ``6_final.odb``,
+and c), and TopMetal1 keeps the platform's rules (run r12). Neither the
+flow's extraction nor sign-off's reads fill, so the stage then times the
+block with a grounded copy of its fill (``flow/lib/fill_clearance.tcl``):
+it copies the fill onto the ground net as special wires, which the
+extraction reads, extracts, and removes the copy. On the paths under 0.1 ns
+of setup slack there it removes the fill within 1.5 um of each wire on the
+wire's own layer and within 0.5 um on the routing layers above and below,
+and times again, for up to three rounds and once more to measure. ``make
+fill-timing`` checks the result against sign-off (below). It writes ``6_final.odb``,
 its DEF, a netlist without fill cells, and its parasitics at each corner.
 TopMetal2 above the top belongs to the chip and TopMetal1 above a tile to the
 top's straps. Until run r10 both levels filled every layer up to TopMetal2,
@@ -679,8 +706,16 @@ Ports                                               Edge     Centre
 ``scan_in``, ``scan_en``, ``test_mode``,            north    western SRAM gap, pitch 2.88 um
 ``scan_out``
 ``rst_n``, ``clk``, ``axi_clk``, ``axi_rst_n``      north    centre SRAM gap, pitch 5.76 um
-``s_axi_*``                                         north    eastern SRAM gap, pitch 1.44 um
+``s_axi_*``                                         north    eastern SRAM gap, pitch 1.44 um;
+                                                             moved east of the last SRAM in the
+                                                             second ECO session
 ==================================================  =======  =================================
+
+The floorplan stage still places the AXI4-Lite pins over the eastern gap.
+The top's second ECO session moves them to the north edge east of the last
+echo SRAM and its halo, centred there, in the same order and at the same
+pitch, so that each can have its own cell within 20 um (run r13). Moving
+them in the floorplan would have rebuilt the whole top.
 
 Power grid
 ~~~~~~~~~~
