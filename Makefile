@@ -130,7 +130,7 @@ $(1)-eco: $(1)-route-fix
 
 $(1)-final: $(1)-eco
 	@$$(call STAGE,$(1),final) --outputs build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v $$(call corner_spefs,$(1),6_final) \
-	  --inputs build/$(1)/5_4_eco.odb flow/lib/final.tcl flow/lib/fill_clearance.tcl flow/lib/fill_extract.tcl scripts/fill_rules.py $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/fill.json $(FILL_DECKS) $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --inputs build/$(1)/5_4_eco.odb flow/lib/final.tcl flow/lib/fill_clearance.tcl flow/lib/fill_extract.tcl flow/lib/port_nets.tcl scripts/fill_rules.py $(LIB_TCL) $(KIT_FILES) $(PLATFORM_DIR)/fill.json $(FILL_DECKS) $(PLATFORM_DIR)/rcx_patterns.rules \
 	  -- $$(OPENROAD_$(1)) flow/lib/final.tcl
 
 $(1)-gds: $(GDS_FIRST_$(1)) $(1)-final

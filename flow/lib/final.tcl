@@ -2,8 +2,10 @@
 
 source flow/lib/common.tcl
 source flow/lib/fill_clearance.tcl
+source flow/lib/port_nets.tcl
 open_stage 5_4_eco
 set_block_layers
+puts "\[flow\] [name_port_nets] port nets given their port's name"
 
 # fill metal to the density rules on the block's own layers
 # TopMetal2 above the top is the chip's, and TopMetal1 above a tile carries
