@@ -140,8 +140,12 @@ Pins
 ----
 
 Every port is placed in bit order. The positions below are in die
-coordinates of the final layout (run r08). The pitches are given in the flow
-guide (Top level, Pins).
+coordinates of the final layout (run r13). The pitches are given in the flow
+guide (Top level, Pins). From run r13 on, the AXI4-Lite pins stand east of
+the fourth echo SRAM instead of over the gap between the third and the
+fourth, and every port has a cell of its own within 20 um of its pin (15.5 um
+at most), a buffer behind each data input and a buffer or a tie cell ahead
+of each output.
 
 ===================================  =====  =====  =========  =========================
 Ports                                Pins   Edge   Layer      Span (um)
@@ -152,7 +156,7 @@ Ports                                Pins   Edge   Layer      Span (um)
 ``test_mode``, ``scan_out``
 ``rst_n``, ``clk``, ``axi_clk``,     4      north  Metal2     x = 2,021.28 to 2,038.56
 ``axi_rst_n``
-``s_axi_*``                          98     north  Metal2     x = 2,894.40 to 3,034.08
+``s_axi_*``                          98     north  Metal2     x = 3,889.92 to 4,029.60
 ===================================  =====  =====  =========  =========================
 
 Budgets
@@ -370,8 +374,48 @@ Activ, GatPoly and TopMetal2 are left to the chip for these reasons:
 * The kit's global rules are taken over the whole die, and its 800 um windows
   cross the block's edge, so only the chip can judge them.
 
-Note that the flow's extraction does not read fill, so the coupling of the
-fill 0.42 um from Metal2 and Metal3 wires is not in the block's timing.
+Fill and timing
+~~~~~~~~~~~~~~~
+
+Neither the flow's extraction nor sign-off's reads the fill: both run
+OpenRCX on the final database, which keeps fill as fill shapes, and the
+tile's SPEF came out byte for byte the same with all 92,639 of them removed
+(run r13). Sign-off's timing, and the views made from the flow's parasitics,
+therefore leave the fill out. ``make fill-timing`` times each level again
+with its fill copied onto the ground net, which the extraction reads, as
+sign-off extracts and times otherwise, and compares every endpoint with
+sign-off's slack. Grounded fill adds the most capacitance that the fill can
+add; the fill in your chip floats, so the truth lies between sign-off's
+figures and these. It added 8.4% to the tile's net capacitance and 8.2% to
+the top's.
+
+On the layout of run r12 the top's setup slack at slow fell from +0.072 to
+-0.316 ns with the fill grounded, on paths where small buffers drive long
+wires. From run r13 on, the final stage times each level with its fill
+grounded and removes the fill beside the paths under 0.1 ns of setup slack
+there: within 1.5 um of each wire on its own layer and 0.5 um on the layers
+above and below, and 3.0 and 1.5 um, then 5.0 and 3.0 um, for a net that
+stays on such a path. It removed 1,863 fill shapes in the tile (2.0%) and
+35,080 at the top (3.3%). Run r13 then reads, in ns:
+
+=====  ==========  ===============  ===============  ===============  ===============
+Level  Mode        Setup, slow      Hold, slow       Setup, fast      Hold, fast
+                   sign-off / fill  sign-off / fill  sign-off / fill  sign-off / fill
+=====  ==========  ===============  ===============  ===============  ===============
+tile   func        +0.234 / +0.192  +0.266 / +0.266  +1.811 / +1.801  +0.069 / +0.070
+tile   shift       +18.17 / +18.13  +0.266 / +0.266  +19.13 / +19.12  +0.069 / +0.070
+top    func        +0.071 / +0.059  +0.148 / +0.190  +3.652 / +3.566  +0.064 / +0.071
+top    shift       +23.50 / +23.45  +0.148 / +0.190  +27.54 / +27.49  +0.064 / +0.071
+=====  ==========  ===============  ===============  ===============  ===============
+
+The largest loss of one endpoint was 0.52 ns of setup and 0.28 ns of hold,
+on paths with 5.3 ns and 1.0 ns to spare; the wire from the ``axi_clk`` pin
+to its first cell gains 79 fF. Sign-off's timing is the other bound, and
+the views follow it. The chip's own fill stays outside the block, since the
+LEF obstructs Metal1 to TopMetal1, and the block carries only supplies on
+TopMetal1, so your TopMetal2 fill couples to no signal of the block. Sign-off
+itself cannot time the fill, and ``signoff/pending`` says so under
+``fill-timing``.
 
 The GDS of release 1.0 held 4.21 mm2 of TopMetal2 fill that the LEF does not
 show, and the tiles' GDS held fill on TopMetal1 and TopMetal2 under the top's
@@ -419,21 +463,24 @@ the tiles hold 13% and 19%, and the SRAMs are not the cause
 (``make density-windows``, run r11).
 
 The denser fill of run r12 meets every global and window rule on Metal1 to
-Metal5 in the delivered GDS, and the kit's deck marks only Activ (AFil.g,
-and AFil.g2 in 7 windows) and TopMetal2 (TM2.c), which are yours:
+Metal5 in the delivered GDS, and so does the fill of run r13, with the fill
+cleared beside the paths that it slowed (Fill and timing, above). The kit's
+deck marks only Activ (AFil.g, and AFil.g2 in 7 windows) and TopMetal2
+(TM2.c), which are yours:
 
-=========  =============  ===========  =========================
-Layer      Global rule    Global       Windows (rule 25 to 75%)
-=========  =============  ===========  =========================
-Activ      35 to 55%      27.72%       23.12 to 32.77%
-Metal1     35 to 60%      36.48%       33.79 to 39.90%
-Metal2     35 to 60%      40.21%       28.81 to 56.15%
-Metal3     35 to 60%      41.73%       31.69 to 56.58%
-Metal4     35 to 60%      37.23%       28.07 to 43.98%
-Metal5     35 to 60%      40.90%       30.10 to 47.52%
-TopMetal1  25 to 70%      35.20%
-TopMetal2  25 to 70%      0.00%
-=========  =============  ===========  =========================
+=========  =============  =========================  =========================
+Layer      Global rule    Run r12: global, windows   Run r13: global, windows
+                          (rule 25 to 75%)           (rule 25 to 75%)
+=========  =============  =========================  =========================
+Activ      35 to 55%      27.72%, 23.12 to 32.77%    27.73%, 23.12 to 32.77%
+Metal1     35 to 60%      36.48%, 33.79 to 39.90%    36.34%, 33.79 to 39.54%
+Metal2     35 to 60%      40.21%, 28.81 to 56.15%    39.29%, 27.51 to 56.04%
+Metal3     35 to 60%      41.73%, 31.69 to 56.58%    40.94%, 30.41 to 56.57%
+Metal4     35 to 60%      37.23%, 28.07 to 43.98%    36.22%, 26.26 to 43.94%
+Metal5     35 to 60%      40.90%, 30.10 to 47.52%    40.31%, 29.40 to 46.96%
+TopMetal1  25 to 70%      35.20%                     34.53%
+TopMetal2  25 to 70%      0.00%                      0.00%
+=========  =============  =========================  =========================
 
 The filled copy below was made from the GDS of run r10 only.
 
@@ -560,8 +607,8 @@ A Liberty pin is a capacitance alone, while inside the block the wire behind
 each pin shields part of its load from your driver. The views are corrected
 for ``sg13g2_buf_2`` on every input, the clock pins included, which is also
 what every budget assumes. The flow guide (Hand-off, Liberty views)
-describes both corrections. Timed so in a wrapper, the views of runs r10
-and r12 are at most 6 ps optimistic at any output and at most 11 ps
+describes both corrections. Timed so in a wrapper, the views of runs r10,
+r12 and r13 are at most 6 ps optimistic at any output and at most 11 ps
 pessimistic at any input but the resets, at slow, typical and fast in both
 modes, and no input reads optimistic.
 
@@ -571,14 +618,14 @@ wrapper and in the reference alike. The inputs then read optimistic by up
 to these figures, in ps, in either mode (setup / hold, a dash for none):
 
 ==================  ============  ============  ============  ============  ============  ============
-Driver              Release 1.1   Release 1.1   Release 1.1   Run r12       Run r12       Run r12
+Driver              Release 1.1   Release 1.1   Release 1.1   Run r13       Run r13       Run r13
                     slow          typical       fast          slow          typical       fast
 ==================  ============  ============  ============  ============  ============  ============
-``sg13g2_buf_1``    102 / --      53 / --       26 / --       20 / --       10 / --       4 / --
+``sg13g2_buf_1``    102 / --      53 / --       26 / --       13 / --       8 / --        3 / --
 ``sg13g2_buf_2``    -- / --       -- / --       -- / --       -- / --       -- / --       -- / --
-``sg13g2_buf_4``    2 / 57        1 / 22        0 / 10        2 / 5         1 / 2         0 / 1
-``sg13g2_buf_8``    -- / 89       -- / 40       -- / 18       -- / 14       -- / 7        -- / 2
-``sg13g2_buf_16``   -- / 106      -- / 47       -- / 21       -- / 17       -- / 8        -- / 3
+``sg13g2_buf_4``    2 / 57        1 / 22        0 / 10        1 / 1         -- / 0        -- / --
+``sg13g2_buf_8``    -- / 89       -- / 40       -- / 18       -- / 7        -- / 4        -- / 2
+``sg13g2_buf_16``   -- / 106      -- / 47       -- / 21       -- / 9        -- / 4        -- / 2
 ==================  ============  ============  ============  ============  ============  ============
 
 In release 1.1 every figure over 20 ps lies at ``s_echo_last`` or
@@ -587,9 +634,13 @@ first cell lies 240 to 1,240 um inside the block, so the wire behind the pin
 is long and its delay depends on your driver. Drive those five inputs with
 ``sg13g2_buf_2`` there, or keep the figures of your driver as margin on
 them: hold behind a stronger driver, setup behind a weaker one. Every other
-input stays within 18 ps with each of these drivers. From run r12 on, each
-data input has a cell within 62 um of its pin, and only ``s_axi_awaddr[3]``
-behind ``sg13g2_buf_1`` reaches 20 ps.
+input stays within 18 ps with each of these drivers. In run r12 each data
+input had a cell within 62 um of its pin, and ``s_axi_awaddr[3]``, whose
+first cell stood 51 um away, read 20.3 ps behind ``sg13g2_buf_1``. From run
+r13 on, each data input has a buffer of its own within 15.5 um of its pin,
+or a buffer that was already there within 20 um, and the largest figure is
+13 ps, at ``s_echo_valid`` behind ``sg13g2_buf_1``, whose pin drives an
+``sg13g2_buf_8`` 10 um away.
 
 The functional view gives each reset a setup arc to its clock pin, with the
 clock's latency inside the block already taken off. A bound with
@@ -650,25 +701,25 @@ Four targets renew the figures of this guide that sign-off does not report.
 Each prints its figures as it goes, and the two timing targets run one
 session a corner.
 
-=========================  =====================================================
-Target                     What it writes
-=========================  =====================================================
-``make loop-latency``      the loop and line latencies of the rotation test and
-                           of the bench runs ``workload`` and ``small_blocks``,
-                           with ``tests/loops/run_loops.py``, into
-                           ``build/rotation`` and ``build/loops``
-``make loop-timing``       the worst slack through each group of tile pins,
-                           with ``scripts/loop_timing.tcl``, from the sign-off
-                           folders that ``make flat-timing`` reads, into
-                           ``build/flat_timing/loops``
-``make loop-timing-views`` the same slack with the tile's Liberty views in
-                           place of its netlist, into
-                           ``build/flat_timing/loops_views``
-``make clock-insertion``   the register clock arrivals in
-                           ``build/stap/6_final.odb`` at each corner, with
-                           ``scripts/clock_insertion.tcl``, into
-                           ``build/stap/reports/clock_insertion_CORNER.txt``
-=========================  =====================================================
+============================  =====================================================
+Target                        What it writes
+============================  =====================================================
+``make loop-latency``         the loop and line latencies of the rotation test and
+                              of the bench runs ``workload`` and ``small_blocks``,
+                              with ``tests/loops/run_loops.py``, into
+                              ``build/rotation`` and ``build/loops``
+``make loop-timing``          the worst slack through each group of tile pins,
+                              with ``scripts/loop_timing.tcl``, from the sign-off
+                              folders that ``make flat-timing`` reads, into
+                              ``build/flat_timing/loops``
+``make loop-timing-views``    the same slack with the tile's Liberty views in
+                              place of its netlist, into
+                              ``build/flat_timing/loops_views``
+``make clock-insertion``      the register clock arrivals in
+                              ``build/stap/6_final.odb`` at each corner, with
+                              ``scripts/clock_insertion.tcl``, into
+                              ``build/stap/reports/clock_insertion_CORNER.txt``
+============================  =====================================================
 
 The slack and arrival figures above were made with ``THREADS=2`` from the
 build of run r10, and the latencies from the RTL at commit e5bcf9b.

@@ -53,6 +53,9 @@ r10     stap         6b7920a    sign-off         +0.044    0           +0.045   
 r12     stap         9e608b4    ECO, extracted   +0.072    0           +0.063     0         0    --
 r12     stap_tile    9e608b4    sign-off         +0.234    0           +0.069     --        0    333,830
 r12     stap         9e608b4    sign-off         +0.072    0           +0.063     --        0    943,659
+r13     stap         8089548    ECO, extracted   +0.044    0           +0.064     0         0    --
+r13     stap_tile    8089548    sign-off         +0.234    0           +0.069     --        0    333,830
+r13     stap         8089548    sign-off         +0.071    0           +0.064     --        0    945,705
 ======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
 
 Records:
@@ -84,3 +87,6 @@ Records:
   density windows and a trial of denser fill
 - ``r12_ports_antennas_fill.rst``: inputs buffered at their pins, antenna
   repair with margin and the denser fill, with both levels signed off again
+- ``r13_fill_timing_port_cells.rst``: the metal fill in the timing and kept
+  away from the paths that it slows most, a cell at every port of the top
+  with the AXI4-Lite pins moved, and both levels signed off again

@@ -10,9 +10,9 @@ in four identical hardened tiles, `stap_tile`, beside the top's boundary unit,
 and the R factors drain into two 256x48 SRAMs. AXI4-Lite at 57.6 MHz sets the
 loading, the steering vector and the block and guard sizes.
 
-<img src="runs/img/r12_top_final.png" alt="Top level GDS" width="560">
+<img src="runs/img/r13_top_final.png" alt="Top level GDS" width="560">
 
-The picture shows the top's GDS of run r12, with the eight echo SRAMs in two
+The picture shows the top's GDS of run r13, with the eight echo SRAMs in two
 rows along the north edge, the two R banks east and the four tiles along the
 south edge. The routed tile is in `runs/img/r10_tile_final.png`.
 
@@ -21,41 +21,44 @@ south edge. The routed tile is in `runs/img/r10_tile_final.png`.
 Release 1.1 (run r10, layout of commit 6b7920a) is the released hand-off,
 signed off at both levels with every rule of the kit run on its GDS.
 
-The flow has moved on in run r12 (commit 9e608b4). The top's second ECO
-session buffers six inputs at their pins and repairs antennas with 10% of
-margin on the metals' cumulative limit, and both levels fill Metal1 to
-Metal5 more densely, so that every 800 um window meets the kit's density
-rules on those layers. Both levels of that layout are signed off again:
-the whole sign-off run of each is SIGNOFF PASS, and so is `signoff run
---release` at each level. The table gives its figures. It becomes release
-1.2 once the kit's extra DRC decks have run on its GDS (Not finished,
-below). The RTL is frozen at commit 5201d18, and release 1.0 is commit
-8545d35.
+The flow has moved on to run r13 (flow of commit 8089548), the candidate for
+release 1.2. Both levels are timed with their metal fill in the parasitics
+(`make fill-timing`), since neither the flow's extraction nor sign-off's
+reads fill, and the final stage keeps the fill away from the paths that it
+slows most. Every port of the top has a cell of its own within 20 um of its
+pin, for which the AXI4-Lite pins moved east of the last echo SRAM. Both
+levels of that layout are signed off again: the whole sign-off run of each
+is SIGNOFF PASS, and so is `signoff run --release` at each level. The table
+gives its figures. It becomes release 1.2 once the kit's extra DRC decks
+have run on its GDS (Not finished, below). The RTL is frozen at commit
+5201d18, and release 1.0 is commit 8545d35.
 
 | Target | Value | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile +0.234 ns, top +0.072 ns | r12, 9e608b4 |
-| Hold at slow and fast, func and shift | met | tile +0.069 ns, top +0.063 ns | r12, 9e608b4 |
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile +0.234 ns, top +0.071 ns | r13, 8089548 |
+| Hold at slow and fast, func and shift | met | tile +0.069 ns, top +0.064 ns | r13, 8089548 |
+| Setup and hold with the metal fill grounded, every endpoint | met | tile +0.192 and +0.070 ns, top +0.059 and +0.071 ns, flat +0.059 and +0.071 ns | r13 `make fill-timing`, 8089548 |
 | AXI4-Lite clock | 17.36 ns | port register clock arrivals within 0.09 ns of their mean at slow | r12, 9e608b4 |
-| Clock slew at typical | at most 150 ps | top 108 ps at worst | r12, 9e608b4 |
-| Scan shift | 40 ns | all eleven chains flushed on the final netlists | r12, 9e608b4 |
-| Snapshot interval | 18 cycles | 18.00 | r12 bench `workload`, 9e608b4 |
-| Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,054 | r12 bench `workload`, `small_blocks`, 9e608b4 |
+| Clock slew at typical | at most 150 ps | top 112 ps at worst | r13, 8089548 |
+| Scan shift | 40 ns | all eleven chains flushed on the final netlists | r13, 8089548 |
+| Snapshot interval | 18 cycles | 18.00 | r13 bench `workload`, 8089548 |
+| Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,054 | r13 bench `workload`, `small_blocks`, 8089548 |
 | R element loop | at most 18 cycles | 10 on every R write | `make loop-latency`, e5bcf9b |
 | Row loop | at most 23 cycles | 23 on every return of x[i+1] | `make loop-latency`, e5bcf9b |
 | Utilization at the floorplan | 62% tile, 56% top | 62.4%, 55.1% | r09, 14bdf4b |
-| Outline | 705.6 um square tile, 4,058.88 x 1,852.20 um top | as planned | r12, 9e608b4 |
+| Outline | 705.6 um square tile, 4,058.88 x 1,852.20 um top | as planned | r13, 8089548 |
 | Channels between tiles | at most 20 um | 19.68 um | r03, c43b9d5 |
-| Size | 84,000 placed cells | 141,828 in the final layout (miss) | r12, 9e608b4 |
-| Static IR drop | 3% a rail over both levels | tile 0.09%, top 0.10% | r12, 9e608b4 |
-| Power at typical in the bench workload | | tile 27.3 mW; top 182.9 mW with its four tiles | r12, 9e608b4 |
-| Paths across the tile boundary, flat | met | setup +2.290 ns, hold +0.118 ns | r12, 9e608b4 |
+| Size | 84,000 placed cells | 141,990 in the final layout (miss) | r13, 8089548 |
+| Static IR drop | 3% a rail over both levels | tile 0.09%, top 0.10% | r13, 8089548 |
+| Power at typical in the bench workload | | tile 27.3 mW; top 182.9 mW with its four tiles | r13, 8089548 |
+| Paths across the tile boundary, flat | met | setup +2.288 ns, hold +0.118 ns | r13, 8089548 |
 | Tile pins, top's timing with the tile's views against flat | | within 14 ps, against up to 468 ps optimistic with the views of 1.0 | r10, 6b7920a |
-| Hand-off views against sign-off | at most 20 ps optimistic | no input optimistic, outputs at most 6 ps; behind `sg13g2_buf_1` to `buf_16` at most 20 ps (release 1.1: 106 ps) | r12 `make handoff-check`, 9e608b4 |
-| DRC (kit's main deck) and LVS | clean | clean at both levels | r12, 9e608b4 |
-| Density, Metal1 to Metal5 (kit's rules) | 35% global, 25% a window | global 36.5 to 41.7%, windows 28.1 to 56.6%, no marker (Activ and TopMetal2 are the chip's) | r12, delivered GDS as in `make density`, 9e608b4 |
-| Bit-exact outputs | against the model | every output of ten bench runs | r12, 9e608b4 |
-| Mutants caught | | 30 of 30, 16 of 20 in control logic | r12, 9e608b4 |
+| Hand-off views against sign-off | at most 20 ps optimistic | no input optimistic, outputs at most 6 ps; behind `sg13g2_buf_1` to `buf_16` at most 13 ps (r12: 20.3 ps) | r13 `make handoff-check`, 8089548 |
+| Every port with a cell of its own at its pin | | all 190 ports with loads, within 15.5 um | r13, 8089548 |
+| DRC (kit's main deck) and LVS | clean | clean at both levels | r13, 8089548 |
+| Density, Metal1 to Metal5 (kit's rules) | 35% global, 25% a window | global 36.2 to 40.9%, windows 26.3 to 56.6%, no marker (Activ and TopMetal2 are the chip's) | r13, delivered GDS in `make density`, 8089548 |
+| Bit-exact outputs | against the model | every output of ten bench runs | r13, 8089548 |
+| Mutants caught | | 30 of 30, 16 of 20 in control logic | r13, 8089548 |
 
 ## Hand-off views
 
@@ -82,11 +85,13 @@ handoff-route-check` routes the LEF in a wrapper die. `make density` runs
 the kit's density rules on the GDS and on a copy filled by the kit's filler,
 and `make density-windows` gives every 800 um window. `make antenna-strict`
 runs a stricter copy of the kit's antenna deck. `make drc-extra` runs the
-kit's extra DRC rules through sign-off, in more than five hours.
+kit's extra DRC rules through sign-off, in more than five hours. `make
+fill-timing` times both levels and the flat design with the metal fill
+grounded in their parasitics, since sign-off's extraction reads no fill.
 
 Use the recorded thread counts, so that no stage runs again:
 
-    make handoff THREADS=2 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r12
+    make handoff THREADS=2 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r13
 
 ## Using it
 
@@ -135,25 +140,30 @@ the LEF and the density runs. On the release 1.1 GDS (r11) the kit's extra
 DRC rules, all 862 rules with the main deck, with no marker. In run r12 the
 six inputs without a cell near their pin, the three gates over a stricter
 reading of the antenna rules and the metal density windows inside the block,
-each found in r11, with both levels signed off again.
+each found in r11, with both levels signed off again. In run r13 the metal
+fill in the timing (`make fill-timing`, with the fill cleared beside the
+paths that it slowed most), a cell of its own at every port of the top, and
+the kit-filled copy's LVS as part of `make density`, with both levels
+signed off again.
 
 Open items stand in `signoff/pending` with their reasons: the size against
 the planned 84,000 cells (the specification, Planned size, gives the cause),
-and two model misses of the 18-bit truncating CORDIC (strong-clutter
+two model misses of the 18-bit truncating CORDIC (strong-clutter
 suppression and the loading of silent snapshots, listed in
-`tests/model/misses.txt`). Four mutants of control logic survive, with the
-argument for each in `tb/README.rst`. Activ stays under its density minimum
-and TopMetal2 is empty, both for the chip's fill (`doc/integration.rst`,
-Fill and density). The flow's extraction does not read fill, so the coupling
-of the fill that run r12 places 0.42 um from Metal2 and Metal3 wires is not
-in the block's timing. Behind `sg13g2_buf_1` one input of the r12 views
-(`s_axi_awaddr[3]`) reads 20.3 ps optimistic, 0.3 ps over the check's limit.
+`tests/model/misses.txt`), and sign-off's extraction, which reads no metal
+fill, so that `make fill-timing` stands in for it (a `tool:` row). Four
+mutants of control logic survive, with the argument for each in
+`tb/README.rst`. Activ stays under its density minimum and TopMetal2 is
+empty, both for the chip's fill (`doc/integration.rst`, Fill and density).
 CI takes longer than the specification's aim of 20 minutes (`doc/flow.rst`,
 CI).
 
-Not finished: the kit's extra DRC rules on the GDS of run r12 (`make
-drc-extra`), which release 1.2 needs. They take about 4.9 hours, most of it
-the latch-up rules. A run on this GDS, started at 13:14 after the sign-off
-runs, had ended LU.a and LU.d with no marker when the work landed, and the
-other four decks had not ended. The filled copy of the r12 GDS (`make
-density-fill`) and its LVS were not run.
+Not finished: the kit's extra DRC rules on the GDS of run r13 (`make
+drc-extra`), which release 1.2 needs, and then the hand-off from a clean
+checkout of the release commit. They take about 4.9 hours, most of it the
+latch-up rules. A run on the r12 GDS ended LU.a, LU.d and LU.d1 with no
+marker and the metal rules with 58 markers, all of them within 6 um of a
+tile's edge where sign-off reads the tiles as black boxes (`runs/r13_fill_timing_port_cells.rst`),
+and was stopped when the layout changed. `make density` on the r13 GDS
+gave the delivered figures in the table, but the drc check on the
+kit-filled copy and the copy's LVS had not ended when the work landed.
