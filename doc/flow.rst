@@ -303,12 +303,20 @@ other metal on Metal2 and Metal3 and 1.2 and 1.0 um on the others, which
 and c), and TopMetal1 keeps the platform's rules (run r12). Neither the
 flow's extraction nor sign-off's reads fill, so the stage then times the
 block with a grounded copy of its fill (``flow/lib/fill_clearance.tcl``):
-it copies the fill onto the ground net as special wires, which the
-extraction reads, extracts, and removes the copy. On the paths under 0.1 ns
-of setup slack there it removes the fill within 1.5 um of each wire on the
-wire's own layer and within 0.5 um on the routing layers above and below,
-and times again, for up to three rounds and once more to measure. ``make
-fill-timing`` checks the result against sign-off (below). It writes ``6_final.odb``,
+it writes the database out, and an OpenROAD session of its own
+(``flow/lib/fill_extract.tcl``) copies the fill onto the ground net as
+special wires, which the extraction reads, and extracts, since
+``extract_parasitics`` drops the wires' patches from the database that it
+reads. On the paths under 0.1 ns of setup slack there the stage removes the
+fill within 1.5 um of each wire on the wire's own layer and within 0.5 um on
+the routing layers above and below; a net still on such a path in the next
+round gets 3.0 and 1.5 um, then 5.0 and 3.0 um. It clears for up to four
+rounds and times once more (run r13). ``make fill-timing`` checks the
+result against sign-off (integration guide, Fill and timing). Before the
+fill, the stage gives each port's net the port's name
+(``flow/lib/port_nets.tcl``), since the second ECO session leaves a moved
+output's old net with it, which the Verilog writer would join to the port.
+It writes ``6_final.odb``,
 its DEF, a netlist without fill cells, and its parasitics at each corner.
 TopMetal2 above the top belongs to the chip and TopMetal1 above a tile to the
 top's straps. Until run r10 both levels filled every layer up to TopMetal2,
