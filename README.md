@@ -113,7 +113,8 @@ top through placement for its early sign-off run. The mutants run in a lane
 of their own beside the other steps, which share the threads with them.
 `make signoff` rebuilds every level to GDS, runs the
 whole sign-off on each and the project's own checks (scan shift, four-state
-simulation and flat timing). It takes hours and runs outside CI.
+simulation, flat timing and timing with the fill). It takes hours and runs
+outside CI.
 `doc/flow.rst` lists every target, such as `make stap_tile-gds` and
 `make stap-gds`.
 
