@@ -333,7 +333,10 @@ layer and found low windows on Activ alone, the same 7 as before::
 The
 drc check on the filled copy started at 19:43, and sign-off's LVS of the
 copy, run by hand beside it (``signoff run -j 4
-build/density/filled/stap.toml --only lvs``), at 19:44. Neither had ended when the work landed.
+build/density/filled/stap.toml --only lvs``), at 19:44. The drc check on the copy took 1,776 s and marked only the
+chip's layers (AFil.g, AFil.g2 in 1 window, TM2.c), and no rule of the main
+deck; the LVS passed (``PASS lvs 12 of 12 items passed, 957 s``, the tiles
+and SRAMs as black boxes, the tile by its own sign-off).
 
 Extra DRC decks
 ---------------
@@ -375,9 +378,10 @@ Not run or open
   4.9 hours). Release 1.2 waits for them.
 - The hand-off from a clean checkout of the release commit, and the release
   notes of 1.2.
-- ``make density`` did not end as one command before the work landed: the
-  drc check on the kit-filled copy and the copy's LVS were still running.
-  It must run whole on the release GDS.
+- ``make density`` did not end as one command before the work landed: its
+  figures of the filled copy and its own LVS step were still running. The
+  copy's LVS ran by hand beside it, as above. It must run whole on the
+  release GDS.
 - ``make fill-timing`` ran in its parts one at a time (the two levels and the
   flat run), as listed above, not as the one target; ``make signoff`` now
   runs it after flat timing.

@@ -166,5 +166,7 @@ latch-up rules. A run on the r12 GDS ended LU.a, LU.d and LU.d1 with no
 marker and the metal rules with 58 markers, all of them within 6 um of a
 tile's edge where sign-off reads the tiles as black boxes (`runs/r13_fill_timing_port_cells.rst`),
 and was stopped when the layout changed. `make density` on the r13 GDS
-gave the delivered figures in the table, but the drc check on the
-kit-filled copy and the copy's LVS had not ended when the work landed.
+gave the delivered figures in the table, and the kit-filled copy passed
+sign-off's LVS (run by hand beside it) with only the chip's density layers
+marked, but the target itself had not ended as one command when the work
+landed.
