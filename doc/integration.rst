@@ -8,16 +8,15 @@ chip. The function, the ports and the registers are given in the interface
 document, and this guide adds what you need to place the block, clock it,
 reset it and feed it.
 
-This guide describes release 1.1. Figures of the top come from its sign-off
-in run r10 and figures of the tile from its sign-off in run r06, which run
-r10 repeated on the tile's GDS without its top-metal fill, unless a table
-names another run. Every sign-off run named here ended SIGNOFF PASS.
+This guide describes release 1.2. Figures of both levels come from their
+sign-off in run r13 (flow of commit 8089548), unless a table names another
+run. Every sign-off run named here ended SIGNOFF PASS.
 
 Block
 -----
 
 =======================  ====================================================
-Item                     Final layout (run r10)
+Item                     Final layout (run r13)
 =======================  ====================================================
 die                      4,058.88 x 1,852.20 um
 signal pins              196, on the west, east and north edges
@@ -57,7 +56,7 @@ registers. The chip's registers on each interface must therefore see their
 clock edge when the block's registers do on average, so your tree must balance
 them against the block's mean insertion delay below. The table gives the
 arrivals at the top's register clock pins (6,044 on ``clk`` and 511 on
-``axi_clk``) in the final database of run r10, with its extracted parasitics
+``axi_clk``) in the final database of run r13, with its extracted parasitics
 at each corner, one corner in each OpenROAD session. Times count from the
 clock edge at the input of the driver that sign-off assumes on every input
 pin, an ``sg13g2_buf_2``. The column "first cells" is the arrival at the
@@ -69,12 +68,12 @@ it.
 ==========  ===========  ===========  ===========  ===========  ===========  ============
 Corner      Clock        First cells  Min (ns)     Mean (ns)    Max (ns)     Pin load (pF)
 ==========  ===========  ===========  ===========  ===========  ===========  ============
-slow        ``clk``      0.509        2.133        2.299        2.564        0.211
-slow        ``axi_clk``  0.351        2.121        2.156        2.255        0.144
-typical     ``clk``      0.318        1.341        1.446        1.656        0.197
-typical     ``axi_clk``  0.209        1.310        1.339        1.407        0.129
-fast        ``clk``      0.201        0.888        0.958        1.128        0.183
-fast        ``axi_clk``  0.125        0.855        0.883        0.936        0.114
+slow        ``clk``      0.509        2.129        2.299        2.577        0.211
+slow        ``axi_clk``  0.351        2.121        2.157        2.256        0.144
+typical     ``clk``      0.318        1.339        1.446        1.665        0.197
+typical     ``axi_clk``  0.210        1.310        1.339        1.407        0.129
+fast        ``clk``      0.201        0.887        0.958        1.135        0.183
+fast        ``axi_clk``  0.126        0.856        0.883        0.931        0.114
 ==========  ===========  ===========  ===========  ===========  ===========  ============
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
@@ -88,8 +87,8 @@ them out. The SRAMs are clocked early on purpose, and each tile's tree is set
 so that its registers see ``clk`` with the top's. Timed flat with the tiles'
 own netlists, the mean over every register, SRAMs and tiles included, is
 0.015 ns later than the top's own at slow and 0.005 ns later at fast (flat
-timing of run r08). At the sign-off of run r10 the functional port
-registers lie within 0.15 ns (``clk``) and 0.09 ns (``axi_clk``) of their
+timing of run r08). At the sign-off of run r13 the functional port
+registers lie within 0.15 ns (``clk``) and 0.08 ns (``axi_clk``) of their
 means at slow.
 
 Resets
@@ -192,7 +191,7 @@ Scan chains
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the
 two clocks. The lengths are those that the scan shift simulation traced and
-flushed on the final netlists of runs r08 and r10.
+flushed on the final netlists of runs r08, r10 and r13.
 
 ======  ===========  ============  =================================
 Chain   Clock        Flip-flops    Flip-flops of
@@ -290,7 +289,7 @@ snapshot. The schedule test checks the generator's figure of 10 cycles.
 Every path across the tile edge runs in one cycle from a flip-flop on one
 side to a port register on the other. The table gives the worst slack through
 each group of tile pins, timed flat with both levels' sign-off netlists and
-parasitics (the top's of run r10, the tile's of run r06) and the top's
+parasitics of run r13 and the top's
 functional constraints, one corner in each OpenSTA session. The flat timing
 check does not split its report by interface, so these rows come from
 ``make loop-timing``, described below.
@@ -298,18 +297,19 @@ check does not split its report by interface, so these rows come from
 =============================  ==========  ======  ==========  ==========  ==========  ==========
 Tile pins                      Loop        Pins    Setup slow  Hold slow   Setup fast  Hold fast
 =============================  ==========  ======  ==========  ==========  ==========  ==========
-``bc_quad``, ``bc_phase``,     both        136     +5.541 ns   +0.947 ns   +7.233 ns   +0.335 ns
+``bc_quad``, ``bc_phase``,     both        136     +5.543 ns   +0.946 ns   +7.234 ns   +0.332 ns
 ``bc_angle``
-``ctl_``                       R element   16      +5.959 ns   +0.892 ns   +7.397 ns   +0.327 ns
-``sd_``                        row         148     +3.227 ns   +1.278 ns   +6.642 ns   +0.401 ns
-``sn_``                        none        148     +5.540 ns   +1.052 ns   +7.390 ns   +0.361 ns
-``dr_``                        none        180     +5.781 ns   +0.430 ns   +7.444 ns   +0.118 ns
+``ctl_``                       R element   16      +5.963 ns   +0.889 ns   +7.398 ns   +0.326 ns
+``sd_``                        row         148     +3.229 ns   +1.276 ns   +6.644 ns   +0.400 ns
+``sn_``                        none        148     +5.539 ns   +1.050 ns   +7.390 ns   +0.360 ns
+``dr_``                        none        180     +5.777 ns   +0.429 ns   +7.443 ns   +0.118 ns
 =============================  ==========  ======  ==========  ==========  ==========  ==========
 
 The worst setup path of the row loop runs from tile 3's ``sd_data[18]`` into
 ``u_boundary.in_q[18]``. ``make loop-timing-views`` times the same pins as
 the top's sign-off does, with the tile's views, and every group lies within
-14 ps of the flat figures above (run r10).
+15 ps of the flat figures above (run r13; 14 ps in run r10). The largest is
+the setup of ``bc_`` at slow, which the views read 15 ps optimistic.
 
 Power
 -----
@@ -332,8 +332,8 @@ supply.
 =======  ==========  ========  ========  ========
 Level    Share       VDD       VSS       Run
 =======  ==========  ========  ========  ========
-top      1.5%        0.099%    0.090%    r10
-tile     1.5%        0.090%    0.064%    r06
+top      1.5%        0.099%    0.085%    r13
+tile     1.5%        0.090%    0.064%    r13
 =======  ==========  ========  ========  ========
 
 Power was computed at ``typ_1p20V_25C`` on the activity of the bench run
@@ -343,10 +343,10 @@ without cell delays and so leaves out glitch power.
 ================================  =========  =====
 Part                              Power      Run
 ================================  =========  =====
-whole block                       182.9 mW   r10
-each tile, counted four times     27.29 mW   r06
-ten SRAMs                         0.92 mW    r10
-top's own cells                   72.9 mW    r10
+whole block                       182.9 mW   r13
+each tile, counted four times     27.29 mW   r13
+ten SRAMs                         0.92 mW    r13
+top's own cells                   72.9 mW    r13
 ================================  =========  =====
 
 The top's own cells include its clock network, 29.5 mW.
@@ -668,7 +668,7 @@ The tile's abstract
     no antenna gate area, so sign-off's antenna check leaves out the tile
     inputs, and the flow places a diode beside each of them. The top's DRC and
     LVS treat the tiles and the SRAMs as black boxes. The tile's own DRC and
-    LVS passed in run r10, and the SRAMs are the kit's.
+    LVS passed in run r13, and the SRAMs are the kit's.
 
 DRC decks
     The top's DRC runs the kit's main deck alone, as a release of over 10,000
@@ -722,7 +722,7 @@ Target                        What it writes
 ============================  =====================================================
 
 The slack and arrival figures above were made with ``THREADS=2`` from the
-build of run r10, and the latencies from the RTL at commit e5bcf9b.
+build of run r13 at commit b400459, and the latencies from the RTL at commit e5bcf9b.
 ``make loop-timing`` stops with status 2, as the flat timing check does, when
 an input is missing or empty, a SPEF cannot be read, a loaded driver has no
 parasitics or a group of pins has no path.
