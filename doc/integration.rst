@@ -425,64 +425,48 @@ under your TopMetal2 wiring.
 Density
 ~~~~~~~
 
-The table gives the kit's density rules on the GDS of run r10 (release 1.1)
-and on a copy filled by the kit's filler. The delivered GDS is
-``build/stap/6_final.gds``, which sign-off judges and which the hand-off
-copies unchanged. Global figures are the deck's, over the die's 7.518 mm2.
-Window figures are the lowest and the highest of the 40 windows of 800 by
-800 um that the deck places on the die, measured again by the target and
-held to the deck's markers.
+The table gives the kit's density rules on the GDS of release 1.2 (run r13)
+and on a copy filled by the kit's filler, from ``make density`` run whole
+(run r14). The delivered GDS is ``build/stap/6_final.gds``, which sign-off
+judges and which the hand-off copies unchanged. Global figures are the
+deck's, over the die's 7.518 mm2. Window figures are the lowest and the
+highest of the 40 windows of 800 by 800 um that the deck places on the die,
+measured again by the target and held to the deck's markers.
 
 =========  =============  =========  ======  ===========  ===============  ===============
 Layer      Global rule    Delivered  Filled  Window rule  Delivered        Filled
                                                           windows          windows
 =========  =============  =========  ======  ===========  ===============  ===============
-Activ      35 to 55%      27.72%     32.70%  25 to 65%    23.12 to 32.77%  24.93 to 36.73%
-GatPoly    15% at least   17.36%     20.37%
-Metal1     35 to 60%      29.23%     29.58%  25 to 75%    16.37 to 37.94%  16.60 to 38.14%
-Metal2     35 to 60%      24.92%     25.86%  25 to 75%    13.52 to 35.00%  14.12 to 36.24%
-Metal3     35 to 60%      27.99%     28.31%  25 to 75%    18.76 to 36.58%  19.04 to 36.79%
-Metal4     35 to 60%      33.39%     34.14%  25 to 75%    22.65 to 42.07%  23.37 to 42.75%
-Metal5     35 to 60%      36.59%     36.93%  25 to 75%    25.59 to 43.08%  25.74 to 43.46%
-TopMetal1  25 to 70%      35.20%     35.21%
+Activ      35 to 55%      27.73%     32.71%  25 to 65%    23.12 to 32.77%  24.93 to 36.73%
+GatPoly    15% at least   17.35%     20.37%
+Metal1     35 to 60%      36.34%     36.52%  25 to 75%    33.79 to 39.54%  33.92 to 39.74%
+Metal2     35 to 60%      39.29%     39.44%  25 to 75%    27.51 to 56.04%  27.57 to 56.10%
+Metal3     35 to 60%      40.94%     41.04%  25 to 75%    30.41 to 56.57%  30.46 to 56.62%
+Metal4     35 to 60%      36.22%     36.61%  25 to 75%    26.26 to 43.94%  26.63 to 44.34%
+Metal5     35 to 60%      40.31%     40.47%  25 to 75%    29.40 to 46.96%  29.52 to 47.14%
+TopMetal1  25 to 70%      34.53%     34.85%
 TopMetal2  25 to 70%      0.00%      0.00%
 LBE        20% at most    0.00%      0.00%
 =========  =============  =========  ======  ===========  ===============  ===============
 
 No layer and no window is over its maximum in either GDS, so nothing in the
-block limits your fill. Both GDS miss minima. Activ and Metal1 to Metal4 are
-under 35% over the die (AFil.g, M1.j to M4.j), and windows are under 25% on
-Activ (7 delivered, 1 filled), Metal1 (6), Metal2 (19), Metal3 (16) and
-Metal4 (3). TopMetal2 is empty (TM2.c), because it is yours. GatPoly, Metal5
-and TopMetal1 meet their minima. The kit's filler raises Activ by 5.0 points
-and each metal by less than one, because the flow's fill already takes most
-of the room that the filler's spacing allows. Your chip can make up the
-global figures elsewhere on the die and with its own TopMetal2, but not the
-windows that lie inside the block. On Metal2 and Metal3 the windows over
-the tiles hold 13% and 19%, and the SRAMs are not the cause
-(``make density-windows``, run r11).
+block limits your fill. Metal1 to Metal5, TopMetal1 and GatPoly meet every
+global and window minimum in the delivered GDS; the lowest window is 26.26%
+on Metal4, 1.26 points over the rule, after the fill was cleared beside the
+paths that it slowed (Fill and timing, above). The kit's deck marks only
+layers that are yours: Activ is under 35% over the die (AFil.g) and under
+25% in 7 windows of the delivered GDS and 1 of the filled copy (AFil.g2),
+and TopMetal2 is empty (TM2.c). The kit's filler raises Activ by 5.0 points
+and each metal by under half a point, because the block's own fill already
+takes most of the room that the filler's spacing allows. ``make
+density-windows`` measured the same figures on every layer of the delivered
+GDS, and low windows on Activ alone (run r13).
 
-The denser fill of run r12 meets every global and window rule on Metal1 to
-Metal5 in the delivered GDS, and so does the fill of run r13, with the fill
-cleared beside the paths that it slowed (Fill and timing, above). The kit's
-deck marks only Activ (AFil.g, and AFil.g2 in 7 windows) and TopMetal2
-(TM2.c), which are yours:
-
-=========  =============  =========================  =========================
-Layer      Global rule    Run r12: global, windows   Run r13: global, windows
-                          (rule 25 to 75%)           (rule 25 to 75%)
-=========  =============  =========================  =========================
-Activ      35 to 55%      27.72%, 23.12 to 32.77%    27.73%, 23.12 to 32.77%
-Metal1     35 to 60%      36.48%, 33.79 to 39.90%    36.34%, 33.79 to 39.54%
-Metal2     35 to 60%      40.21%, 28.81 to 56.15%    39.29%, 27.51 to 56.04%
-Metal3     35 to 60%      41.73%, 31.69 to 56.58%    40.94%, 30.41 to 56.57%
-Metal4     35 to 60%      37.23%, 28.07 to 43.98%    36.22%, 26.26 to 43.94%
-Metal5     35 to 60%      40.90%, 30.10 to 47.52%    40.31%, 29.40 to 46.96%
-TopMetal1  25 to 70%      35.20%                     34.53%
-TopMetal2  25 to 70%      0.00%                      0.00%
-=========  =============  =========================  =========================
-
-The filled copy below was made from the GDS of run r10 only.
+Release 1.1 (run r10) was filled with the platform's 2 x 5 um shapes alone:
+Metal1 to Metal4 missed their global minima (24.9 to 33.4%), and windows
+inside the block stayed under 25% on Metal1 to Metal4, the lowest 13.5% on
+Metal2 over the tiles, and 14.1% after the kit's filler. Run r12 filled
+denser, and from then on the delivered GDS meets every metal rule.
 
 Filled copy
 ~~~~~~~~~~~
@@ -519,7 +503,8 @@ TopMetal1  16      0.001       0             0
 
 On the GDS of run r10 it placed the same 32,391 Activ and GatPoly fill cells
 and 9,209, 49,197, 13,896, 34,301, 14,529 and 16 shapes on Metal1 to
-TopMetal1.
+TopMetal1, and on the GDS of release 1.2 (run r14) the same fill cells and
+6,285, 8,093, 3,551, 14,818, 6,159 and 481 shapes.
 
 ``make density`` then runs the drc check of sign-off with the density rules on
 each GDS, and prints the figures above. Its configurations,
@@ -558,8 +543,14 @@ GDS has the pad that closes the gap.
 
 ``make density-fill`` was then run whole at commit d3b5b87. It took 40
 minutes and wrote the same layout as the steps above, by ``strmcmp``.
-``make density`` itself has not been run from start to end, and would take
-about two and a half hours with ``THREADS=3``.
+
+``make density THREADS=3`` ran from start to end on the GDS of release 1.2
+(run r14): the filler in 32 minutes, the drc check with the density rules in
+1,938 s on the delivered GDS and 1,724 s on the copy, and sign-off's LVS of
+the copy in 921 s (``PASS lvs 12 of 12 items passed``), two hours and two
+minutes in all. It ended with status 0: the target fails on a window or a
+layer over its maximum, on another density rule and on a failed LVS, and
+prints the minima that are left to your chip.
 
 Views
 -----
@@ -673,14 +664,19 @@ The tile's abstract
 DRC decks
     The top's DRC runs the kit's main deck alone, as a release of over 10,000
     cells does. ``make drc-extra`` ran the six extra decks on the GDS of
-    release 1.1 with no marker, in 4.9 hours (run r11), so all 862 rules of
-    the kit have run on it. On the GDS of run r12 they have not ended:
-    LU.a and LU.d ended with no marker, and the other four decks were still
-    running (run r12). The tile's own sign-off runs all 862 rules on its
-    GDS. The density rules ran on the GDS of release 1.1 and of run r12
-    (Fill and density, above). ``make antenna-strict``, a stricter copy of
-    the kit's antenna deck, marks three gates at ratios of 200.5 to 208.6 in
-    release 1.1 and none in run r12.
+    release 1.2 (run r14). The well rules and the latch-up rules LU.a,
+    LU.d and LU.d1 ended with no marker, and LU.c and LU.c1, on one thread,
+    were still running when this guide was written. The metal rules marked 56 M2.d and
+    2 M3.d, all on pieces of the tiles' shapes that sign-off's black-box
+    copy of the layout cuts at the tiles' edges. ``make drc-extra-band``
+    judged each again on the delivered GDS, where every marked polygon meets
+    the rule, and ``signoff/pending`` lists them under ``drc-extra-band``.
+    On the GDS of release 1.1 the six decks marked nothing (run r11). The
+    tile's own sign-off runs all 862 rules on its GDS. The density rules ran
+    on the GDS of release 1.2 and on its filled copy (Fill and density,
+    above). ``make antenna-strict``, a stricter copy of the kit's antenna
+    deck, marks three gates at ratios of 200.5 to 208.6 in release 1.1 and
+    none in runs r12 and r13.
 
 Rebuilding
 ----------

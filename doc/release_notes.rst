@@ -1,26 +1,121 @@
 Release notes
 =============
 
-Next release, run r12
----------------------
+Release 1.2
+-----------
 
-Run r12 (commit 9e608b4) mends the three faults that run r11 found on the
-GDS of release 1.1, and both levels are signed off again on the new layout
-(SIGNOFF PASS, and ``--release`` at both levels). It is not released yet,
-because the kit's extra DRC decks have not ended on its GDS.
+Release 1.2 keeps the RTL of commit 5201d18 and the floorplan of release
+1.1, apart from the AXI4-Lite pins. It carries the layout of run r13 (flow of commit 8089548): the metal
+fill is timed with the rest of the parasitics and kept away from the paths
+that it slows most, every port of the top has a cell of its own at its pin,
+and the kit's whole rule set has run on the GDS. Run r12 (commit 9e608b4)
+was the step between: it mended the three faults that run r11 found on the
+GDS of release 1.1 (inputs with no cell near their pin, three gates over a
+stricter reading of the antenna rules, and metal density windows under their
+minimum inside the block), and was signed off but not released.
 
-- Port buffers. Six inputs had no cell near their pin. The top's second ECO
-  session now buffers each input whose nearest load is over 100 um away, and
-  the views behind ``sg13g2_buf_1`` to ``sg13g2_buf_16`` read at most
-  20.3 ps optimistic, against 106 ps.
-- Antennas. Repair runs with the metals' cumulative limits 10% lower, and
-  the stricter antenna deck finds no marker.
-- Fill. Metal1 to Metal5 are filled with smaller shapes closer to the wires,
-  and the kit's density deck marks no metal layer, against 44 low windows
-  and four global minima in release 1.1. Activ and TopMetal2 stay the
-  chip's.
-- Timing. Setup at the top is +0.072 ns and hold +0.063 ns (release 1.1:
-  +0.044 and +0.045 ns). The flow's extraction does not read fill.
+Changes
+~~~~~~~
+
+- Fill in the timing. Neither the flow's extraction nor sign-off's reads
+  metal fill: both run OpenRCX on the final database, which keeps fill as
+  fill shapes, and the tile's SPEF was the same byte for byte with its 92,639
+  fill shapes removed. ``make fill-timing`` (new, run by ``make signoff``)
+  copies each level's fill onto the ground net, extracts and times as
+  sign-off does, and fails on a negative slack. On the layout of run r12 the
+  top's setup at slow fell from +0.072 to -0.316 ns with the fill grounded.
+- Fill clearance. The final stage of each level times the block with a
+  grounded copy of its fill, extracted in a session of its own, and removes
+  the fill beside every wire of a path under 0.1 ns: 1.5 um on the wire's
+  own layer and 0.5 um on the layers above and below, then 3.0 and 1.5 um,
+  then 5.0 and 3.0 um for a net still on such a path. It removed 1,863 fill
+  shapes in the tile (2.0%) and 35,080 at the top (3.3%). Every metal layer
+  still meets the kit's global and window density rules.
+- Ports. Every data input of the top has an ``sg13g2_buf_4`` of its own,
+  and every output a buffer or tie cell of its own, within 20 um of the pin
+  (15.5 um at most over all 190 ports with a load). For this the AXI4-Lite
+  pins moved east of the fourth echo SRAM (x = 3,889.92 to 4,029.60 um on
+  the north edge), where rows reach the die edge. Behind ``sg13g2_buf_1``
+  the views now read at most 13 ps optimistic, against 20.3 ps in run r12
+  and 102 ps in release 1.1.
+- Antennas (run r12). Repair runs with the metals' cumulative limits 10%
+  lower, and a stricter copy of the kit's antenna deck marks no gate.
+- Density (run r12). Metal1 to Metal5 are filled with smaller shapes closer
+  to the wires, so that every window inside the block meets the kit's
+  minimum on those layers.
+- Checks. ``make fill-timing`` and ``make fill-timing-faults``; ``make
+  density`` also runs sign-off's LVS on the kit-filled copy; ``make
+  drc-extra-band`` judges again, on the delivered GDS, the minimum-area
+  markers that the extra rules give at the tiles' edges (Known limits).
+
+Sign-off
+~~~~~~~~
+
+=================================  =====================  =====================
+Item                               ``stap_tile``          ``stap``
+=================================  =====================  =====================
+Whole sign-off run (run r13)       SIGNOFF PASS, 28       SIGNOFF PASS, 30
+                                   checks                 checks
+``--release``, runs r13 and r14    SIGNOFF PASS, 29       SIGNOFF PASS, 31
+Setup, slow, 8.68 ns               +0.234 ns              +0.071 ns
+Hold, worst corner and mode        +0.069 ns              +0.064 ns
+Setup and hold, fill grounded      +0.192, +0.070 ns      +0.059, +0.071 ns
+DRC (kit's main deck), LVS         clean                  clean
+Static IR drop, worst rail         0.09%                  0.10%
+Power at typical, workload         27.3 mW                182.9 mW
+Placed cells                       20,799                 58,794
+=================================  =====================  =====================
+
+Flat timing across the tile boundary reads +2.288 ns of setup and +0.118 ns
+of hold, and with the fill grounded it passes in both modes at slow and
+fast. The scan flush of both levels and the four-state simulation passed on
+the final netlists. The run record ``runs/r13_fill_timing_port_cells.rst``
+gives the comparisons with run r12, and ``runs/r14_release_1_2.rst`` the
+checks on the GDS and the hand-off.
+
+Checks on the GDS
+~~~~~~~~~~~~~~~~~
+
+- Extra DRC rules. The six extra decks ran on the GDS of this release (run
+  r14). The well rules and the latch-up rules LU.a, LU.d and LU.d1 ended
+  with no marker; LU.c and LU.c1, on one thread, were still running at the
+  release commit, and the run record gives their end. The metal rules marked 56 M2.d and 2 M3.d,
+  all on pieces of the tiles' shapes that sign-off's black-box copy of the
+  top cuts at the tiles' edges. On the delivered GDS, where the tiles are
+  whole, every marked polygon meets the rule (``make drc-extra-band``), and
+  the tile's own sign-off ran all 862 rules on the tile with no marker.
+- Density. ``make density`` ran whole on the GDS of this release (run r14).
+  Metal1 to Metal5, TopMetal1 and GatPoly meet every global and window
+  minimum, and no layer and no window is over a maximum. The deck marks only
+  the chip's layers: Activ (27.7% over the die, 7 windows under 25%) and the
+  empty TopMetal2. The kit-filled copy marks the same layers, with one Activ
+  window, and passes sign-off's LVS.
+- Stricter antenna rules. ``make antenna-strict`` marks no gate (run r13).
+- Chip-level routing. ``make handoff-route-check`` routed all 196 signal
+  pins of the new LEF to a wrapper's edges without a router marker (run
+  r13).
+- Hand-off. The views of this layout passed ``make handoff-check`` at slow,
+  typical and fast in both modes behind ``sg13g2_buf_1``, ``buf_2``,
+  ``buf_4``, ``buf_8`` and ``buf_16`` (run r13). The hand-off of the release
+  is written from a clean checkout of the release commit (run r14).
+
+Known limits
+~~~~~~~~~~~~
+
+- The open items of release 1.0 stand: the size (141,990 placed cells in
+  this layout against 84,000), the two model misses and the four surviving
+  control mutants.
+- Sign-off's extraction reads no metal fill. ``make fill-timing`` stands in
+  with the fill grounded, and ``signoff/pending`` lists it under
+  ``fill-timing``. The fill floats in the chip; it was timed neither
+  floating nor with the chip's own fill around the block.
+- The 58 minimum-area markers of the extra rules at the tiles' edges come
+  from sign-off's cut copy of the layout. ``signoff/pending`` lists them
+  under ``drc-extra-band``, with ``make drc-extra-band`` as the own check.
+- Activ is under its density minimum over the die and in 7 windows, and
+  TopMetal2 is empty, both for the chip's fill.
+- CI took 36 minutes at ``THREADS=4`` beside other runs, against the
+  specification's aim of 20.
 
 Release 1.1
 -----------

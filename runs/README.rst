@@ -90,3 +90,6 @@ Records:
 - ``r13_fill_timing_port_cells.rst``: the metal fill in the timing and kept
   away from the paths that it slows most, a cell at every port of the top
   with the AXI4-Lite pins moved, and both levels signed off again
+- ``r14_release_1_2.rst``: the kit's extra DRC decks and ``make density``
+  whole on the r13 GDS, the minimum-area markers at the tiles' edges judged
+  on the delivered GDS, and the hand-off of release 1.2

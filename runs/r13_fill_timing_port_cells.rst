@@ -375,7 +375,8 @@ Not run or open
 ---------------
 
 - The kit's extra DRC decks on this run's GDS (``make drc-extra``, about
-  4.9 hours). Release 1.2 waits for them.
+  4.9 hours). Release 1.2 waits for them. Run r14 runs them, and ``make
+  density`` whole (``runs/r14_release_1_2.rst``).
 - The hand-off from a clean checkout of the release commit, and the release
   notes of 1.2.
 - ``make density`` did not end as one command before the work landed: its

@@ -1,0 +1,197 @@
+Kit rules and hand-off of release 1.2
+=====================================
+
+Run r13 left the kit's extra DRC decks unrun on its GDS, and ``make
+density`` had not ended as one command on it. This run lets both end on the
+GDS that release 1.2 carries, judges again the markers that the extra rules
+give at the tiles' edges, renews the integration guide's own figures, and
+writes the hand-off from a clean checkout of the release commit. The layout
+is that of run r13 throughout (``build/stap/6_final.gds`` of the flow of
+commit 8089548), and no stage of the flow ran again: every stage of both
+levels reported ``up to date`` at the start of each target.
+
+.. image:: img/r13_top_final.png
+   :width: 700
+
+Extra DRC rules
+---------------
+
+``make drc-extra THREADS=6 THREADS_stap_tile=8 THREADS_stap=8`` started at
+20:37, ahead of every other run, on the r13 GDS. Its configuration differs
+from ``signoff/stap.toml`` only in ``extra_rules = true``.
+
+======  ==================  ===========================  ========  =====
+Deck    Rules               Markers                      Time (s)  Ended
+======  ==================  ===========================  ========  =====
+extra0  194 rules, wells    0                            8,355     23:03
+        and more
+extra1  LU.a                0                            1,746     21:13
+extra2  LU.d                0                            827       20:58
+extra3  LU.d1               0                            854       21:35
+extra4  LU.c, LU.c1         running
+extra5  93 metal rules      58 (M2.d 56, M3.d 2)         554       21:28
+======  ==================  ===========================  ========  =====
+
+The main deck's three parts (``back``, ``front`` and ``wells``) ended as
+well, with no marker. The latch-up rules LU.c and LU.c1 run on one thread,
+as in run r11, where they took 17,300 s on the GDS of release 1.1.
+
+The 58 markers are those of the r12 GDS, at the same places: 14 on Metal2 in
+each tile, at y = 8.67 to 9.34 um in die coordinates (4.9 to 5.6 um inside
+the tile's south edge), and two on Metal3 in tile 0 at x = 590.74 um (2.3 um
+inside its west edge). Sign-off checks the top with each tile as a black
+box, and the GDS that its decks read (``drc/checked.gds``) keeps pieces of
+the tiles' shapes along the tiles' edges, cut at up to about 6 um inside
+(101 Metal2 pieces in tile 0 of this GDS; 25 in the copy of run r11, where
+no piece was under the minimum). The minimum-area rules M2.d and M3.d then
+mark the cut pieces.
+
+``make drc-extra-band`` (new) judges each marker again on the delivered GDS,
+where the tiles are whole. It stops with status 1 unless every failed rule
+of the run is a minimum-area rule, every marker lies inside a tile, and the
+merged polygon of the marker's layer under it, taken through the tile's
+hierarchy, meets the rule's area; a missing report, GDS or file section, or
+an unread marker, stops it with status 2.
+
+Sign-off writes the run's ``report.json`` only when its last deck has ended.
+Before that, the script ran on a folder that held the run's extra5 report and
+``checked.gds`` with a ``report.json`` naming the two failed rules, against
+the delivered GDS, and gave::
+
+    drc_band_check: 58 markers of 2 rules in /tmp/bandtest13/drc, 4 instances of stap_tile in build/stap/6_final.gds
+    drc_band_check: pass: M2.d at (759.26, 8.67): delivered 0.1459 um2, in checked.gds 0.1140 um2, minimum 0.144
+    drc_band_check: pass: M3.d at (590.74, 304.82): delivered 7.8310 um2, in checked.gds 0.0580 um2, minimum 0.144
+    drc_band_check: 58 of 58 markers pass on the delivered GDS, 0 failures
+
+======  =======  ========================  ===============================
+Rule    Markers  Delivered polygon (um2)   Cut piece in checked.gds (um2)
+======  =======  ========================  ===============================
+M2.d    56       0.1459 to 0.1469          0.114 to 0.135
+M3.d    2        1.882 and 7.831           0.058
+======  =======  ========================  ===============================
+
+The
+tile's own sign-off ran all 862 rules on the tile's GDS with no marker
+(run r13). ``make drc-extra-band-faults`` moves one marker 50 um south of
+the die, and cuts the tile's shapes under another to the marker itself, so
+that the tile's polygon there has 0.114 um2; each must fail, and each did,
+on the same folder::
+
+    drc-extra-band-faults: outside caught: drc_band_check: FAIL: M2.d at (759.26, -50.00): delivered none um2, in checked.gds none um2, minimum 0.144: outside every stap_tile; no Metal2 under it in the delivered GDS
+    drc-extra-band-faults: small_polygon caught: drc_band_check: FAIL: M2.d at (759.26, 8.67): delivered 0.1140 um2, in checked.gds 0.1140 um2, minimum 0.144: delivered polygon of 0.1140 um2 under the minimum
+
+Sign-off's drc check cannot serve here, so ``signoff/pending`` lists the
+markers under ``drc-extra-band`` with a ``tool:`` reason and the figures
+above, and the release notes name them.
+
+Density
+-------
+
+``make density THREADS=3 THREADS_stap_tile=8 THREADS_stap=8`` started at
+20:38 beside the extra decks and ran whole, the kit-filled copy's LVS
+included.
+
+The kit's filler made the copy in 32 minutes: the metals over the whole die
+(20:38 to 20:45), then Activ and GatPoly in eight pieces (to 21:10). It
+placed 32,391 Activ and 32,391 GatPoly fill cells and 6,285, 8,093, 3,551,
+14,818, 6,159 and 481 shapes on Metal1 to TopMetal1; on the GDS of release
+1.1 it had placed 9,209, 49,197, 13,896, 34,301, 14,529 and 16 metal shapes,
+since the block's own fill now takes most of the room that the filler's
+spacing allows. Sign-off's drc check with the density rules took 1,938 s on
+the delivered GDS and 1,724 s on the copy::
+
+    density_report: delivered: 7,517,858 um2, markers {'AFil.g': 1, 'AFil.g2': 7, 'TM2.c': 1}
+    density_report: delivered: no window and no layer over a maximum
+    density_report: filled: 7,517,858 um2, markers {'AFil.g': 1, 'AFil.g2': 1, 'TM2.c': 1}
+    density_report: filled: no window and no layer over a maximum
+
+=========  =============  ======================  ======================
+Layer      Global rule    Delivered, global and   Filled, global and
+                          windows (%)             windows (%)
+=========  =============  ======================  ======================
+Activ      35 to 55%      27.73, 23.12 to 32.77   32.71, 24.93 to 36.73
+GatPoly    15% at least   17.35                   20.37
+Metal1     35 to 60%      36.34, 33.79 to 39.54   36.52, 33.92 to 39.74
+Metal2     35 to 60%      39.29, 27.51 to 56.04   39.44, 27.57 to 56.10
+Metal3     35 to 60%      40.94, 30.41 to 56.57   41.04, 30.46 to 56.62
+Metal4     35 to 60%      36.22, 26.26 to 43.94   36.61, 26.63 to 44.34
+Metal5     35 to 60%      40.31, 29.40 to 46.96   40.47, 29.52 to 47.14
+TopMetal1  25 to 70%      34.53                   34.85
+TopMetal2  25 to 70%      0.00                    0.00
+=========  =============  ======================  ======================
+
+The window rule is 25 to 75% on the metals and 25 to 65% on Activ. The
+delivered figures equal those of run r13. Both GDS mark only the chip's
+layers: Activ under its global minimum (AFil.g) and in 7 windows of the
+delivered GDS and 1 of the copy (AFil.g2), and the empty TopMetal2
+(TM2.c). No rule of the main deck marks either GDS.
+
+Sign-off's LVS of the filled copy then passed in 921 s, the tiles and
+SRAMs as black boxes and the tile by its own sign-off::
+
+    PASS  lvs          12 of 12 items passed, 921 s
+
+The target ended at 22:40 with status 0, two hours and two minutes after it
+started. It fails on a window or a layer over its maximum, on any other
+density rule and on a failed LVS, and prints the minima that are left to
+the chip.
+
+The fill-timing row
+-------------------
+
+``signoff/pending`` keeps ``fill-timing``, since sign-off is the version of
+run r13 (1.6d) and extracts as it did then: its parasitics script for each
+level runs OpenRCX's ``extract_parasitics`` on ``layout/final.odb``, which
+keeps the fill as fill shapes (``build/signoff/stap_tile/parasitics``), and
+``make fill-timing`` found its own timing of the unchanged fill equal to
+sign-off's at every endpoint (run r13).
+
+Integration figures
+-------------------
+
+``make clock-insertion``, ``make loop-timing`` and ``make
+loop-timing-views``, at ``THREADS=2`` on the r13 build, renewed the
+integration guide's tables (Insertion delay, Loops). The clock arrivals
+moved by at most 13 ps from run r10 (``clk`` latest at slow 2.577 against
+2.564 ns). Timed flat, the worst slack through each group of tile pins
+moved by at most 4 ps; the row loop keeps +3.229 ns at slow. Timed with the
+tile's views in place of its netlist, every group lies within 15 ps of flat
+timing, the largest the setup of ``bc_`` at slow (5.558 against 5.543 ns).
+
+Release runs
+------------
+
+``signoff run --release`` ran again at both levels beside the extra decks,
+from the checkout at commit 7714193, whose design, flow and sign-off files
+are those of the release, the tile with ``-j 4`` and the top with ``-j 8``,
+each with its own ``--out``::
+
+    SIGNOFF PASS stap_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS stap: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both read the figures of run r13: setup +0.234 and +0.071 ns, hold +0.069
+and +0.064 ns.
+
+Hand-off
+--------
+
+The hand-off of release 1.2 is written from a clean checkout of the release
+commit, the commit that adds this record, with the build of run r13 linked
+in, and checked with ``make handoff-check``.
+
+Not run or open
+---------------
+
+- The latch-up rules LU.c and LU.c1 had not ended when this record was
+  written.
+- ``make drc-extra-band`` itself needs the run's ``report.json``, which
+  sign-off writes at the end of the run; its script ran on the ended decks
+  as above.
+- The open items of release 1.0 stand: the planned size (141,990 placed
+  cells against 84,000), the two model misses and the four surviving
+  control mutants.
+- Fill floats in the chip, and grounded fill is its bound: neither was timed
+  with floating fill.
+- CI passed on a clean clone of commit 7714193 with an empty HOME at
+  ``THREADS=4``, 19 of 19 steps in 2,144 s, beside the extra decks, density
+  and release runs. It stays over the 20-minute aim.

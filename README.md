@@ -18,27 +18,30 @@ south edge. The routed tile is in `runs/img/r10_tile_final.png`.
 
 ## Status
 
-Release 1.1 (run r10, layout of commit 6b7920a) is the released hand-off,
-signed off at both levels with every rule of the kit run on its GDS.
-
-The flow has moved on to run r13 (flow of commit 8089548), the candidate for
-release 1.2. Both levels are timed with their metal fill in the parasitics
-(`make fill-timing`), since neither the flow's extraction nor sign-off's
-reads fill, and the final stage keeps the fill away from the paths that it
-slows most. Every port of the top has a cell of its own within 20 um of its
-pin, for which the AXI4-Lite pins moved east of the last echo SRAM. Both
-levels of that layout are signed off again: the whole sign-off run of each
-is SIGNOFF PASS, and so is `signoff run --release` at each level. The table
-gives its figures. It becomes release 1.2 once the kit's extra DRC decks
-have run on its GDS (Not finished, below). The RTL is frozen at commit
-5201d18, and release 1.0 is commit 8545d35.
+Release 1.2 (run r13, flow of commit 8089548) is the released hand-off,
+signed off at both levels. Both levels are timed with their metal fill in
+the parasitics (`make fill-timing`), since neither the flow's extraction nor
+sign-off's reads fill, and the final stage keeps the fill away from the
+paths that it slows most. Every port of the top has a cell of its own within
+20 um of its pin, for which the AXI4-Lite pins moved east of the last echo
+SRAM. The whole sign-off run of each level is SIGNOFF PASS, and so is
+`signoff run --release` at each level. Five of the kit's six extra DRC decks
+have ended on the GDS (run r14), the metal rules with 58 minimum-area
+markers, all on pieces of the tiles' shapes that sign-off's black-box copy
+of the layout cuts at the tiles' edges; on the delivered GDS, where the
+tiles are whole, every marked polygon meets the rule (`make
+drc-extra-band`, a `tool:` row in `signoff/pending`). The latch-up rules
+LU.c and LU.c1 were still running at the release commit (Not finished,
+below). The table gives the figures. The RTL is frozen at commit 5201d18.
+Release 1.1 is the layout of commit 6b7920a, and release 1.0 is commit
+8545d35.
 
 | Target | Value | Measured | Run, commit |
 |---|---|---|---|
 | Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile +0.234 ns, top +0.071 ns | r13, 8089548 |
 | Hold at slow and fast, func and shift | met | tile +0.069 ns, top +0.064 ns | r13, 8089548 |
 | Setup and hold with the metal fill grounded, every endpoint | met | tile +0.192 and +0.070 ns, top +0.059 and +0.071 ns, flat +0.059 and +0.071 ns | r13 `make fill-timing`, 8089548 |
-| AXI4-Lite clock | 17.36 ns | port register clock arrivals within 0.09 ns of their mean at slow | r12, 9e608b4 |
+| AXI4-Lite clock | 17.36 ns | port register clock arrivals within 0.08 ns of their mean at slow | r13, 8089548 |
 | Clock slew at typical | at most 150 ps | top 112 ps at worst | r13, 8089548 |
 | Scan shift | 40 ns | all eleven chains flushed on the final netlists | r13, 8089548 |
 | Snapshot interval | 18 cycles | 18.00 | r13 bench `workload`, 8089548 |
@@ -52,11 +55,12 @@ have run on its GDS (Not finished, below). The RTL is frozen at commit
 | Static IR drop | 3% a rail over both levels | tile 0.09%, top 0.10% | r13, 8089548 |
 | Power at typical in the bench workload | | tile 27.3 mW; top 182.9 mW with its four tiles | r13, 8089548 |
 | Paths across the tile boundary, flat | met | setup +2.288 ns, hold +0.118 ns | r13, 8089548 |
-| Tile pins, top's timing with the tile's views against flat | | within 14 ps, against up to 468 ps optimistic with the views of 1.0 | r10, 6b7920a |
+| Tile pins, top's timing with the tile's views against flat | | within 15 ps, against up to 468 ps optimistic with the views of 1.0 | r14 `make loop-timing-views` on the r13 build, b400459 |
 | Hand-off views against sign-off | at most 20 ps optimistic | no input optimistic, outputs at most 6 ps; behind `sg13g2_buf_1` to `buf_16` at most 13 ps (r12: 20.3 ps) | r13 `make handoff-check`, 8089548 |
 | Every port with a cell of its own at its pin | | all 190 ports with loads, within 15.5 um | r13, 8089548 |
 | DRC (kit's main deck) and LVS | clean | clean at both levels | r13, 8089548 |
-| Density, Metal1 to Metal5 (kit's rules) | 35% global, 25% a window | global 36.2 to 40.9%, windows 26.3 to 56.6%, no marker (Activ and TopMetal2 are the chip's) | r13, delivered GDS in `make density`, 8089548 |
+| Density, Metal1 to Metal5 (kit's rules) | 35% global, 25% a window | global 36.2 to 40.9%, windows 26.3 to 56.6%, no marker, and none on the kit-filled copy, whose LVS passes (Activ and TopMetal2 are the chip's) | r14 `make density` on the r13 GDS, b400459 |
+| Kit's extra DRC rules | no marker | well and metal rules, LU.a, LU.d, LU.d1: no marker but 58 minimum-area markers on sign-off's cut pieces at the tiles' edges, none on the delivered GDS (`tool:` row); LU.c and LU.c1 still running | r14 `make drc-extra` on the r13 GDS, b400459 |
 | Bit-exact outputs | against the model | every output of ten bench runs | r13, 8089548 |
 | Mutants caught | | 30 of 30, 16 of 20 in control logic | r13, 8089548 |
 
@@ -85,13 +89,15 @@ handoff-route-check` routes the LEF in a wrapper die. `make density` runs
 the kit's density rules on the GDS and on a copy filled by the kit's filler,
 and `make density-windows` gives every 800 um window. `make antenna-strict`
 runs a stricter copy of the kit's antenna deck. `make drc-extra` runs the
-kit's extra DRC rules through sign-off, in more than five hours. `make
+kit's extra DRC rules through sign-off, in more than five hours, and `make
+drc-extra-band` judges its minimum-area markers at the tiles' edges again on
+the delivered GDS. `make
 fill-timing` times both levels and the flat design with the metal fill
 grounded in their parasitics, since sign-off's extraction reads no fill.
 
 Use the recorded thread counts, so that no stage runs again:
 
-    make handoff THREADS=2 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r13
+    make handoff THREADS=2 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r14
 
 ## Using it
 
@@ -127,7 +133,7 @@ outside CI.
 | `doc/design_review.rst` | review findings with their tests and results |
 | `doc/flow.rst` | flow, floorplans, constraints and CI |
 | `doc/integration.rst` | clocks, resets, pins, budgets, latency and power for the chip |
-| `doc/release_notes.rst` | releases 1.0 and 1.1: runs, views and known limits |
+| `doc/release_notes.rst` | releases 1.0 to 1.2: runs, views and known limits |
 | `tb/README.rst` | bench runs |
 | `runs/README.rst` | table of runs and their records |
 
@@ -143,30 +149,28 @@ six inputs without a cell near their pin, the three gates over a stricter
 reading of the antenna rules and the metal density windows inside the block,
 each found in r11, with both levels signed off again. In run r13 the metal
 fill in the timing (`make fill-timing`, with the fill cleared beside the
-paths that it slowed most), a cell of its own at every port of the top, and
-the kit-filled copy's LVS as part of `make density`, with both levels
-signed off again.
+paths that it slowed most) and a cell of its own at every port of the top,
+with both levels signed off again. In run r14, on the r13 GDS, `make
+density` whole with the kit-filled copy's LVS, five of the six extra DRC
+decks, and the
+hand-off of release 1.2 from a clean checkout of its release commit.
 
 Open items stand in `signoff/pending` with their reasons: the size against
 the planned 84,000 cells (the specification, Planned size, gives the cause),
 two model misses of the 18-bit truncating CORDIC (strong-clutter
 suppression and the loading of silent snapshots, listed in
-`tests/model/misses.txt`), and sign-off's extraction, which reads no metal
-fill, so that `make fill-timing` stands in for it (a `tool:` row). Four
-mutants of control logic survive, with the argument for each in
-`tb/README.rst`. Activ stays under its density minimum and TopMetal2 is
-empty, both for the chip's fill (`doc/integration.rst`, Fill and density).
-CI takes longer than the specification's aim of 20 minutes (`doc/flow.rst`,
-CI).
+`tests/model/misses.txt`), and two rows where sign-off cannot serve the
+design, each with the own check that stands in (`tool:` rows): sign-off's
+extraction reads no metal fill, so `make fill-timing` times it; and
+sign-off's black-box copy of the top cuts the tiles' shapes at their edges,
+so that the extra rules mark 58 cut pieces, which `make drc-extra-band`
+judges on the delivered GDS. Four mutants of control logic survive, with
+the argument for each in `tb/README.rst`. Activ stays under its density
+minimum and TopMetal2 is empty, both for the chip's fill
+(`doc/integration.rst`, Fill and density). CI takes longer than the
+specification's aim of 20 minutes (`doc/flow.rst`, CI).
 
-Not finished: the kit's extra DRC rules on the GDS of run r13 (`make
-drc-extra`), which release 1.2 needs, and then the hand-off from a clean
-checkout of the release commit. They take about 4.9 hours, most of it the
-latch-up rules. A run on the r12 GDS ended LU.a, LU.d and LU.d1 with no
-marker and the metal rules with 58 markers, all of them within 6 um of a
-tile's edge where sign-off reads the tiles as black boxes (`runs/r13_fill_timing_port_cells.rst`),
-and was stopped when the layout changed. `make density` on the r13 GDS
-gave the delivered figures in the table, and the kit-filled copy passed
-sign-off's LVS (run by hand beside it) with only the chip's density layers
-marked, but the target itself had not ended as one command when the work
-landed.
+Not run: timing with the fill left floating, as it is in the chip; grounded
+fill (`make fill-timing`) and no fill (sign-off) are its two bounds.
+Not finished: the latch-up rules LU.c and LU.c1 of `make drc-extra` on the
+r13 GDS, which ran on one thread for 17,300 s on the release 1.1 GDS.
