@@ -97,7 +97,9 @@ Checks on the GDS
 - Hand-off. The views of this layout passed ``make handoff-check`` at slow,
   typical and fast in both modes behind ``sg13g2_buf_1``, ``buf_2``,
   ``buf_4``, ``buf_8`` and ``buf_16`` (run r13). The hand-off of the release
-  is written from a clean checkout of the release commit (run r14).
+  was written from a clean checkout of the release commit, dd6dc34, and its
+  24 files equal those of run r13 by SHA-256; ``make handoff-check`` passed
+  on it behind the same five drivers with the same figures (run r14).
 
 Known limits
 ~~~~~~~~~~~~

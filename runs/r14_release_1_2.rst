@@ -175,9 +175,38 @@ and +0.064 ns.
 Hand-off
 --------
 
-The hand-off of release 1.2 is written from a clean checkout of the release
-commit, the commit that adds this record, with the build of run r13 linked
-in, and checked with ``make handoff-check``.
+The release commit is dd6dc34, the commit that added this record. The
+hand-off was written from a clean clone of it, checked out with no change
+and with the build of run r13 linked in as ``build``::
+
+    make handoff THREADS=2 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r14
+    handoff manifest: 24 files of run r14 at commit dd6dc34ce392c9d3ccdbf7d8e81774dc4e21e10b
+    handoff: done in 543 s, build/handoff/manifest.tsv
+
+Every stage of both levels reported ``up to date``, and all 24 files have
+the SHA-256 sums of the views that run r13 wrote. From the same checkout,
+``make handoff-check THREADS=2``, plain and with each ``HANDOFF_DRIVER``,
+ran side by side and passed at slow, typical and fast in both modes
+(230 to 231 s each)::
+
+    handoff check: PASS: 2 groups over 20 ps, 0 checks optimistic by over 20 ps, 0 checks timed on one side only, 231 s, build/handoff_check/report.txt
+
+==================  ==================  ==================  ==================
+Driver              Slow                Typical             Fast
+==================  ==================  ==================  ==================
+``sg13g2_buf_1``    13 / --             8 / --              3 / --
+``sg13g2_buf_2``    -- / --             -- / --             -- / --
+``sg13g2_buf_4``    1 / 1               -- / 0              -- / --
+``sg13g2_buf_8``    -- / 7              -- / 4              -- / 2
+``sg13g2_buf_16``   -- / 9              -- / 4              -- / 2
+==================  ==================  ==================  ==================
+
+The figures are the largest optimism at any input in ps, setup / hold, a
+dash where none reads optimistic, and equal those of run r13. The two groups
+over 20 ps are the resets, pessimistic as before. ``make
+handoff-route-check`` passed on the release LEF as on run r13's: 196 nets
+routed in the wrapper, 220,023 um, 418 vias, no marker, 135 straps fed from
+TopMetal2 (6 s).
 
 Not run or open
 ---------------
