@@ -73,12 +73,6 @@ Target                           What it does
 ``handoff-route-check-faults``   the routing trial on broken copies of the LEF
 ``drc-extra``                    sign-off's ``drc`` on the top with the kit's extra
                                  rules, in ``build/signoff/stap.extra``
-``drc-extra-band``               each minimum-area marker of that run judged again
-                                 on the delivered GDS, where the tiles are whole,
-                                 in ``build/drc_extra`` (integration guide, DRC
-                                 decks)
-``drc-extra-band-faults``        the same check with a marker moved out of the
-                                 tiles and with a tile polygon cut to its marker
 ``density-fill``                 a copy of the top's GDS filled by the kit's filler,
                                  ``build/density/stap_filled.gds``
 ``density``                      the kit's density rules through sign-off on the

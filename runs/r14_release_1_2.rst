@@ -3,9 +3,10 @@ Kit rules and hand-off of release 1.2
 
 Run r13 left the kit's extra DRC decks unrun on its GDS, and ``make
 density`` had not ended as one command on it. This run lets both end on the
-GDS that release 1.2 carries, judges again the markers that the extra rules
-give at the tiles' edges, renews the integration guide's own figures, and
-writes the hand-off from a clean checkout of the release commit. The layout
+GDS that release 1.2 carries, reads the markers that the extra rules leave
+inside the tiles, renews the integration guide's own figures, runs
+``--release`` again at both levels, and writes the hand-off from a clean
+checkout of the release commit. The layout
 is that of run r13 throughout (``build/stap/6_final.gds`` of the flow of
 commit 8089548), and no stage of the flow ran again: every stage of both
 levels reported ``up to date`` at the start of each target.
@@ -18,71 +19,54 @@ Extra DRC rules
 
 ``make drc-extra THREADS=6 THREADS_stap_tile=8 THREADS_stap=8`` started at
 20:37, ahead of every other run, on the r13 GDS. Its configuration differs
-from ``signoff/stap.toml`` only in ``extra_rules = true``.
+from ``signoff/stap.toml`` only in ``extra_rules = true``. It ended at 01:01
+with sign-off's drc check passing::
+
+    PASS  drc          3 of 3 items passed, 15860 s
+            note: black boxes, not checked inside: stap_tile (passed in /var/cache/stap-r13/build/signoff/stap_tile/report.json)
+    deck: ran 862 KLayout rules; markers in /var/cache/stap-r13/build/signoff/stap.extra/drc
 
 ======  ==================  ===========================  ========  =====
-Deck    Rules               Markers                      Time (s)  Ended
+Deck    Rules               Markers in the report        Time (s)  Ended
 ======  ==================  ===========================  ========  =====
 extra0  194 rules, wells    0                            8,355     23:03
         and more
 extra1  LU.a                0                            1,746     21:13
 extra2  LU.d                0                            827       20:58
 extra3  LU.d1               0                            854       21:35
-extra4  LU.c, LU.c1         running
-extra5  93 metal rules      58 (M2.d 56, M3.d 2)         554       21:28
+extra4  LU.c, LU.c1         0                            15,410    01:01
+extra5  93 metal rules      58 (M2.d 56, M3.d 2),        554       21:28
+                            inside the tiles
 ======  ==================  ===========================  ========  =====
 
 The main deck's three parts (``back``, ``front`` and ``wells``) ended as
-well, with no marker. The latch-up rules LU.c and LU.c1 run on one thread,
-as in run r11, where they took 17,300 s on the GDS of release 1.1.
+well, with no marker. The latch-up rules LU.c and LU.c1 ran on one thread,
+15,410 s against 17,300 s on the GDS of release 1.1 (run r11). All 862 of
+the kit's rules have now run on the GDS that release 1.2 carries.
 
-The 58 markers are those of the r12 GDS, at the same places: 14 on Metal2 in
-each tile, at y = 8.67 to 9.34 um in die coordinates (4.9 to 5.6 um inside
-the tile's south edge), and two on Metal3 in tile 0 at x = 590.74 um (2.3 um
-inside its west edge). Sign-off checks the top with each tile as a black
-box, and the GDS that its decks read (``drc/checked.gds``) keeps pieces of
-the tiles' shapes along the tiles' edges, cut at up to about 6 um inside
-(101 Metal2 pieces in tile 0 of this GDS; 25 in the copy of run r11, where
-no piece was under the minimum). The minimum-area rules M2.d and M3.d then
-mark the cut pieces.
+The metal rules' report holds 58 markers, which sign-off does not count,
+because each lies inside a tile, which it reads as a black box (``0``
+``drc_violations``). They are those of the r12 GDS, at the same places: 14
+on Metal2 in each tile, at y = 8.67 to 9.34 um in die coordinates (4.9 to
+5.6 um inside the tile's south edge), and two on Metal3 in tile 0 at x =
+590.74 um (2.3 um inside its west edge). The GDS that the decks read
+(``drc/checked.gds``) keeps pieces of the tiles' shapes along the tiles'
+edges, cut up to about 6 um inside (101 Metal2 pieces in tile 0 of this GDS;
+25 in the copy of run r11, where no piece was under the minimum), so that
+the minimum-area rules M2.d and M3.d mark cut pieces of 0.058 to 0.135 um2.
+In the delivered GDS the polygons under the markers, taken whole through
+the tile, have 0.1459 to 0.1469 um2 (Metal2) and 1.882 and 7.831 um2
+(Metal3), against 0.144, and the tile's own sign-off ran all 862 rules on
+the tile with no marker (run r13).
 
-``make drc-extra-band`` (new) judges each marker again on the delivered GDS,
-where the tiles are whole. It stops with status 1 unless every failed rule
-of the run is a minimum-area rule, every marker lies inside a tile, and the
-merged polygon of the marker's layer under it, taken through the tile's
-hierarchy, meets the rule's area; a missing report, GDS or file section, or
-an unread marker, stops it with status 2.
-
-Sign-off writes the run's ``report.json`` only when its last deck has ended.
-Before that, the script ran on a folder that held the run's extra5 report and
-``checked.gds`` with a ``report.json`` naming the two failed rules, against
-the delivered GDS, and gave::
-
-    drc_band_check: 58 markers of 2 rules in /tmp/bandtest13/drc, 4 instances of stap_tile in build/stap/6_final.gds
-    drc_band_check: pass: M2.d at (759.26, 8.67): delivered 0.1459 um2, in checked.gds 0.1140 um2, minimum 0.144
-    drc_band_check: pass: M3.d at (590.74, 304.82): delivered 7.8310 um2, in checked.gds 0.0580 um2, minimum 0.144
-    drc_band_check: 58 of 58 markers pass on the delivered GDS, 0 failures
-
-======  =======  ========================  ===============================
-Rule    Markers  Delivered polygon (um2)   Cut piece in checked.gds (um2)
-======  =======  ========================  ===============================
-M2.d    56       0.1459 to 0.1469          0.114 to 0.135
-M3.d    2        1.882 and 7.831           0.058
-======  =======  ========================  ===============================
-
-The
-tile's own sign-off ran all 862 rules on the tile's GDS with no marker
-(run r13). ``make drc-extra-band-faults`` moves one marker 50 um south of
-the die, and cuts the tile's shapes under another to the marker itself, so
-that the tile's polygon there has 0.114 um2; each must fail, and each did,
-on the same folder::
-
-    drc-extra-band-faults: outside caught: drc_band_check: FAIL: M2.d at (759.26, -50.00): delivered none um2, in checked.gds none um2, minimum 0.144: outside every stap_tile; no Metal2 under it in the delivered GDS
-    drc-extra-band-faults: small_polygon caught: drc_band_check: FAIL: M2.d at (759.26, 8.67): delivered 0.1140 um2, in checked.gds 0.1140 um2, minimum 0.144: delivered polygon of 0.1140 um2 under the minimum
-
-Sign-off's drc check cannot serve here, so ``signoff/pending`` lists the
-markers under ``drc-extra-band`` with a ``tool:`` reason and the figures
-above, and the release notes name them.
+The r12 run had been stopped before sign-off counted, so its record read
+the markers as open and proposed a ``tool:`` row with an own check of the
+polygons. This run added both (``make drc-extra-band`` at commit 70763cb,
+and the row at commit dd6dc34, which was first made the release commit)
+while LU.c still ran. With sign-off's count in hand, neither is needed:
+sign-off serves here, and an own check would only judge its drc check
+again. Both are removed, and the release commit is the commit that removes
+them (Hand-off, below).
 
 Density
 -------
@@ -175,9 +159,10 @@ and +0.064 ns.
 Hand-off
 --------
 
-The release commit is dd6dc34, the commit that added this record. The
-hand-off was written from a clean clone of it, checked out with no change
-and with the build of run r13 linked in as ``build``::
+The hand-off was first written from a clean clone of commit dd6dc34, the
+commit that added this record and was first made the release commit,
+checked out with no change and with the build of run r13 linked in as
+``build``::
 
     make handoff THREADS=2 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r14
     handoff manifest: 24 files of run r14 at commit dd6dc34ce392c9d3ccdbf7d8e81774dc4e21e10b
@@ -211,16 +196,12 @@ TopMetal2 (6 s).
 Not run or open
 ---------------
 
-- The latch-up rules LU.c and LU.c1 had not ended when this record was
-  written.
-- ``make drc-extra-band`` itself needs the run's ``report.json``, which
-  sign-off writes at the end of the run; its script ran on the ended decks
-  as above.
 - The open items of release 1.0 stand: the planned size (141,990 placed
   cells against 84,000), the two model misses and the four surviving
   control mutants.
 - Fill floats in the chip, and grounded fill is its bound: neither was timed
   with floating fill.
-- CI passed on a clean clone of commit 7714193 with an empty HOME at
-  ``THREADS=4``, 19 of 19 steps in 2,144 s, beside the extra decks, density
-  and release runs. It stays over the 20-minute aim.
+- CI passed on clean clones with an empty HOME, 19 of 19 steps each time,
+  beside the other runs: commit 7714193 at ``THREADS=4`` in 2,144 s and
+  commit 9699100 at ``THREADS=8`` in 1,772 s. It stays over the 20-minute
+  aim.

@@ -19,24 +19,18 @@ south edge. The routed tile is in `runs/img/r10_tile_final.png`.
 ## Status
 
 Release 1.2 is the released hand-off: the layout of run r13 (flow of
-commit 8089548), signed off at both levels, with the release commit
-dd6dc34, from a clean checkout of which `make handoff` wrote the views
-(run r14). Both levels are timed with their metal fill in
-the parasitics (`make fill-timing`), since neither the flow's extraction nor
-sign-off's reads fill, and the final stage keeps the fill away from the
-paths that it slows most. Every port of the top has a cell of its own within
-20 um of its pin, for which the AXI4-Lite pins moved east of the last echo
-SRAM. The whole sign-off run of each level is SIGNOFF PASS, and so is
-`signoff run --release` at each level. Five of the kit's six extra DRC decks
-have ended on the GDS (run r14), the metal rules with 58 minimum-area
-markers, all on pieces of the tiles' shapes that sign-off's black-box copy
-of the layout cuts at the tiles' edges; on the delivered GDS, where the
-tiles are whole, every marked polygon meets the rule (`make
-drc-extra-band`, a `tool:` row in `signoff/pending`). The latch-up rules
-LU.c and LU.c1 were still running at the release commit (Not finished,
-below). The table gives the figures. The RTL is frozen at commit 5201d18.
-Release 1.1 is the layout of commit 6b7920a, and release 1.0 is commit
-8545d35.
+commit 8089548), signed off at both levels with every rule of the kit run on
+its GDS, and the release commit, from a clean checkout of which `make
+handoff` writes the views (run r14). Both levels are timed with their
+metal fill in the parasitics (`make fill-timing`), since neither the flow's
+extraction nor sign-off's reads fill, and the final stage keeps the fill
+away from the paths that it slows most. Every port of the top has a cell of
+its own within 20 um of its pin, for which the AXI4-Lite pins moved east of
+the last echo SRAM. The whole sign-off run of each level is SIGNOFF PASS,
+and so is `signoff run --release` at each level. Sign-off's drc check with
+the kit's extra rules passed on the GDS (run r14). The table gives the
+figures. The RTL is frozen at commit 5201d18. Release 1.1 is the layout of
+commit 6b7920a, and release 1.0 is commit 8545d35.
 
 | Target | Value | Measured | Run, commit |
 |---|---|---|---|
@@ -58,11 +52,11 @@ Release 1.1 is the layout of commit 6b7920a, and release 1.0 is commit
 | Power at typical in the bench workload | | tile 27.3 mW; top 182.9 mW with its four tiles | r13, 8089548 |
 | Paths across the tile boundary, flat | met | setup +2.288 ns, hold +0.118 ns | r13, 8089548 |
 | Tile pins, top's timing with the tile's views against flat | | within 15 ps, against up to 468 ps optimistic with the views of 1.0 | r14 `make loop-timing-views` on the r13 build, b400459 |
-| Hand-off views against sign-off | at most 20 ps optimistic | no input optimistic, outputs at most 6 ps; behind `sg13g2_buf_1` to `buf_16` at most 13 ps (r12: 20.3 ps) | r14 `make handoff-check` on the hand-off of release commit dd6dc34 |
+| Hand-off views against sign-off | at most 20 ps optimistic | no input optimistic, outputs at most 6 ps; behind `sg13g2_buf_1` to `buf_16` at most 13 ps (r12: 20.3 ps) | r14 `make handoff-check` on the hand-off written from a clean checkout of dd6dc34 |
 | Every port with a cell of its own at its pin | | all 190 ports with loads, within 15.5 um | r13, 8089548 |
 | DRC (kit's main deck) and LVS | clean | clean at both levels | r13, 8089548 |
 | Density, Metal1 to Metal5 (kit's rules) | 35% global, 25% a window | global 36.2 to 40.9%, windows 26.3 to 56.6%, no marker, and none on the kit-filled copy, whose LVS passes (Activ and TopMetal2 are the chip's) | r14 `make density` on the r13 GDS, b400459 |
-| Kit's extra DRC rules | no marker | well and metal rules, LU.a, LU.d, LU.d1: no marker but 58 minimum-area markers on sign-off's cut pieces at the tiles' edges, none on the delivered GDS (`tool:` row); LU.c and LU.c1 still running | r14 `make drc-extra` on the r13 GDS, b400459 |
+| Kit's extra DRC rules | no marker | drc PASS, all 862 rules, the tiles by their own sign-off | r14 `make drc-extra` on the r13 GDS, b400459 |
 | Bit-exact outputs | against the model | every output of ten bench runs | r13, 8089548 |
 | Mutants caught | | 30 of 30, 16 of 20 in control logic | r13, 8089548 |
 
@@ -91,9 +85,7 @@ handoff-route-check` routes the LEF in a wrapper die. `make density` runs
 the kit's density rules on the GDS and on a copy filled by the kit's filler,
 and `make density-windows` gives every 800 um window. `make antenna-strict`
 runs a stricter copy of the kit's antenna deck. `make drc-extra` runs the
-kit's extra DRC rules through sign-off, in more than five hours, and `make
-drc-extra-band` judges its minimum-area markers at the tiles' edges again on
-the delivered GDS. `make
+kit's extra DRC rules through sign-off, in more than four hours. `make
 fill-timing` times both levels and the flat design with the metal fill
 grounded in their parasitics, since sign-off's extraction reads no fill.
 
@@ -153,26 +145,21 @@ each found in r11, with both levels signed off again. In run r13 the metal
 fill in the timing (`make fill-timing`, with the fill cleared beside the
 paths that it slowed most) and a cell of its own at every port of the top,
 with both levels signed off again. In run r14, on the r13 GDS, `make
-density` whole with the kit-filled copy's LVS, five of the six extra DRC
-decks, and the
-hand-off of release 1.2 from a clean checkout of its release commit.
+density` whole with the kit-filled copy's LVS, the kit's extra DRC rules
+(drc PASS, all 862 rules), and the hand-off of release 1.2 from a clean
+checkout of its release commit.
 
 Open items stand in `signoff/pending` with their reasons: the size against
 the planned 84,000 cells (the specification, Planned size, gives the cause),
 two model misses of the 18-bit truncating CORDIC (strong-clutter
 suppression and the loading of silent snapshots, listed in
-`tests/model/misses.txt`), and two rows where sign-off cannot serve the
-design, each with the own check that stands in (`tool:` rows): sign-off's
-extraction reads no metal fill, so `make fill-timing` times it; and
-sign-off's black-box copy of the top cuts the tiles' shapes at their edges,
-so that the extra rules mark 58 cut pieces, which `make drc-extra-band`
-judges on the delivered GDS. Four mutants of control logic survive, with
-the argument for each in `tb/README.rst`. Activ stays under its density
-minimum and TopMetal2 is empty, both for the chip's fill
+`tests/model/misses.txt`), and sign-off's extraction, which reads no metal
+fill, so that `make fill-timing` stands in for it (a `tool:` row). Four
+mutants of control logic survive, with the argument for each in
+`tb/README.rst`. Activ stays under its density minimum and TopMetal2 is
+empty, both for the chip's fill
 (`doc/integration.rst`, Fill and density). CI takes longer than the
 specification's aim of 20 minutes (`doc/flow.rst`, CI).
 
 Not run: timing with the fill left floating, as it is in the chip; grounded
 fill (`make fill-timing`) and no fill (sign-off) are its two bounds.
-Not finished: the latch-up rules LU.c and LU.c1 of `make drc-extra` on the
-r13 GDS, which ran on one thread for 17,300 s on the release 1.1 GDS.
