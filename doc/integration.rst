@@ -559,10 +559,9 @@ Views
 the final layout, and the flow guide (Hand-off) describes how each is made.
 The figures below are from ``make handoff-check`` at commit 02ee523 on the
 layout of run r10, at commit 9e608b4 on that of run r12, and at commit
-8089548 on that of run r13, which release 1.2 carries. The hand-off written
-from a clean checkout of commit dd6dc34, whose design and flow are the
-release's, equals that of run r13 file by file and gave the same figures
-(run r14).
+8089548 on that of run r13, which release 1.2 carries. The hand-off of
+release 1.2, written from a clean checkout of its release commit bb9ca46,
+equals that of run r13 file by file and gave the same figures (run r14).
 
 ===============================  ==================================================
 File                             Use

@@ -91,12 +91,11 @@ Checks on the GDS
   r13).
 - Hand-off. The views of this layout passed ``make handoff-check`` at slow,
   typical and fast in both modes behind ``sg13g2_buf_1``, ``buf_2``,
-  ``buf_4``, ``buf_8`` and ``buf_16`` (run r13). Written from a clean
-  checkout of commit dd6dc34, whose design, flow and constraints are the
-  release's, the hand-off's 24 files equal those of run r13 by SHA-256, and
-  ``make handoff-check`` passed on it behind the same five drivers with the
-  same figures (run r14). The release's own hand-off is written from a clean
-  checkout of the release commit.
+  ``buf_4``, ``buf_8`` and ``buf_16`` (run r13). The hand-off of the
+  release was written from a clean checkout of the release commit, bb9ca46.
+  Its 24 files equal those of run r13 by SHA-256, and ``make handoff-check``
+  passed on it behind the same five drivers with the same figures (run
+  r14).
 
 Known limits
 ~~~~~~~~~~~~

@@ -159,22 +159,21 @@ and +0.064 ns.
 Hand-off
 --------
 
-The hand-off was first written from a clean clone of commit dd6dc34, the
-commit that added this record and was first made the release commit,
-checked out with no change and with the build of run r13 linked in as
-``build``::
+The release commit is bb9ca46. The hand-off of release 1.2 was written from
+a clean clone of it, checked out with no change and with the build of run
+r13 linked in as ``build``::
 
     make handoff THREADS=2 THREADS_stap_tile=8 THREADS_stap=8 HANDOFF_RUN=r14
-    handoff manifest: 24 files of run r14 at commit dd6dc34ce392c9d3ccdbf7d8e81774dc4e21e10b
-    handoff: done in 543 s, build/handoff/manifest.tsv
+    handoff manifest: 24 files of run r14 at commit bb9ca46bdd3396fa251901c88b952ef0951296f6
+    handoff: done in 540 s, build/handoff/manifest.tsv
 
 Every stage of both levels reported ``up to date``, and all 24 files have
 the SHA-256 sums of the views that run r13 wrote. From the same checkout,
 ``make handoff-check THREADS=2``, plain and with each ``HANDOFF_DRIVER``,
 ran side by side and passed at slow, typical and fast in both modes
-(230 to 231 s each)::
+267 to 273 s each, beside CI)::
 
-    handoff check: PASS: 2 groups over 20 ps, 0 checks optimistic by over 20 ps, 0 checks timed on one side only, 231 s, build/handoff_check/report.txt
+    handoff check: PASS: 2 groups over 20 ps, 0 checks optimistic by over 20 ps, 0 checks timed on one side only, 271 s, build/handoff_check/report.txt
 
 ==================  ==================  ==================  ==================
 Driver              Slow                Typical             Fast
@@ -188,10 +187,16 @@ Driver              Slow                Typical             Fast
 
 The figures are the largest optimism at any input in ps, setup / hold, a
 dash where none reads optimistic, and equal those of run r13. The two groups
-over 20 ps are the resets, pessimistic as before. ``make
-handoff-route-check`` passed on the release LEF as on run r13's: 196 nets
-routed in the wrapper, 220,023 um, 418 vias, no marker, 135 straps fed from
-TopMetal2 (6 s).
+over 20 ps are the resets, pessimistic as before.
+
+Before that, the hand-off had been written in the same way from a clean
+clone of commit dd6dc34, the commit that added this record and was first
+made the release commit, which still carried the own re-check of the drc
+markers and its pending row (Extra DRC rules, above). It gave the same 24
+sums in 543 s and the same ``make handoff-check`` figures (230 to 231 s
+each), and ``make handoff-route-check`` passed on its LEF, the same file, as
+on run r13's: 196 nets routed in the wrapper, 220,023 um, 418 vias, no
+marker, 135 straps fed from TopMetal2 (6 s).
 
 Not run or open
 ---------------

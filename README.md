@@ -20,8 +20,8 @@ south edge. The routed tile is in `runs/img/r10_tile_final.png`.
 
 Release 1.2 is the released hand-off: the layout of run r13 (flow of
 commit 8089548), signed off at both levels with every rule of the kit run on
-its GDS, and the release commit, from a clean checkout of which `make
-handoff` writes the views (run r14). Both levels are timed with their
+its GDS, and the release commit bb9ca46, from a clean checkout of which
+`make handoff` wrote the views (run r14). Both levels are timed with their
 metal fill in the parasitics (`make fill-timing`), since neither the flow's
 extraction nor sign-off's reads fill, and the final stage keeps the fill
 away from the paths that it slows most. Every port of the top has a cell of
@@ -52,7 +52,7 @@ commit 6b7920a, and release 1.0 is commit 8545d35.
 | Power at typical in the bench workload | | tile 27.3 mW; top 182.9 mW with its four tiles | r13, 8089548 |
 | Paths across the tile boundary, flat | met | setup +2.288 ns, hold +0.118 ns | r13, 8089548 |
 | Tile pins, top's timing with the tile's views against flat | | within 15 ps, against up to 468 ps optimistic with the views of 1.0 | r14 `make loop-timing-views` on the r13 build, b400459 |
-| Hand-off views against sign-off | at most 20 ps optimistic | no input optimistic, outputs at most 6 ps; behind `sg13g2_buf_1` to `buf_16` at most 13 ps (r12: 20.3 ps) | r14 `make handoff-check` on the hand-off written from a clean checkout of dd6dc34 |
+| Hand-off views against sign-off | at most 20 ps optimistic | no input optimistic, outputs at most 6 ps; behind `sg13g2_buf_1` to `buf_16` at most 13 ps (r12: 20.3 ps) | r14 `make handoff-check` on the hand-off of release commit bb9ca46 |
 | Every port with a cell of its own at its pin | | all 190 ports with loads, within 15.5 um | r13, 8089548 |
 | DRC (kit's main deck) and LVS | clean | clean at both levels | r13, 8089548 |
 | Density, Metal1 to Metal5 (kit's rules) | 35% global, 25% a window | global 36.2 to 40.9%, windows 26.3 to 56.6%, no marker, and none on the kit-filled copy, whose LVS passes (Activ and TopMetal2 are the chip's) | r14 `make density` on the r13 GDS, b400459 |
