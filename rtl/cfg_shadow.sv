@@ -14,9 +14,9 @@ module cfg_shadow
   input  logic [5:0]  reg_out_shift,
   input  logic [31:0] reg_steer [N],
   output logic        copy_ack,
+  output logic        copy_wait,
 
   input  logic        line_active,
-  input  logic        line_start,
 
   output logic        cfg_valid,
   output logic        cfg_enable,
@@ -31,8 +31,11 @@ module cfg_shadow
 
   logic copy;
 
-  // copy in an idle cycle while commit is set and not yet answered
-  assign copy = reg_commit && !copy_ack && !line_active && !line_start;
+  // copy while commit is set and not yet answered, with no line running
+  // slot_ctrl holds a line start or drop while copy_wait is high, so a commit
+  // set during a line is copied as that line ends, ahead of the next line.
+  assign copy_wait = reg_commit && !copy_ack;
+  assign copy = copy_wait && !line_active;
 
   // hold the answer until commit is seen low
   always_ff @(posedge clk) begin

@@ -11,6 +11,7 @@ module slot_ctrl
   input  logic       line_end,
   input  logic       cfg_valid,
   input  logic       cfg_enable,
+  input  logic       copy_wait,
 
   output logic [1:0] fill_slot,
   output logic       fill_free,
@@ -52,10 +53,10 @@ module slot_ctrl
     end
   end
 
-  // start or drop a pending line while none runs
+  // start or drop a pending line while none runs and no copy waits
   assign startable = cfg_valid && cfg_enable;
-  assign line_start = !line_active && pending && startable;
-  assign drop = !line_active && pending && !startable;
+  assign line_start = !line_active && pending && startable && !copy_wait;
+  assign drop = !line_active && pending && !startable && !copy_wait;
   assign ending = line_active && line_end;
 
   line_fsm u_line_fsm (

@@ -76,6 +76,7 @@ module stap
   logic [31:0] reg_steer [N];
   logic        framing_clear;
   logic        copy_ack;
+  logic        copy_wait;
   logic        cfg_valid;
   logic        cfg_enable;
   logic [17:0] cfg_loading;
@@ -134,8 +135,8 @@ module stap
     .reg_out_shift,
     .reg_steer,
     .copy_ack,
+    .copy_wait,
     .line_active,
-    .line_start,
     .cfg_valid,
     .cfg_enable,
     .cfg_loading,
@@ -184,6 +185,7 @@ module stap
     .line_end,
     .cfg_valid,
     .cfg_enable,
+    .copy_wait,
     .fill_slot,
     .fill_free,
     .next_free,

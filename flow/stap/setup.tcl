@@ -40,6 +40,10 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set pin_edges {west s_echo_* east m_det_* north *}
 set macro_halo 40.0
+# SRAMs face their pins south to the tiles, and the tiles keep theirs north
+set macro_orientation {RM_IHPSG13_1P_* R0 stap_tile R0}
+set tile_master stap_tile
+set max_tile_channel 20.0
 
 # power grid
 set supply_pin_layer TopMetal1
