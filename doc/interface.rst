@@ -50,6 +50,7 @@ Both streams transfer on a cycle in which valid and ready are both high.
 ``s_echo_ready`` may be high without ``s_echo_valid``, and may fall before the
 last sample of a pulse when no slot is free for the next one. The core never asserts
 ``s_echo_ready`` during ``rst_n``, and holds it low while no pulse slot is free.
+Otherwise ``s_echo_ready`` is high while the slot being filled is free.
 Samples are dropped, with ready high, after a missing ``s_echo_last`` until the
 next one.
 
@@ -104,7 +105,8 @@ Offset   Name              Access  Reset        Contents
 =======  ================  ======  ===========  ==================================================
 0x00     ``ID``            RO      0x53540103   [31:16] 0x5354, [15:8] version 1, [7:0] ``TAPS``
 0x04     ``CTRL``          RW      0            [0] enable, [1] commit
-0x08     ``STATUS``        RO/W1C  0            [0] busy, [1] framing error, [2] configuration valid
+0x08     ``STATUS``        RO/W1C  0            [0] busy, a line runs until its last output is accepted (RO),
+                                                [1] framing error (W1C), [2] configuration valid (RO)
 0x0C     ``LOADING``       RW      0x00100      [17:0] diagonal loading, unsigned, 12 fraction bits
 0x10     ``BLOCK``         RW      0x00000800   [0] block size (0: 64 cells, 1: 32 cells), [12:8] guard G
 0x14     ``OUT_SHIFT``     RW      0            [5:0] output shift, signed
@@ -121,20 +123,26 @@ the steering vector. The core uses a copy of it, which is taken when
 ``CTRL.commit`` is set and no line runs. The copy is taken in one ``clk``
 cycle, so a line never sees a half-written configuration. The core then clears
 ``commit`` and sets ``STATUS`` bit 2. A line starts only while the copy is
-valid and its enable is set.
+valid and its enable is set. A commit that waits when a line ends is copied
+before the next line starts, so ``commit`` reads 0 within one line of being
+set, even while lines run back to back, and the next line runs on the new
+copy.
 
 To change the configuration, wait until ``commit`` reads 0, write the
 registers, and set ``commit``. While ``commit`` is set, a write to ``LOADING``,
 ``BLOCK``, ``OUT_SHIFT`` or ``STEER`` is refused with SLVERR and changes
-nothing. Write ``CTRL`` with ``commit`` = 0 to withdraw a pending commit.
+nothing. Write ``CTRL`` with ``commit`` = 0 to withdraw a pending commit. A
+withdrawal that comes after the copy leaves that copy in use, and no register
+shows which came first.
 
 ``LOADING`` above 0x0FFFF is clipped to 0x0FFFF in the copy. A write to
-``BLOCK`` with G above 16 is refused with SLVERR.
+``BLOCK`` whose strobed byte 1 holds G above 16 is refused with SLVERR.
 
 ``LINE_CYCLES`` counts from the cycle in which a line starts to the cycle after
 its last output transfer. ``TRAIN_CYCLES`` counts, for each block, from the cycle in
-which its first snapshot enters the tiles to the cycle in which its 48th does,
-and keeps the largest of the line. Both are updated when a line ends.
+which its first snapshot enters the tiles to the cycle in which its 48th does
+(846 when the 48 snapshots are 18 cycles apart), and keeps the largest of the
+line. Both are updated when a line ends.
 
 Responses
 ~~~~~~~~~
@@ -153,11 +161,13 @@ Where requests meet
 Case                                        Outcome
 ==========================================  ===============================================================
 read and write of one register together     the read returns the value from before the write
-W1C of the framing error and a new error    the new error wins and the flag stays set
-in the same ``clk`` cycle
+W1C of the framing error and a new error    an error whose sample is transferred two or more ``clk``
+                                            cycles after the edge that accepts the later of the W1C's
+                                            address and data stays set, and an earlier one is cleared
 copy of a commit and a software write of    the commit is cleared, the written enable is kept
 ``CTRL`` in the same ``axi_clk`` cycle
-``commit`` set and a line start together    the copy waits for the next idle cycle, after the line
+``commit`` set while a line runs or as a    the copy is taken as soon as no line runs, and a pending
+pending line is about to start              line starts one cycle later on the new copy
 configuration write while ``commit`` = 1    refused with SLVERR
 training and filter reads of one echo SRAM  training reads first, the filter read follows one cycle
                                             later, and the outputs do not change
@@ -177,7 +187,9 @@ Reset                   What it does
                         a pending commit is copied once the core is idle again. After ``rst_n``,
                         software must set ``commit`` again unless one was pending.
 ``axi_rst_n`` alone     The AXI registers return to their reset values, so ``commit`` is withdrawn.
-                        The core keeps running on its last committed copy.
+                        The core keeps running on its last committed copy. A commit that the core
+                        copied before the AXI logic entered reset stays in use. ``STATUS`` and the
+                        counters belong to the ``clk`` domain and keep their values.
 both                    Everything returns to its reset state.
 ======================  =============================================================================
 

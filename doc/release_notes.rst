@@ -261,8 +261,9 @@ Known limits
   leaves clutter at -38.6 dB against -48.6 dB in double precision, because
   the 18-bit CORDIC truncates its micro-rotations. The model tests list it as
   a miss.
-- Silent snapshots. 48 silent snapshots raise the diagonal of R by about
-  2.3 LSB each, an unplanned loading of about 0.027, for the same reason.
+- Silent snapshots. 48 silent snapshots raise the diagonal of R by 0 to
+  5.3 LSB each, depending on the loading (2.3 at 0.02, 4.6 at the reset
+  value), an unplanned loading of up to about 0.062, for the same reason.
 - Timing views. The Liberty views leave out the 5% on-chip variation, which
   ``write_timing_model`` sets aside, so they are optimistic at the inputs by
   up to 0.29 ns at setup and 0.17 ns at hold at the slow corner. The

@@ -14,10 +14,8 @@ given in the interface document. This document gives the function, the number
 formats, the rotation schedule, the derived sizes, and the clocking and
 floorplan.
 
-The RTL is frozen at commit 5201d18. The runs of both levels to GDS and their
-sign-off called for changes to synthesis, constraints and the flow, and for
-none to the RTL. A later RTL change needs a reason from a report, a review or
-a failing test, named in its commit. The registers ``recip_er`` and
+The RTL is frozen at commit 7488173. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The registers ``recip_er`` and
 ``recip_exp`` have no reset, and bits 5 to 7 of ``recip_er`` hold 1 after
 their first load, so synthesis keeps such flip-flops rather than a constant
 (flow guide, Stages).
@@ -145,9 +143,13 @@ pulse. The slot controller counts consecutive good pulses. When a good pulse
 completes and the count is at least ``TAPS``, a line of that pulse becomes
 pending. A line uses the newest pulse as tap 0, the one before as tap 1 and the
 one before that as tap 2. Lines run one at a time. A pending line starts when
-no line runs and the committed configuration is valid with enable set. If the
-committed copy is not valid or not enabled at that moment, the pending line
-is dropped.
+no line runs, no commit waits to be copied, and the committed configuration is
+valid with enable set. If the committed copy is not valid or not enabled at
+that moment, the pending line is dropped. A waiting commit is copied in the
+first cycle in which no line runs, and the pending line is started or dropped
+in the next cycle on the new copy. Without this order, lines that follow each
+other with no gap would take every idle cycle and the commit would never be
+copied.
 
 When a line ends, or is dropped, the slot of its oldest pulse is freed, since
 no later line uses it. ``s_echo_ready`` is low while no slot is free for the
@@ -264,8 +266,9 @@ Precision
 
 The truncating shifts of the micro-rotations bias every rotation slightly
 toward larger magnitudes. Over a block of 48 silent snapshots the diagonal of R
-grows by about 2.3 LSB a snapshot, which acts as an extra loading of about
-0.027. On the model's strong-clutter scene, with clutter 50 dB above the noise,
+grows by 0 to 5.3 LSB a snapshot, depending on the loading (2.3 at 0.02, 4.6 at
+the reset value 0x00100, 0 at 16 and 64, and at most 5.31 at 1,323), which acts
+as an extra loading of up to about 0.062. On the model's strong-clutter scene, with clutter 50 dB above the noise,
 the fixed-point filter leaves the clutter at -38.6 dB, against -48.6 dB for a
 double-precision solve of the same data. At 30 dB above the noise the two are
 within 3.2 dB. Both figures come from the model test of clutter suppression,
@@ -571,9 +574,10 @@ Configuration, from ``cfg_shadow``: ``cfg_valid``, ``cfg_enable``,
 change only while no line runs. ``axi_regs`` gives ``cfg_shadow`` the register
 values and ``reg_commit`` across the clock boundary, and ``cfg_shadow`` answers
 with ``copy_ack``. The copy is taken in a cycle with ``reg_commit`` high,
-``copy_ack`` low, and neither ``line_active`` nor ``line_start``. ``copy_ack``
-then rises and stays high until ``reg_commit`` is seen low, and ``axi_regs``
-clears ``commit`` while ``copy_ack`` is high.
+``copy_ack`` low and ``line_active`` low. ``cfg_shadow`` gives ``slot_ctrl``
+``copy_wait`` (``reg_commit`` high and ``copy_ack`` low), which holds a line's
+start and drop. ``copy_ack`` then rises and stays high until ``reg_commit`` is
+seen low, and ``axi_regs`` clears ``commit`` while ``copy_ack`` is high.
 
 Training reads, from ``sched_ctrl`` to ``feeder``: ``train_req`` (pulse) with
 ``train_cell[8:0]``. ``feeder`` returns ``train_x[N*36-1:0]``, element k in
