@@ -149,14 +149,19 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   incr macros
   set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
   if {[info exists macro_orientation]} {
+    set expected ""
     foreach {pattern orient} $macro_orientation {
-      if {[string match $pattern [[$inst getMaster] getName]]} {
-        if {[$inst getOrient] ne $orient} {
-          lappend wrong_macro "$name is [$inst getOrient], not $orient"
-        }
+      if {[string match $pattern $master_name]} {
+        set expected $orient
         break
       }
+    }
+    if {$expected eq ""} {
+      lappend wrong_macro "$name ($master_name) has no orientation in macro_orientation"
+    } elseif {[$inst getOrient] ne $expected} {
+      lappend wrong_macro "$name is [$inst getOrient], not $expected"
     }
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
@@ -198,6 +203,53 @@ if {$macros > 0} {
     }
   }
   result [expr {[llength $intruders] == 0}] keep_outs "[llength $intruders] cells inside a macro's halo [lrange $intruders 0 4]"
+}
+
+# check the channels between the tiles
+# Either setting alone fails the check rather than skipping it, so that a
+# half-written setting cannot pass.
+if {[info exists tile_master] || [info exists max_tile_channel]} {
+  if {![info exists tile_master] || ![info exists max_tile_channel]} {
+    result 0 tile_channels "tile_master and max_tile_channel must be set together"
+  } else {
+    # find the tiles, west to east
+    set tiles {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $tile_master} {
+        lappend tiles [list [[$inst getBBox] xMin] $inst]
+      }
+    }
+    if {[llength $tiles] < 2} {
+      result 0 tile_channels "[llength $tiles] instances of $tile_master, at least two needed"
+    } else {
+      set tiles [lsort -integer -index 0 $tiles]
+
+      # measure each channel along the row
+      set row_y [[[lindex $tiles 0 1] getBBox] yMin]
+      set wrong_channel {}
+      set widths {}
+      foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
+        set left_box [[lindex $left 1] getBBox]
+        set right_box [[lindex $right 1] getBBox]
+        set left_name [[lindex $left 1] getName]
+        set right_name [[lindex $right 1] getName]
+        if {[$right_box yMin] != $row_y} {
+          lappend wrong_channel [format "%s at y = %.2f um, off the row at %.2f um" \
+            $right_name [micron $block [$right_box yMin]] [micron $block $row_y]]
+        }
+        set width [micron $block [expr {[$right_box xMin] - [$left_box xMax]}]]
+        lappend widths $width
+        puts [format "      channel %s to %s: %.2f um" $left_name $right_name $width]
+        if {$width < 0 || $width > $max_tile_channel + 1e-3} {
+          lappend wrong_channel [format "%s to %s is %.2f um" $left_name $right_name $width]
+        }
+      }
+      result [expr {[llength $wrong_channel] == 0}] tile_channels \
+        [format "%d tiles, channels %.2f to %.2f um, limit %.2f um %s" [llength $tiles] \
+          [tcl::mathfunc::min {*}$widths] [tcl::mathfunc::max {*}$widths] $max_tile_channel \
+          [lrange $wrong_channel 0 4]]
+    }
+  }
 }
 
 # trace the scan chains
