@@ -36,7 +36,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: ci signoff help signoff-lock design-files model-tests \
   $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-pdn $(b)-global-place $(b)-place $(b)-cts $(b)-groute $(b)-route $(b)-route-fix $(b)-eco $(b)-final $(b)-gds \
-  $(b)-views check-floorplan-$(b) check-faults-$(b) early-$(b) early-synth-$(b) quick-$(b) mutants-$(b) coverage-$(b) signoff-$(b) clean-$(b))
+  $(b)-views check-floorplan-$(b) check-faults-$(b) early-$(b) early-synth-$(b) quick-$(b) mutants-$(b) coverage-$(b) signoff-$(b) clean-$(b)) \
+  check-floorplan-faults-stap
 
 help:
 	@echo "targets for each block B in $(BLOCKS):"
@@ -45,6 +46,7 @@ help:
 	@echo "  B-views            abstract LEF and Liberty at $(VIEW_CORNERS)"
 	@echo "  check-floorplan-B  floorplan and scan targets on the placed database"
 	@echo "  check-faults-B     stage checks on broken copies of a database"
+	@echo "  check-floorplan-faults-stap  floorplan check on a flipped SRAM and a wide tile channel"
 	@echo "  early-B            early sign-off on the placed database"
 	@echo "  early-synth-B      early sign-off on the synthesized netlist"
 	@echo "  quick-B            sign-off of lock, design and bench"
@@ -203,6 +205,10 @@ check-faults-stap: stap-pdn
 	  --checks supplies macros \
 	  --faults unmatched_name unconnected_supply overlapping_macros
 
+# floorplan check on broken copies of the top
+check-floorplan-faults-stap: stap-place
+	@python3 scripts/floorplan_faults.py stap build/stap/4_place.odb --threads $(THREADS_stap)
+
 # checks without a flow
 signoff-lock:
 	signoff lock
@@ -227,7 +233,7 @@ CI_STEPS := signoff-lock design-files model-tests quick-stap_tile quick-stap mut
   stap_tile-place check-floorplan-stap_tile early-stap_tile check-faults-stap_tile \
   stap-synth early-synth-stap check-faults-stap
 ifeq ($(CI_PLACE_TOP),1)
-CI_STEPS += stap-place check-floorplan-stap early-stap
+CI_STEPS += stap-place check-floorplan-stap check-floorplan-faults-stap early-stap
 endif
 
 # The mutants run in a lane of their own, beside the other steps in order.
