@@ -45,6 +45,8 @@ Target                           What it does
                                  from its most advanced database
 ``check-floorplan-B``            floorplan and scan targets, on the placed database
 ``check-faults-B``               the stage checks on broken copies of a database
+``check-floorplan-faults-stap``  the top's floorplan check on a flipped SRAM and a
+                                 widened tile channel
 ``early-B``                      early sign-off on ``build/B/4_place.odb``
 ``early-synth-B``                early sign-off on ``build/B/1_synth.v``
 ``quick-B``                      sign-off checks ``lock``, ``design`` and ``bench``
@@ -410,8 +412,12 @@ Setting                     Meaning
 ``pin_edges``               edge and name pattern pairs, first match wins
 ``supply_pin_layer``        layer of the block's supply pins
 ``macro_orientation``       master pattern and orientation pairs, first match
-                            wins (optional)
+                            wins (optional, but once it is set every macro
+                            must match a pattern)
 ``macro_halo``              halo in um that every macro must have (optional)
+``tile_master``,            master of the hardened tiles and the widest channel
+``max_tile_channel``        in um between neighbouring tiles (optional, both or
+                            neither)
 ``scan_chains``             number of chains
 ``scan_stitch``             procedure that stitches the chains after global
                             placement (default ``stitch_scan_chains``)
@@ -547,9 +553,13 @@ Check               Holds when
 ``pin_layers``      no signal pin is above ``max_routing_layer``
 ``supply_pins``     every supply pin shape is on ``supply_pin_layer``
 ``routing_layers``  the database's top routing layer is ``max_routing_layer``
-``macros``          every macro has the required orientation and halo and is
-                    fixed
+``macros``          every macro is fixed, has its halo and has the
+                    orientation that ``macro_orientation`` gives its master,
+                    and no macro's master is missing from that list
 ``keep_outs``       no cell lies inside a macro's halo
+``tile_channels``   the instances of ``tile_master`` stand in one row at the
+                    same y, and no channel between neighbours is wider than
+                    ``max_tile_channel``
 ``chain_count``     the number of ``scan_in`` bits is ``scan_chains``
 ``chain_ends``      each chain runs from ``scan_in[k]`` to ``scan_out[k]`` and
                     does not end on a synchronizer's first stage
@@ -570,6 +580,48 @@ It prints ``FAIL pin_edges: 166 of 167 signal pins on their edges {dr_valid on
 south, not north}``, ends with ``9 passed, 1 failed`` and exits with status 2
 from make. ``FLOORPLAN_DB`` points the utilization check at another floorplan
 in the same way.
+
+At the top, the SRAMs and the tiles must be in R0. The SRAMs then have their
+pins on their south edges, facing the tiles, and the tiles have theirs on
+their north edges, facing the SRAMs. A macro whose master matches no pattern
+fails the check, so a new macro cannot pass unchecked. The tiles must stand in
+one row, and no channel between two tiles may be wider than the 20 um that
+the floorplan targets allow. The check prints each channel's width before
+its verdict::
+
+          channel g_tile\[0\].u_tile to g_tile\[1\].u_tile: 19.68 um
+          channel g_tile\[1\].u_tile to g_tile\[2\].u_tile: 19.68 um
+          channel g_tile\[2\].u_tile to g_tile\[3\].u_tile: 19.68 um
+    PASS  tile_channels: 4 tiles, channels 19.68 to 19.68 um, limit 20.00 um
+
+``tile_channels`` fails when fewer than two tiles are found or when only one of
+``tile_master`` and ``max_tile_channel`` is set. The tile sets neither, so its
+check has no ``tile_channels`` line.
+
+``make check-floorplan-faults-stap`` shows both checks at work on the top. It
+checks ``build/stap/4_place.odb`` as built, where every check must pass, and
+then writes two broken copies to ``build/stap/floorplan_faults`` and checks
+each through ``PLACE_DB``:
+
+=====================  ==============================================  =================
+Fault                  Change                                          Check that fails
+=====================  ==============================================  =================
+``flipped_sram``       the first SRAM by name (``g_bank[0]``) turned   ``macros``
+                       to MX in place, which turns its pins north
+``wide_tile_channel``  the second tile from the west moved 4.8 um      ``tile_channels``
+                       east, which widens its western channel to
+                       24.48 um
+=====================  ==============================================  =================
+
+A fault passes only when the check exits with an error and the intended check
+is the only one that fails. The target fails when the database is missing,
+when a copy cannot be written or when the check stops without its last line.
+Logs are kept beside the copies. The verdict lines of a run are::
+
+    PASS  clean: 12 passed, 0 failed on build/stap/4_place.odb (3 s)
+    PASS  flipped_sram: FAIL  macros: 14 macros, 1 wrong {g_bank\[0\].u_sram.u_macro is MX, not R0} (4 s)
+    PASS  wide_tile_channel: FAIL  tile_channels: 4 tiles, channels 14.88 to 24.48 um, limit 20.00 um {g_tile\[0\].u_tile to g_tile\[1\].u_tile is 24.48 um} (5 s)
+    floorplan_faults stap: 3 passed, 0 failed
 
 Stage checks
 ------------
@@ -772,7 +824,7 @@ onto the net of ``scan_out[3]`` in a copy of the placed database::
 
 It prints ``FAIL chain_ends: 9 of 11 chains run from scan_in[k] to
 scan_out[k] {chain 2 ends at nothing after 0 flops} {chain 3 ends at nothing
-after 0 flops}`` and ends with ``10 passed, 1 failed``.
+after 0 flops}`` and ends with ``11 passed, 1 failed``.
 
 Constraints
 ~~~~~~~~~~~
@@ -864,41 +916,43 @@ folder that its link names) and runs ``make ci`` with ``THREADS=15`` unless
 you set ``THREADS``. ``make ci`` runs the steps below in two lanes side by
 side. The mutants lane holds step 6 alone, and the other lane runs every
 other step in order. Each step runs even when an earlier one has failed.
-``make ci`` prints ``ci: [N/19] STEP, THREADS=T, log build/ci/STEP.log``
-before each step and ``ci: [N/19] STEP passed in S s`` after it, and ends
-with a line such as ``ci: 19 of 19 steps passed, T s``. Each line of a step's
+``make ci`` prints ``ci: [N/20] STEP, THREADS=T, log build/ci/STEP.log``
+before each step and ``ci: [N/20] STEP passed in S s`` after it, and ends
+with a line such as ``ci: 20 of 20 steps passed, T s``. Each line of a step's
 output is printed as it comes, with the step's name in front
 (``stap-place| ...``), and ``build/ci/STEP.log`` keeps the lines without it.
 ``make ci`` exits with status 2 when a step fails, and ``.ci/run`` then
-prints ``ci: FAILED``. ``make ci CI_PLACE_TOP=0`` leaves out the last three
+prints ``ci: FAILED``. ``make ci CI_PLACE_TOP=0`` leaves out the last four
 steps.
 
-====  =============================  ==============================================  =======  ==========
-Step  Target                         What it checks                                  Lane     Time (s)
-====  =============================  ==============================================  =======  ==========
-1     ``signoff-lock``               the locked files                                other    1
-2     ``design-files``               file lists of both design descriptions          other    1
-3     ``model-tests``                ``tests/model/run_all.py`` and                  other    4
-                                     ``tests/model/test_schedule.py``
-4     ``quick-stap_tile``            lock, design and bench of the tile              other    41
-5     ``quick-stap``                 lock, design and bench of the top               other    33
-6     ``mutants-stap``               the top's mutants                               mutants  1,575
-7     ``coverage-stap``              line and branch coverage of the bench           other    297
-8     ``xprop``                      the four-state simulation                       other    5
-9     ``loop-latency``               the R element and row loops and the line        other    56
-                                     latencies in simulation
-10    ``stap_tile-place``            the tile's flow through placement               other    58
-11    ``check-floorplan-stap_tile``  the tile's floorplan and scan targets           other    2
-12    ``early-stap_tile``            early sign-off on the tile's ``4_place.odb``    other    11
-13    ``check-faults-stap_tile``     the stage checks on broken tile databases       other    8
-14    ``stap-synth``                 the tile's views and the top's synthesis        other    83
-15    ``early-synth-stap``           early sign-off on the top's ``1_synth.v``       other    46
-16    ``check-faults-stap``          the top's floorplan and power grid, and the     other    26
-                                     stage checks on broken copies
-17    ``stap-place``                 the top's flow through placement                other    326
-18    ``check-floorplan-stap``       the top's floorplan and scan targets            other    6
-19    ``early-stap``                 early sign-off on the top's ``4_place.odb``     other    40
-====  =============================  ==============================================  =======  ==========
+====  ===============================  ==============================================  =======  ==========
+Step  Target                           What it checks                                  Lane     Time (s)
+====  ===============================  ==============================================  =======  ==========
+1     ``signoff-lock``                 the locked files                                other    1
+2     ``design-files``                 file lists of both design descriptions          other    1
+3     ``model-tests``                  ``tests/model/run_all.py`` and                  other    4
+                                       ``tests/model/test_schedule.py``
+4     ``quick-stap_tile``              lock, design and bench of the tile              other    41
+5     ``quick-stap``                   lock, design and bench of the top               other    33
+6     ``mutants-stap``                 the top's mutants                               mutants  1,575
+7     ``coverage-stap``                line and branch coverage of the bench           other    297
+8     ``xprop``                        the four-state simulation                       other    5
+9     ``loop-latency``                 the R element and row loops and the line        other    56
+                                       latencies in simulation
+10    ``stap_tile-place``              the tile's flow through placement               other    58
+11    ``check-floorplan-stap_tile``    the tile's floorplan and scan targets           other    2
+12    ``early-stap_tile``              early sign-off on the tile's ``4_place.odb``    other    11
+13    ``check-faults-stap_tile``       the stage checks on broken tile databases       other    8
+14    ``stap-synth``                   the tile's views and the top's synthesis        other    83
+15    ``early-synth-stap``             early sign-off on the top's ``1_synth.v``       other    46
+16    ``check-faults-stap``            the top's floorplan and power grid, and the     other    26
+                                       stage checks on broken copies
+17    ``stap-place``                   the top's flow through placement                other    326
+18    ``check-floorplan-stap``         the top's floorplan and scan targets            other    6
+19    ``check-floorplan-faults-stap``  the top's floorplan check on a flipped SRAM     other    16
+                                       and a widened tile channel
+20    ``early-stap``                   early sign-off on the top's ``4_place.odb``     other    40
+====  ===============================  ==============================================  =======  ==========
 
 The times come from ``env -i PATH=$PATH HOME= bash .ci/run``, at its
 default of ``THREADS=15``, in a fresh clone of commit d6c8339 with an empty
@@ -906,16 +960,18 @@ build folder (run r10). The machine was not quiet: the top's release
 sign-off (``-j 6``) and two density runs (``-j 3``) ran beside it, and CI ran
 at a lower priority. The mutants lane ran at 9 threads and the other lane at
 6. The run took 1,575 s, the time of the mutants lane, and the other lane's
-steps added up to 1,044 s. An earlier run of the lanes at ``THREADS=4``, at
-commit 12c0296 on a machine kept at a load of about 13, took 2,401 s. Before
-the lanes, at commit 8545d35, ``.ci/run`` took 2,966 s at ``THREADS=6``,
-``make mutants-stap THREADS=4`` alone 2,507 s and ``make coverage-stap
-THREADS=4`` 368 s, and every step waited for the one before. CI stays over
-the specification's aim of 20 minutes, because the mutants check runs
-``long_line`` three times one after another (twice before any mutant and
-once for the mutants that the listed runs do not catch). Step 9 builds with
-Verilator on two threads whatever ``THREADS`` is. A stage that is up to date
-is not run again, so a second run takes little more than the sign-off steps.
+steps added up to 1,044 s. Step 19 came later and took 16 s on its own
+(``make check-floorplan-faults-stap THREADS=3``, beside another build). An
+earlier run of the lanes at ``THREADS=4``, at commit 12c0296 on a machine
+kept at a load of about 13, took 2,401 s. Before the lanes, at commit
+8545d35, ``.ci/run`` took 2,966 s at ``THREADS=6``, ``make mutants-stap
+THREADS=4`` alone 2,507 s and ``make coverage-stap THREADS=4`` 368 s, and
+every step waited for the one before. CI stays over the specification's
+aim of 20 minutes, because the mutants check runs ``long_line`` three times
+one after another (twice before any mutant and once for the mutants that the
+listed runs do not catch). Step 9 builds with Verilator on two threads
+whatever ``THREADS`` is. A stage that is up to date is not run again, so a
+second run takes little more than the sign-off steps.
 
 Lanes and threads
 ~~~~~~~~~~~~~~~~~
