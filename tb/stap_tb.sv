@@ -362,6 +362,7 @@ module stap_tb;
   int hold_cell = -1;
   int hold_length = 0;
   int hold_left = 0;
+  int hold_done = -1;
   int unsigned line_cycles_max = 0;
   int line_cfg [$];
   int unsigned line_span [$];
@@ -436,9 +437,12 @@ module stap_tb;
         if (m_det_data !== held_data || m_det_last !== held_last)
           fail("m_det_data or m_det_last changed before its transfer");
       end
-      if (hold_left == 0 && hold_cell >= 0 && lines_done == hold_line && mon_cell == hold_cell) begin
+      // hold once in line hold_line, or in every line when it is negative
+      if (hold_left == 0 && hold_cell >= 0 && mon_cell == hold_cell && lines_done != hold_done &&
+          (hold_line < 0 || lines_done == hold_line)) begin
         hold_left = hold_length;
-        hold_cell = -1;
+        hold_done = lines_done;
+        if (hold_line >= 0) hold_cell = -1;
         $display("[%0d] m_det_ready held low for %0d cycles at cell %0d", cycle, hold_length, mon_cell);
       end
       if (hold_left > 0) begin
