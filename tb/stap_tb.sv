@@ -1094,6 +1094,106 @@ module stap_tb;
     expect_status(ST_VALID, "at the end");
   endtask
 
+  // Send the case's pulses, one every spacing cycles or back to back when it is
+  // 0, and expect the windows from first_new on from configuration new_cfg.
+  task automatic switched_pulses(input int spacing, input int old_cfg, input int new_cfg, input int first_new);
+    int unsigned start;
+    int tag;
+    start = cycle;
+    for (int p = 0; p < case_pulses; p++) begin
+      while (cycle < start + p * spacing) @(negedge clk);
+      line_mask = 1 << (p - TAPS + 1 < first_new ? old_cfg : new_cfg);
+      send_pulse(p, ECHO_GOOD, 0, -1, 0, tag);
+    end
+  endtask
+
+  // A read issued 16 cycles after the line's last transfer must see commit
+  // low. On the RTL a read issued 8 cycles after it already does.
+  localparam int COPY_MARGIN = 16;
+
+  // Commit configuration k while the given line runs and read CTRL every 2000
+  // cycles. The copy must be taken as that line ends, although the next line
+  // is pending by then.
+  task automatic commit_behind_line(input int line, input int k);
+    logic [31:0] data;
+    int unsigned written;
+    int unsigned ended;
+    int unsigned issued;
+    wait_cell(line, 1);
+    $display("[%0d] commit of configuration %0d while window %0d runs", cycle, k, exp_window[0]);
+    write_cfg(k);
+    reg_write(A_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+    written = cycle;
+    if (lines_done != line) fail("line ended before the commit was written");
+    ended = 0;
+    forever begin
+      issued = cycle;
+      reg_read(A_CTRL, data);
+      if (!data[1]) begin
+        if (lines_done == line) fail("CTRL.commit cleared while the line at its write runs");
+        break;
+      end
+      if (ended != 0 && issued > ended + COPY_MARGIN)
+        fail($sformatf("CTRL.commit still set %0d cycles after the line running at its write ended",
+                       issued - ended));
+
+      // note the end of the line and check that the next one was pending
+      for (int i = 0; i < 2000; i++) begin
+        @(negedge clk);
+        if (ended == 0 && lines_done > line) begin
+          ended = cycle;
+          if (exp_tag.size() == 0 || !echo_sent[exp_tag[0]] || echo_end_cycle[exp_tag[0]] + 10 > ended)
+            fail("bench expected the next line pending when the line at the commit ended");
+          else
+            $display("[%0d] line ended with window %0d pending since cycle %0d", cycle, exp_window[0],
+                     echo_end_cycle[exp_tag[0]]);
+        end
+      end
+    end
+    $display("[%0d] CTRL.commit reads 0, %0d cycles after the write", cycle, cycle - written);
+  endtask
+
+  // Commit while lines run back to back, first behind a long detector stall
+  // in every line, then with pulses sent faster than lines finish.
+  task automatic run_commit_backlog();
+    int base;
+    load_case("scene", 7, 3);
+    watchdog_limit = 400_000;
+    start_up();
+    program_cfg(1);
+
+    // lines of 29,050 cycles against a pulse every 28,800
+    $display("[%0d] pulses every 28800 cycles, m_det_ready low for 12000 cycles at cell 101", cycle);
+    hold_line = -1;
+    hold_cell = 101;
+    hold_length = 12000;
+    base = lines_done;
+    fork
+      switched_pulses(28800, 1, 0, 2);
+      commit_behind_line(base + 1, 0);
+    join
+    wait_echo_idle();
+    wait_lines(base + case_windows);
+    hold_cell = -1;
+
+    // both resets, then pulses back to back with the detector always ready
+    $display("[%0d] both resets, then pulses back to back", cycle);
+    axi_align();
+    fork
+      clk_reset(4);
+      axi_reset(4);
+    join
+    program_cfg(1);
+    base = lines_done;
+    fork
+      switched_pulses(0, 1, 2, 2);
+      commit_behind_line(base + 1, 2);
+    join
+    wait_echo_idle();
+    wait_lines(base + case_windows);
+    expect_status(ST_VALID, "at the end");
+  endtask
+
   // Random echo, detector and register traffic whose outputs are not compared.
   logic [31:0] shadow [MAX_CFGS + 4 + N];
 
@@ -1514,6 +1614,7 @@ module stap_tb;
       "det_stall": run_det_stall();
       "framing": run_framing();
       "commit": run_commit();
+      "commit_backlog": run_commit_backlog();
       "resets": run_resets();
       "axi": run_axi();
       "clutter": run_clutter();
