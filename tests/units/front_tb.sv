@@ -31,6 +31,7 @@ module front_tb;
 
   logic        cfg_valid = 1'b1;
   logic        cfg_enable = 1'b1;
+  logic        copy_wait = 1'b0;
   logic        line_start;
   logic        line_active;
   logic        line_end;
@@ -647,6 +648,46 @@ module front_tb;
     send_good(6);
     wait_lines_done(200000);
     expected = '{5, 6};
+    expect_lines(expected);
+    end_test();
+
+    start_scenario("a waiting copy holds the pending line");
+    copy_wait = 1'b1;
+    for (int id = 1; id <= 3; id++) begin
+      send_good(id);
+    end
+    idle_stream(50);
+    check(lines.size() == 0 && !line_active, "line started while a copy waits");
+    check(u_slot_ctrl.pending, "pending line dropped while a copy waits");
+    cfg_enable = 1'b0;
+    idle_stream(20);
+    check(u_slot_ctrl.pending, "pending line dropped while disabled and a copy waits");
+
+    // take the copy, which enables the core
+    cfg_enable = 1'b1;
+    copy_wait = 1'b0;
+    #1;
+    check(line_start, "line did not start in the cycle after the copy");
+    wait_lines_done(200000);
+
+    // hold the next line behind a copy that waits for the running one
+    line_hold = 9000;
+    send_good(4);
+    idle_stream(50);
+    check(line_active && lines.size() == 2, "line of pulses 2 to 4 not running");
+    copy_wait = 1'b1;
+    send_good(5);
+    while (line_active) begin
+      @(negedge clk);
+    end
+    idle_stream(20);
+    check(!line_active && u_slot_ctrl.pending && lines.size() == 2, "line of pulse 5 not held behind the copy");
+    copy_wait = 1'b0;
+    #1;
+    check(line_start, "line of pulse 5 did not start in the cycle after the copy");
+    wait_lines_done(400000);
+    line_hold = 300;
+    expected = '{3, 4, 5};
     expect_lines(expected);
     end_test();
 

@@ -50,6 +50,7 @@ module regs_tb;
   logic [31:0] reg_steer [N];
   logic        framing_clear;
   logic        copy_ack;
+  logic        copy_wait;
   logic        cfg_valid;
   logic        cfg_enable;
   logic [17:0] cfg_loading;
@@ -211,6 +212,19 @@ module regs_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
+  // start a line as slot_ctrl does, held while a copy waits
+  task automatic start_line(output int held);
+    held = 0;
+    while (copy_wait) begin
+      @(negedge clk);
+      held++;
+    end
+    line_start = 1'b1;
+    @(negedge clk);
+    line_start = 1'b0;
+    line_active = 1'b1;
+  endtask
+
   // copy counter from the core side
   int copies = 0;
   always @(posedge clk) begin
@@ -249,6 +263,7 @@ module regs_tb;
     logic [1:0]  read_response;
     bit          seen;
     int          copies_before;
+    int          held;
 
     // reset, ready low throughout, access in the first cycle after
     begin_test("reset values and an access in the first cycle after axi_rst_n");
@@ -349,6 +364,7 @@ module regs_tb;
     write_ok(8'h04, 32'h3);
     wait_clk(40);
     check(copies == 0 && !cfg_valid, "copied while a line runs");
+    check(copy_wait, "copy_wait low while a commit waits");
     expect_read(8'h04, 32'h3, OKAY);
     expect_write(8'h0C, 32'h1, 4'hF, SLVERR);
     expect_write(8'h10, 32'h0, 4'hF, SLVERR);
@@ -358,15 +374,14 @@ module regs_tb;
     expect_read(8'h44, 32'hC0DE0001, OKAY);
     expect_read(8'h08, 32'h1, OKAY);
 
-    // release the line, the copy then follows a line start
+    // end the line with the next one pending, the copy goes first
     @(negedge clk);
     line_active = 1'b0;
-    line_start = 1'b1;
-    @(negedge clk);
-    line_start = 1'b0;
-    line_active = 1'b1;
+    start_line(held);
+    check(held == 1, $sformatf("next line held for %0d cycles, expected 1", held));
+    check(copies == 1 && cfg_loading == 18'h0FFFF, "next line started before the copy");
+    check(!copy_wait, "copy_wait high after the copy");
     wait_clk(10);
-    check(copies == 0, "copied in the cycle of a line start");
     line_active = 1'b0;
     wait_clk(10);
     check(copies == 1, $sformatf("%0d copies, expected 1", copies));
@@ -394,7 +409,11 @@ module regs_tb;
     write_ok(8'h04, 32'h3);
     write_ok(8'h04, 32'h1);
     expect_read(8'h04, 32'h1, OKAY);
+    check(!copy_wait, "copy_wait high after the commit was withdrawn");
     @(negedge clk);
+    line_active = 1'b0;
+    start_line(held);
+    check(held == 0, "line held by a withdrawn commit");
     line_active = 1'b0;
     wait_clk(20);
     check(copies == 2 && cfg_loading == 18'h00800, "withdrawn commit was copied");
@@ -441,11 +460,9 @@ module regs_tb;
     @(negedge clk);
     rst_n = 1'b0;
     line_active = 1'b0;
-    line_start = 1'b1;
     wait_clk(4);
     check(!cfg_valid && !cfg_enable && !copy_ack, "rst_n did not clear the copy");
     check(!stat_framing, "rst_n did not clear the framing flag");
-    line_start = 1'b0;
     line_active = 1'b1;
     rst_n = 1'b1;
     wait_clk(1);
