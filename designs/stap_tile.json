@@ -72,6 +72,7 @@
       "+test=det_stall",
       "+test=framing",
       "+test=commit",
+      "+test=commit_backlog",
       "+test=resets",
       "+test=axi",
       "+test=clutter",

@@ -996,7 +996,7 @@ The split follows from how the mutants check spends its time. It first runs
 every bench run twice with no mutant on, the second time from a start of all
 ones, and each ``long_line`` run takes about 300 s on one thread while the
 other threads wait. In the run above this took from 52 s to 682 s. Each
-mutant is then run against the ten listed runs, shortest first, and only a
+mutant is then run against the eleven listed runs, shortest first, and only a
 mutant that none of them catches goes on to ``long_line``. Nine mutants do
 so: 4, which it catches, 7, which is set aside, 8, 28 and 101, which are
 proved equivalent afterwards, and the four survivors of the bench guide. Each
