@@ -250,6 +250,9 @@ module stap_tb;
   int next_tag = 0;
   int unsigned echo_end_cycle [MAX_TAGS] = '{default: 0};
   bit echo_sent [MAX_TAGS] = '{default: 1'b0};
+  int last_delay = 0;
+
+  initial void'($value$plusargs("last_delay=%d", last_delay));
 
   task automatic echo_idle();
     s_echo_valid = 1'b0;
@@ -272,6 +275,11 @@ module stap_tb;
       end
       if (n == count - 1 && cmd.hold >= 0) begin
         while (lines_done < cmd.hold) begin
+          echo_idle();
+          @(negedge clk);
+          if (echo_abort) return;
+        end
+        repeat (last_delay) begin
           echo_idle();
           @(negedge clk);
           if (echo_abort) return;
@@ -881,6 +889,8 @@ module stap_tb;
 
   // Send each pulse whole but hold its last sample until the line before has
   // ended, so that every line starts as soon as its newest pulse completes.
+  // +last_delay=N offers it N cycles later, which moves the line start against
+  // the free-running snapshot period.
   task automatic paced_lines(input int first, input int windows, input int gap);
     int base;
     int hold;
@@ -888,7 +898,7 @@ module stap_tb;
     int tag;
     base = lines_done;
     for (int p = first; p < first + windows + TAPS - 1; p++) begin
-      hold = p - first >= TAPS ? base + p - first - TAPS + 1 : -1;
+      hold = p - first >= TAPS - 1 ? base + p - first - TAPS + 1 : -1;
       send_pulse(p, ECHO_GOOD, 0, hold, gap, tag);
       tags.push_back(tag);
     end
