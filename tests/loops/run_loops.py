@@ -97,7 +97,7 @@ def judge(test, log, status):
           f"{test}: {verdict[-1] if verdict else 'no bench verdict'}{', ' + status if status else ''}")
 
     # one figure and no failure for every loop
-    for name in LOOPS + ["first_output"]:
+    for name in LOOPS + ["first_output", "line_start"]:
         figure = [l for l in log if l.startswith(f"LOOP {name}: ")]
         misses = [l for l in log if l.startswith(f"LOOP FAIL {name}: ")]
         what = figure[0][len("LOOP "):] if figure else f"{name}: no figure"
