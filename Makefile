@@ -58,6 +58,7 @@ help:
 	@echo "  handoff-check-faults  the integrator's check on broken views"
 	@echo "  handoff-route-check  routing trial of the hand-off LEF in a wrapper die (and -faults)"
 	@echo "  drc-extra          sign-off's drc on the top with the kit's extra rules"
+	@echo "  loop-latency       loop and line latencies in simulation (loop-phases: at every phase of the snapshot period)"
 	@echo "  loop-timing        flat slack through each group of tile pins (loop-timing-views: with the tile's views)"
 	@echo "  density-fill       copy of the top's GDS filled by the kit's filler, in build/density"
 	@echo "  density            the kit's density rules through sign-off on the top's GDS and the filled copy"

@@ -56,6 +56,10 @@ Target                           What it does
 ``loop-latency``                 the rotation test and the bench runs ``workload``
                                  and ``small_blocks`` with the loop monitors, for
                                  the integration guide
+``loop-phases``                  ``workload`` and ``small_blocks`` once for each
+                                 ``+last_delay`` of ``LOOP_DELAYS`` (0-17), with the
+                                 line latency bounds over every start phase, and
+                                 the line start rule in ``LOOP_START_TESTS``
 ``loop-timing``                  flat slack through each group of tile pins, for the
                                  integration guide
 ``loop-timing-views``            the same slack with the tile's views in place of

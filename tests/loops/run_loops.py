@@ -17,16 +17,18 @@ PERIOD_NS = "8.68"
 TIME_LIMIT = 120
 
 LOOPS = [f"r_element tile {t}" for t in range(4)] + ["row"]
+SNAPSHOT_CYCLES = 18
 
 passed = 0
 failed = 0
 
 
-def check(ok, what):
+def check(ok, what, quiet=False):
     global passed, failed
     if ok:
         passed += 1
-        print(f"  ok    {what}")
+        if not quiet:
+            print(f"  ok    {what}")
     else:
         failed += 1
         print(f"  FAIL  {what}")
@@ -70,9 +72,9 @@ def build():
     return os.path.join(obj, "stap_tb")
 
 
-def simulate(exe, test, plusargs):
+def simulate(exe, test, plusargs, name=None):
     # run one bench test from the project root, where it finds its cases
-    log = os.path.join(BUILD, f"{test}.log")
+    log = os.path.join(BUILD, f"{name or test}.log")
     cmd = [exe, f"+test={test}", f"+period_ns={PERIOD_NS}"] + plusargs
     print(f"loops: running {test}{' with ' + ' '.join(plusargs) if plusargs else ''}, "
           f"log in {os.path.relpath(log, ROOT)}")
@@ -90,19 +92,21 @@ def simulate(exe, test, plusargs):
     return text.splitlines(), status
 
 
-def judge(test, log, status):
+def judge(test, log, status, loops=LOOPS + ["first_output", "line_start"], quiet=False):
     # the bench's own verdict
     verdict = [l for l in log if l.startswith("BENCH ")]
     check(not status and verdict[-1:] == ["BENCH PASS"],
-          f"{test}: {verdict[-1] if verdict else 'no bench verdict'}{', ' + status if status else ''}")
+          f"{test}: {verdict[-1] if verdict else 'no bench verdict'}{', ' + status if status else ''}", quiet)
 
     # one figure and no failure for every loop
-    for name in LOOPS + ["first_output", "line_start"]:
+    for name in loops:
         figure = [l for l in log if l.startswith(f"LOOP {name}: ")]
         misses = [l for l in log if l.startswith(f"LOOP FAIL {name}: ")]
         what = figure[0][len("LOOP "):] if figure else f"{name}: no figure"
         check(figure and not misses and not re.search(r": 0 (samples|lines)", what),
-              f"{test}: {what}" + ("" if not misses else ", " + misses[0].split(": ", 1)[1]))
+              f"{test}: {what}" + ("" if not misses else ", " + misses[0].split(": ", 1)[1]), quiet)
+    if "first_output" not in loops:
+        return
 
     # The last output of each line is timed against the bench's own count,
     # which shows that the monitor found each line's newest pulse.
@@ -121,7 +125,56 @@ def judge(test, log, status):
     check(bench and ours == bench,
           f"{test}: {last[0][len('LOOP '):] if last else 'last_output: no figure'}, "
           f"{'equal to' if bench and ours == bench else 'against'} the bench's count for each of "
-          f"{len(bench)} lines ({figure[0] if figure else 'no FIGURE line_cycles'})")
+          f"{len(bench)} lines ({figure[0] if figure else 'no FIGURE line_cycles'})", quiet)
+
+
+def line_figures(log):
+    # first and last output, LINE_CYCLES and start phase of each line, in order
+    outputs = [m.groups() for m in (re.match(
+        r"LOOP line \d+: first output (\d+), last output (\d+) cycles", l) for l in log) if m]
+    registers = [m.group(1) for m in (re.match(
+        r"\[\d+\] TRAIN_CYCLES \d+, LINE_CYCLES (\d+)$", l) for l in log) if m]
+    phases = [m.group(1) for m in (re.match(r"LOOP start line \d+: .*, gc (\d+),", l) for l in log) if m]
+    if not (len(outputs) == len(registers) == len(phases)):
+        return None
+    return [(int(f), int(l), int(r), int(g)) for (f, l), r, g in zip(outputs, registers, phases)]
+
+
+def span(values):
+    if not values:
+        return "none"
+    return f"{min(values):,}" if min(values) == max(values) else f"{min(values):,} to {max(values):,}"
+
+
+def sweep(exe, test, delays, plusargs):
+    # run the test once for every delay of the last sample
+    lines = []
+    start = time.time()
+    for delay in delays:
+        log, status = simulate(exe, test, plusargs + [f"+last_delay={delay}"], f"{test}_last_delay_{delay}")
+        before = failed
+        judge(test, log, status, quiet=True)
+        figures = line_figures(log)
+        check(figures, f"{test} +last_delay={delay}: a figure and a phase for every line", quiet=True)
+        figures = figures or []
+        lines += figures
+        print(f"  {'ok  ' if failed == before else 'FAIL'}  {test} +last_delay={delay}: {len(figures)} lines, "
+              f"first output {span([f[0] for f in figures])}, last output {span([f[1] for f in figures])}, "
+              f"LINE_CYCLES {span([f[2] for f in figures])}, gc {' '.join(str(f[3]) for f in figures)}")
+
+    # bounds by start phase and over all phases
+    print(f"phases: {test}, {len(delays)} runs in {time.time() - start:.0f} s, bounds by gc at the line start")
+    print("phases:    gc  lines  first output    last output       LINE_CYCLES")
+    for gc in range(SNAPSHOT_CYCLES):
+        at = [f for f in lines if f[3] == gc]
+        if at:
+            print(f"phases:    {gc:2}  {len(at):5}  {span([f[0] for f in at]):14}  "
+                  f"{span([f[1] for f in at]):16}  {span([f[2] for f in at])}")
+    phases = len({f[3] for f in lines})
+    check(phases == SNAPSHOT_CYCLES, f"{test}: {len(lines)} lines start at {phases} of the "
+          f"{SNAPSHOT_CYCLES} phases of the snapshot period")
+    print(f"phases: {test}: first output {span([f[0] for f in lines])}, "
+          f"last output {span([f[1] for f in lines])}, LINE_CYCLES {span([f[2] for f in lines])} cycles")
 
 
 def main():
@@ -130,6 +183,10 @@ def main():
                     help="bench tests in which every line starts at once")
     ap.add_argument("--plusarg", action="append", default=[],
                     help="pass a plusarg to every run, such as +row_loop_limit=22")
+    ap.add_argument("--last-delays", metavar="FIRST-LAST",
+                    help="run each test once for every +last_delay in the range and print the bounds")
+    ap.add_argument("--start-tests", nargs="*", default=[],
+                    help="further bench tests judged only on their verdict and the line start rule")
     a = ap.parse_args()
     os.makedirs(BUILD, exist_ok=True)
     start = time.time()
@@ -138,8 +195,15 @@ def main():
     check(exe is not None, "Verilator build of the bench with the loop monitors")
     if exe is not None:
         for test in a.tests:
+            if a.last_delays:
+                bounds = [int(n) for n in a.last_delays.split("-")]
+                sweep(exe, test, range(bounds[0], bounds[-1] + 1), a.plusarg)
+            else:
+                log, status = simulate(exe, test, a.plusarg)
+                judge(test, log, status)
+        for test in a.start_tests:
             log, status = simulate(exe, test, a.plusarg)
-            judge(test, log, status)
+            judge(test, log, status, ["line_start"])
 
     print(f"loops: {passed} passed, {failed} failed, {time.time() - start:.0f} s")
     return 0 if failed == 0 else 1
