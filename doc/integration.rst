@@ -208,24 +208,30 @@ each level's build.
 Latency
 -------
 
-A line starts as soon as its newest pulse is complete, no other line runs and
-the committed configuration is valid and enabled. Its latency counts from the
-last echo sample of the newest pulse, with ``m_det_ready`` held high. The
-bench measures it to the line's last output (``FIGURE line_cycles``), and the
-last output columns below are from the bench runs of the top's sign-off in
-run r08. The first output column is from ``make loop-latency`` at commit
-e5bcf9b, whose monitor counted to the last output as well and agreed with the
-bench on every line. The monitor takes the last pulse completed before a
-line's first output as its newest pulse, which holds only where every line
-starts at once, as in these two runs.
+A line starts at the third ``clk`` edge after the edge that transfers the last
+echo sample of its newest pulse, or at the second edge after the edge that
+transfers the last output of the line before, whichever is later. The
+committed configuration must then be valid and enabled, or the line is
+dropped. A commit that waits to be copied at that edge takes the cycle, and
+the line starts one cycle later on the new copy.
 
-================  ==============  ==============  ==================  ============
-Bench run         Blocks          First output    Last output         Last output
-                                  (cycles)        (cycles)            (us)
-================  ==============  ==============  ==================  ============
-``workload``      B = 64, G = 8   1,792 to 1,795  12,180 to 12,183    105.7
-``small_blocks``  B = 32, G = 16  1,791 to 1,802  17,043 to 17,054    148.0
-================  ==============  ==============  ==================  ============
+The latency counts from the edge that transfers the last echo sample of the
+newest pulse, with ``m_det_ready`` held high. Training runs on a free-running
+snapshot period of 18 cycles, which the ports do not show, so the latency
+takes one of 18 values with the cycle of the period in which the line starts.
+The table gives the bounds over all 18 phases from ``make loop-phases`` at
+commit ba8a59d, in which every line starts three cycles after its newest
+pulse. The last output follows the first by exactly 10,388 cycles at B = 64
+and 15,252 at B = 32. ``LINE_CYCLES`` reads two less than the last output
+figure, because it counts from the start to the cycle after the last output.
+
+================  ==============  ==============  ================  ================  ============
+Bench run         Blocks          First output    Last output       ``LINE_CYCLES``   Last output
+                                  (cycles)        (cycles)                            (us)
+================  ==============  ==============  ================  ================  ============
+``workload``      B = 64, G = 8   1,789 to 1,806  12,177 to 12,194  12,175 to 12,192  105.8
+``small_blocks``  B = 32, G = 16  1,789 to 1,806  17,041 to 17,058  17,039 to 17,056  148.1
+================  ==============  ==============  ================  ================  ============
 
 A detector that holds ``m_det_ready`` low lengthens its line by the stall,
 the next line waits for it, and ``s_echo_ready`` falls once no pulse slot is
@@ -280,6 +286,14 @@ the bench that sign-off builds. The target took 65 s with both builds out of
 date, and it runs in CI. To see the checks fail, lower the limits with
 ``make loop-latency LOOP_PLUSARGS="+r_loop_limit=9 +row_loop_limit=22"``, or
 run a bench test that starts no line with ``make loop-latency LOOP_TESTS=axi``.
+
+A third monitor in ``tests/loops/line_monitor.sv``, bound into ``stap``,
+checks the start of every line against the rule in Latency. ``make
+loop-phases`` runs ``workload`` and ``small_blocks`` once for each
+``+last_delay`` from 0 to 17, which moves each line's start against the
+snapshot period, and fails unless their lines start at all 18 phases. It also
+checks the start rule in the runs in which lines wait behind a line or a
+commit. It took 285 s with the bench out of date, and it runs outside CI.
 
 The tile's own assertion ``a_r_loop`` pairs a write with the entry's latest
 read. Every entry is read once in each 18-cycle period, so a loop longer than

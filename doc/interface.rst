@@ -138,8 +138,11 @@ shows which came first.
 ``LOADING`` above 0x0FFFF is clipped to 0x0FFFF in the copy. A write to
 ``BLOCK`` whose strobed byte 1 holds G above 16 is refused with SLVERR.
 
-``LINE_CYCLES`` counts from the cycle in which a line starts to the cycle after
-its last output transfer. ``TRAIN_CYCLES`` counts, for each block, from the cycle in
+A line starts three cycles after the edge that transfers the last sample of
+its newest pulse, or two cycles after the edge that transfers the previous
+line's last output, whichever is later, and one cycle later still when a
+commit waits to be copied in that cycle. ``LINE_CYCLES`` counts from the cycle
+in which a line starts to the cycle after its last output transfer. ``TRAIN_CYCLES`` counts, for each block, from the cycle in
 which its first snapshot enters the tiles to the cycle in which its 48th does
 (846 when the 48 snapshots are 18 cycles apart), and keeps the largest of the
 line. Both are updated when a line ends.
