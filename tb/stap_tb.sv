@@ -1138,12 +1138,197 @@ module stap_tb;
     for (int i = 0; i < N; i++) reg_expect(A_STEER + 8'(4 * i), shadow[3 + i], what);
   endtask
 
+  // Assert axi_rst_n at this clk edge, which need not be an axi_clk tick. The
+  // first rising axi_clk edge after the pin falls samples it, so the port check
+  // starts one tick later when the pin falls between ticks.
+  task automatic axi_reset_now(input int cycles);
+    int ticks;
+    int first_check;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    first_check = $realtime == tick_time ? 3 : 4;
+    axi_rst_n = 1'b0;
+    ticks = 0;
+    for (int i = 1; i <= 2 * cycles; i++) begin
+      @(negedge clk);
+      if (axi_clk === 1'b0) ticks++;
+      if (axi_clk === 1'b0 && ticks >= first_check) check_axi_ports("during axi_rst_n");
+    end
+    axi_rst_n = 1'b1;
+    fork
+      begin
+        axi_tick();
+        check_axi_ports("while axi_rst_n leaves the synchronizer");
+      end
+    join_none
+  endtask
+
+  task automatic assert_resets(input bit clk_side, input bit axi_side);
+    fork
+      if (clk_side) clk_reset(4);
+      if (axi_side) axi_reset_now(4);
+    join
+  endtask
+
+  // Offer one write as a master that shares axi_rst_n, as AXI4 requires. It
+  // drops the write when the pin falls and offers none while the pin is low.
+  task automatic write_unless_reset(input logic [7:0] addr, input logic [31:0] data, output bit answered);
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    answered = 1'b0;
+    axi_align();
+    if (axi_rst_n !== 1'b1) return;
+    s_axi_awaddr = addr;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+
+    // hand over address and data
+    while (s_axi_awvalid || s_axi_wvalid) begin
+      aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_fire = s_axi_wvalid && s_axi_wready === 1'b1;
+      axi_tick();
+      if (axi_rst_n !== 1'b1) return;
+      if (aw_fire) s_axi_awvalid = 1'b0;
+      if (w_fire) s_axi_wvalid = 1'b0;
+    end
+
+    // take the response
+    s_axi_bready = 1'b1;
+    forever begin
+      b_fire = s_axi_bvalid === 1'b1;
+      if (b_fire && s_axi_bresp !== OKAY) fail($sformatf("write to 0x%02x answered %0d", addr, s_axi_bresp));
+      axi_tick();
+      if (b_fire) break;
+      if (axi_rst_n !== 1'b1) return;
+    end
+    s_axi_bready = 1'b0;
+    answered = 1'b1;
+  endtask
+
+  // Offer a commit at cycle 8 and assert the resets at cycle 8 + delay, each for
+  // its shortest time. With axi_rst_n alone, an earlier rst_n clears the copy,
+  // so that STATUS bit 2 shows whether this commit was copied.
+  task automatic commit_step(input int delay, input bit clk_side, input bit axi_side,
+                             input bit follow, output bit copied);
+    logic [31:0] data;
+    bit answered;
+    answered = 1'b0;
+    if (axi_side && !clk_side) clk_reset(4);
+    if (axi_side) reg_write(A_LOADING, cfg_word(0, 0));
+    axi_align();
+    fork
+      begin
+        repeat (8) @(negedge clk);
+        if (axi_side) write_unless_reset(A_CTRL, CTRL_ENABLE | CTRL_COMMIT, answered);
+        else reg_write(A_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+      end
+      begin
+        repeat (8 + delay) @(negedge clk);
+        assert_resets(clk_side, axi_side);
+      end
+    join
+    wait_cycles(40);
+    wait_commit(400);
+
+    // read the outcome
+    reg_read(A_STATUS, data);
+    copied = data[2];
+    if (data[1:0] !== 0)
+      fail($sformatf("STATUS reads 0x%08x after resets %0d cycles from the commit write", data, delay));
+    if (clk_side && axi_side && copied)
+      fail($sformatf("copy kept after both resets %0d cycles from the commit write", delay));
+    if (!clk_side && answered && !copied)
+      fail($sformatf("commit answered before axi_rst_n %0d cycles from its write was not copied", delay));
+    if (axi_side) begin
+      reg_expect(A_CTRL, 0, "after axi_rst_n across the commit");
+      reg_expect(A_LOADING, LOADING_RESET, "after axi_rst_n across the commit");
+    end else begin
+      reg_expect(A_CTRL, CTRL_ENABLE, "after rst_n across the commit");
+    end
+
+    // commit again
+    if (follow) begin
+      reg_write(A_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+      wait_commit(400);
+      reg_read(A_STATUS, data);
+      if (!data[2]) fail($sformatf("commit after resets %0d cycles from the last one not copied", delay));
+    end
+  endtask
+
+  // Set the framing error, write 1 to clear it at cycle 8 and assert the resets at
+  // cycle 8 + delay. A later error and a later W1C must act as usual.
+  task automatic framing_step(input int delay, input bit clk_side, input bit axi_side, output bit kept);
+    int tag;
+    logic [31:0] data;
+    bit answered;
+    answered = 1'b0;
+    send_pulse(0, ECHO_EARLY, 1, -1, 0, tag);
+    wait_sent(tag);
+    wait_cycles(10);
+    reg_read(A_STATUS, data);
+    if (!data[1]) fail("framing error not set by an early last");
+    axi_align();
+    fork
+      begin
+        repeat (8) @(negedge clk);
+        if (axi_side) write_unless_reset(A_STATUS, ST_FRAMING, answered);
+        else clear_framing();
+      end
+      begin
+        repeat (8 + delay) @(negedge clk);
+        assert_resets(clk_side, axi_side);
+      end
+    join
+    wait_cycles(20);
+
+    // read the flag
+    reg_read(A_STATUS, data);
+    kept = data[1];
+    if (clk_side && data !== 0)
+      fail($sformatf("STATUS reads 0x%08x after rst_n %0d cycles from the W1C", data, delay));
+    if (!clk_side && answered && kept)
+      fail($sformatf("W1C answered before axi_rst_n %0d cycles from its write left the flag set", delay));
+
+    // set and clear it again
+    send_pulse(0, ECHO_EARLY, 1, -1, 0, tag);
+    wait_sent(tag);
+    wait_cycles(10);
+    reg_read(A_STATUS, data);
+    if (!data[1]) fail($sformatf("framing error after resets %0d cycles from the W1C not set", delay));
+    clear_framing();
+    reg_read(A_STATUS, data);
+    if (data[1]) fail($sformatf("W1C after resets %0d cycles from the last one did not clear", delay));
+  endtask
+
+  // Compare the first 64 cells of window 0 on configuration k, then end the line with rst_n.
+  task automatic check_first_block(input int k);
+    int unsigned start;
+    line_mask = 1 << k;
+    send_pulses(0, 3);
+    start = cycle;
+    while (mon_cell < 64) begin
+      @(negedge clk);
+      if (cycle - start > 12000) fail($sformatf("no line on configuration %0d", k));
+    end
+    $display("[%0d] first 64 cells of window 0 match configuration %0d", cycle, k);
+    clk_reset(4);
+  endtask
+
   task automatic run_resets();
     int tag;
     logic [31:0] data;
-    logic [1:0] resp;
     int outcome [$];
     int delay;
+    int boundary;
+    bit copied;
+    bit kept;
+    string sides [3] = '{"rst_n", "axi_rst_n", "both resets"};
     load_case("scene", 7, 3);
     watchdog_limit = 200_000;
     start_up();
@@ -1228,34 +1413,70 @@ module stap_tb;
     $display("[%0d] rst_n swept across the commit handshake", cycle);
     write_cfg(1);
     for (delay = -6; delay <= 24; delay++) begin
-      axi_align();
-      fork
-        begin
-          repeat (8) @(negedge clk);
-          axi_write(A_CTRL, CTRL_ENABLE | CTRL_COMMIT, 4'hF, resp);
-          if (resp !== OKAY) fail("commit write refused");
-        end
-        begin
-          repeat (8 + delay) @(negedge clk);
-          clk_reset(4);
-        end
-      join
-      wait_cycles(40);
-      wait_commit(400);
-      reg_read(A_STATUS, data);
-      outcome.push_back(data[2]);
-      if (outcome.size() > 1 && data[2] && !outcome[outcome.size() - 2])
+      commit_step(delay, 1'b1, 1'b0, 1'b1, copied);
+      outcome.push_back(copied);
+      if (outcome.size() > 1 && copied && !outcome[outcome.size() - 2])
         fail($sformatf("rst_n %0d cycles from the commit write kept a copy that an earlier one lost", delay));
+      if (copied) boundary = delay;
     end
     $display("[%0d] copies kept after each rst_n: %s", cycle, bits(outcome));
     if (outcome[0] != 1) fail("a commit pending through rst_n was not copied");
     if (outcome[outcome.size() - 1] != 0) fail("rst_n after the commit did not clear the copy");
 
-    // a line after all of it
-    reg_write(A_CTRL, CTRL_ENABLE | CTRL_COMMIT);
-    wait_commit(400);
+    // a line on the last copy kept through rst_n
+    // Repeat that step without the later commit, so that the line runs on the copy taken after the reset.
+    $display("[%0d] rst_n at offset %0d again, then a line on the copy", cycle, boundary);
+    commit_step(boundary, 1'b1, 1'b0, 1'b0, copied);
+    if (!copied) fail("repeated rst_n lost the copy");
     line_mask = 1 << 1;
     send_pulses(0, 3, 10);
+    wait_lines(3);
+
+    // axi_rst_n in every cycle of the commit handshake
+    $display("[%0d] axi_rst_n swept across the commit handshake", cycle);
+    outcome.delete();
+    boundary = 25;
+    for (delay = -6; delay <= 24; delay++) begin
+      commit_step(delay, 1'b0, 1'b1, 1'b1, copied);
+      outcome.push_back(copied);
+      if (outcome.size() > 1 && !copied && outcome[outcome.size() - 2])
+        fail($sformatf("axi_rst_n %0d cycles from the commit write withdrew a commit that an earlier one let through", delay));
+      if (copied && delay < boundary) boundary = delay;
+    end
+    $display("[%0d] copies taken before each axi_rst_n: %s", cycle, bits(outcome));
+    if (outcome[0] != 0) fail("a commit copied although axi_rst_n fell before its write");
+    if (outcome[outcome.size() - 1] != 1) fail("axi_rst_n after the copy cleared it");
+
+    // the first copy taken before axi_rst_n, on the start of a line
+    $display("[%0d] axi_rst_n at offset %0d again, then a line on the copy", cycle, boundary);
+    write_cfg(0);
+    commit_step(boundary, 1'b0, 1'b1, 1'b0, copied);
+    if (!copied) fail("repeated axi_rst_n withdrew the commit");
+    check_first_block(0);
+
+    // both resets in every cycle of the commit handshake
+    $display("[%0d] both resets swept across the commit handshake", cycle);
+    outcome.delete();
+    for (delay = -6; delay <= 24; delay++) begin
+      commit_step(delay, 1'b1, 1'b1, 1'b1, copied);
+      outcome.push_back(copied);
+    end
+    $display("[%0d] copies kept after both resets: %s", cycle, bits(outcome));
+
+    // each reset in every cycle of the framing clear
+    for (int side = 0; side < 3; side++) begin
+      $display("[%0d] %s swept across the framing clear", cycle, sides[side]);
+      outcome.delete();
+      for (delay = -6; delay <= 12; delay++) begin
+        framing_step(delay, side != 1, side != 0, kept);
+        outcome.push_back(kept);
+        if (outcome.size() > 1 && kept && !outcome[outcome.size() - 2])
+          fail($sformatf("%s %0d cycles from the W1C kept a flag that an earlier one let clear", sides[side], delay));
+      end
+      $display("[%0d] framing flags kept with %s: %s", cycle, sides[side], bits(outcome));
+      if (side == 1 && outcome[0] != 1) fail("a W1C cleared the flag although axi_rst_n fell before its write");
+      if (outcome[outcome.size() - 1] != 0) fail("the flag stayed set after a W1C and a later reset");
+    end
   endtask
 
   task automatic run_axi();
