@@ -65,7 +65,7 @@ First review
        new values.
      - ``CTRL.commit``: the core copies only while it is set, in one cycle,
        and clears it.
-     - Bench run ``commit`` passes.
+     - Bench runs ``commit`` and ``commit_backlog`` pass.
    * - R7
      - high
      - The northern SRAM row's nets face the back of the southern row, which
