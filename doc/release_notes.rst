@@ -111,6 +111,12 @@ Known limits
   TopMetal2 is empty, both for the chip's fill.
 - CI took 30 minutes at ``THREADS=8`` and 36 at ``THREADS=4``, beside other
   runs, against the specification's aim of 20.
+- Configuration commit. With lines back to back, a commit set while a line
+  runs is not copied until the pulses stop, because a pending line takes the
+  one idle cycle between lines, and every configuration write is refused in
+  that time. This holds for releases 1.0 to 1.2. The RTL of commit 7488173
+  copies such a commit before the next line starts, and bench run
+  ``commit_backlog`` fails on the RTL of these releases.
 
 Release 1.1
 -----------
