@@ -56,6 +56,10 @@ r12     stap         9e608b4    sign-off         +0.072    0           +0.063   
 r13     stap         8089548    ECO, extracted   +0.044    0           +0.064     0         0    --
 r13     stap_tile    8089548    sign-off         +0.234    0           +0.069     --        0    333,830
 r13     stap         8089548    sign-off         +0.071    0           +0.064     --        0    945,705
+r15     stap         2e72b5b    global route     -0.001    -0.001      +0.082     0         --   942,249
+r15     stap         2e72b5b    ECO, extracted   +0.055    0           +0.039     0         0    --
+r15     stap_tile    2e72b5b    sign-off         +0.234    0           +0.069     --        0    333,830
+r15     stap         2e72b5b    sign-off         +0.055    0           +0.039     --        0    948,340
 ======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
 
 Records:
@@ -93,3 +97,6 @@ Records:
 - ``r14_release_1_2.rst``: the kit's extra DRC decks and ``make density``
   whole on the r13 GDS, the minimum-area markers at the tiles' edges judged
   on the delivered GDS, and the hand-off of release 1.2
+- ``r15_commit_backlog.rst``: the commit copied before the next line starts,
+  both levels rebuilt from an empty build folder, and the top's one pin over
+  its capacitance limit
