@@ -123,7 +123,11 @@ with the slow corner alone and in one with both corners, as the flow runs,
 ``report_net`` gives the net 300.1 to 300.6 fF. The flow's repair therefore
 never saw it. Why the two readings differ was not traced. The miss stands
 in ``signoff/pending`` under ``stap:electrical:capacitance/*``, and the top of
-this run is not signed off.
+this run is not signed off. The whole run again at commit b6dcfac, with the
+row in place and without ``--record``, read it as open, and its ``record``
+check passed against the rows written above::
+
+    SIGNOFF OPEN stap (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, faults
 
 ==========================================  ================  ================
 Sign-off figure (top)                       Run r13           This run

@@ -23,8 +23,9 @@ commit 2e72b5b: the tile from the flow of release 1.2 unchanged, and the top
 from the RTL of commit 7488173, in which a commit that waits when a line
 ends is copied before the next line starts. The tile is SIGNOFF PASS with
 the figures of release 1.2. The top is not signed off: its whole sign-off
-run fails only the electrical check, on one pin 0.6 fF over its
-capacitance limit, which `signoff/pending` lists. The scan flush, the
+run is SIGNOFF OPEN, with 30 checks passed and only the electrical check
+failed, on one pin 0.6 fF over its capacitance limit, which
+`signoff/pending` lists. The scan flush, the
 four-state simulation, flat timing, timing with the fill grounded and the
 floorplan check pass on it. No release has
 been made from run r15.
