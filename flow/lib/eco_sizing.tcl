@@ -214,7 +214,7 @@ foreach side {inputs outputs} {
 set misses [electrical_misses $clock_scene $clock_slew_limit $tie_span $macro_scene $macro_limit]
 puts [format "\[flow\] after the second round: setup %.3f ns, hold %.3f ns, electrical misses %s" \
   [worst_slack -max] [worst_slack -min] $misses]
-report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_sizing_electrical.txt
+report_check_types -max_slew -max_capacitance -max_count 20 -no_line_splits > $report_dir/eco_sizing_electrical.txt
 if {[port_miss_count] > 0} {
   error "[port_miss_count] ports without a cell of their own at the pin"
 }

@@ -199,11 +199,15 @@ proc buffer_clock_pins {pins cell} {
 }
 
 # pins over Liberty's slew or capacitance limit at any loaded corner
-# Each entry is {kind pin limit value}. A line of the report that is neither
-# a heading nor a miss stops the stage.
-proc electrical_violators {} {
+# Each entry is {kind pin limit value}. The worst pins of each kind are read
+# from the full report, since the timer's violator list and count compare a
+# slack with 0 at a tolerance of 1e-15 in SI units, which is 1 fF: an inverter
+# at 300.6 fF against 300 passed here and failed sign-off (run r15). At most
+# max_count misses of a kind are returned, the worst first. A line of the
+# report that is neither a heading, a pass nor a miss stops the stage.
+proc electrical_violators {{max_count 1000}} {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -max_capacitance -max_count $max_count -no_line_splits
   set text [sta::redirect_string_end]
   set found {}
   set kind ""
@@ -214,8 +218,10 @@ proc electrical_violators {} {
       set kind slew
     } elseif {$line eq "max capacitance"} {
       set kind capacitance
-    } elseif {$kind ne "" && [regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)$} $line -> pin limit value slack]} {
-      dict set found $kind,$pin [list $kind $pin $limit $value]
+    } elseif {$kind ne "" && [regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((VIOLATED|MET)\)$} $line -> pin limit value slack verdict]} {
+      if {$verdict eq "VIOLATED"} {
+        dict set found $kind,$pin [list $kind $pin $limit $value]
+      }
     } else {
       error "unread line in the electrical report: '$line'"
     }
@@ -317,9 +323,10 @@ proc repair_electrical_pins {buffer_cell macro_scene macro_limit_pf {rounds 4}} 
 # Fanout is left to sign-off: sta::max_fanout_violation_count stops this
 # OpenROAD with a segmentation fault in CheckFanouts::check.
 proc electrical_misses {clock_scene clock_limit_ns tie_span_um macro_scene macro_limit_pf} {
+  set violators [electrical_violators]
   return [dict create \
-    slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] \
+    slew [llength [lsearch -all -index 0 $violators slew]] \
+    capacitance [llength [lsearch -all -index 0 $violators capacitance]] \
     macro_outputs [llength [macro_output_loads $macro_scene $macro_limit_pf]] \
     clock_pins [llength [slow_clock_pins $clock_scene $clock_limit_ns]] \
     far_ties [llength [far_tie_nets $tie_span_um]]]
