@@ -24,9 +24,9 @@ set sizing_hold_margin 0.05
 set clock_slew_limit 0.13
 set tie_span 500
 set tie_radius 100
-# SRAM outputs are held to 90% of the 64 fF that sign-off allows them. Their
-# views set no limit, so the timer's own check passes them: one output at
-# 64.6 fF at sign-off was not seen here (run r08).
+# SRAM outputs are held to 90% of the 64 fF limit in their views. One output
+# at 64.6 fF failed sign-off in run r08, since the timer's violator list
+# drops a pin less than 1 fF over.
 set macro_scene slow_1p08V_125C
 set macro_limit 0.0576
 # An input whose nearest load is further than input_reach from its pin gets a

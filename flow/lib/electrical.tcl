@@ -230,9 +230,7 @@ proc electrical_violators {{max_count 1000}} {
 }
 
 # outputs of the SRAM macros whose load exceeds limit_pf at the scene
-# Their Liberty views set no capacitance limit on the data outputs, and
-# sign-off holds each to the range of its delay tables, 64 fF. Entries are
-# as electrical_violators gives them.
+# Entries are as electrical_violators gives them.
 proc macro_output_loads {scene_name limit_pf} {
   set scene [sta::find_scene $scene_name]
   set found {}
