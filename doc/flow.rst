@@ -269,9 +269,12 @@ within 100 um; a register clock pin over 130 ps of slew at typical (sign-off
 allows 150 ps) gets a buffer of its own beside the register; a driver over
 its slew or capacitance limit is sized up a step at a time, and a macro
 output, or the strongest cell of its kind, gets a buffer beside it. SRAM
-outputs are held to 57.6 fF, 90% of the 64 fF of their delay tables to which
-sign-off holds them, since their views set no limit and the timer does not
-check them. At the top every data input gets an ``sg13g2_buf_4`` of its own
+outputs are held to 57.6 fF, 90% of the 64 fF limit in their views. The
+misses are read from the timer's report of the worst pins, because its
+violator list and count compare each slack with zero at a tolerance of
+1 fF and so drop a pin less than 1 fF over its capacitance limit. Such pins
+passed the flow and failed sign-off twice, an SRAM output at 64.6 fF (run
+r08) and an inverter at 300.6 fF (run r15). At the top every data input gets an ``sg13g2_buf_4`` of its own
 at its pin, and every output a cell of its own there (a buffer, or for a
 constant output a tie cell), unless its only cell already is one within
 20 um of the pin; the tile keeps the older rule, a buffer only for an input

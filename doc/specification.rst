@@ -68,6 +68,7 @@ final layout of release 1.1               20,799    58,539      141,735    r06, 
 final layout of run r12                   20,799    58,632      141,828    r06, r12
 final layout of run r13                   20,799    58,794      141,990    r06, r13
 final layout of run r15                   20,799    58,947      142,143    r15
+final layout of run r16                   20,799    58,964      142,160    r16
 ========================================  ========  ==========  =========  ==========
 
 Run r01 records the top's first synthesis and the total as round figures. The

@@ -60,6 +60,9 @@ r15     stap         2e72b5b    global route     -0.001    -0.001      +0.082   
 r15     stap         2e72b5b    ECO, extracted   +0.055    0           +0.039     0         0    --
 r15     stap_tile    2e72b5b    sign-off         +0.234    0           +0.069     --        0    333,830
 r15     stap         2e72b5b    sign-off         +0.055    0           +0.039     --        0    948,340
+r16     stap         922f6c2    ECO, extracted   +0.058    0           +0.041     0         0    --
+r16     stap_tile    af50c0c    sign-off         +0.234    0           +0.069     --        0    333,830
+r16     stap         922f6c2    sign-off         +0.058    0           +0.041     --        0    948,425
 ======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
 
 Records:
@@ -100,3 +103,7 @@ Records:
 - ``r15_commit_backlog.rst``: the commit copied before the next line starts,
   both levels rebuilt from an empty build folder, and the top's one pin over
   its capacitance limit
+- ``r16_capacitance_tolerance.rst``: the timer's violator list drops pins
+  less than 1 fF over their capacitance limit, the flow's repair reads the
+  full report instead, and the top is built again from its second ECO round
+  and signed off

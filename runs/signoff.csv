@@ -1,19 +1,19 @@
 name,figure,value
 stap,bench_line_cycles,12183
 stap,bench_snapshot_cycles,18
-stap,cell_area_um2,948340
+stap,cell_area_um2,948425
 stap,core_area_um2,7.47478e+06
 stap,die_area_um2,7.51786e+06
 stap,excepted_endpoints,8
 stap,exceptions,7
-stap,hold_slack_ns,0.038954
+stap,hold_slack_ns,0.040549
 stap,max_delays_ns,8.68
 stap,period_ns,8.68
-stap,power_mw,183.135
-stap,setup_slack_ns,0.054921
+stap,power_mw,183.137
+stap,setup_slack_ns,0.058141
 stap,synth_cells,98066
 stap,timed_endpoints,29436
-stap,wire_length_um,4.79677e+06
+stap,wire_length_um,4.79697e+06
 stap_tile,bench_line_cycles,12183
 stap_tile,bench_snapshot_cycles,18
 stap_tile,cell_area_um2,333830

@@ -10,25 +10,23 @@ in four identical hardened tiles, `stap_tile`, beside the top's boundary unit,
 and the R factors drain into two 256x48 SRAMs. AXI4-Lite at 57.6 MHz sets the
 loading, the steering vector and the block and guard sizes.
 
-<img src="runs/img/r15_top_final.png" alt="Top level GDS" width="560">
+<img src="runs/img/r16_top_final.png" alt="Top level GDS" width="560">
 
-The picture shows the top's GDS of run r15, with the eight echo SRAMs in two
+The picture shows the top's GDS of run r16, with the eight echo SRAMs in two
 rows along the north edge, the two R banks east and the four tiles along the
 south edge. The routed tile is in `runs/img/r10_tile_final.png`.
 
 ## Status
 
-The latest layout is that of run r15, built from an empty build folder at
-commit 2e72b5b: the tile from the flow of release 1.2 unchanged, and the top
-from the RTL of commit 7488173, in which a commit that waits when a line
-ends is copied before the next line starts. The tile is SIGNOFF PASS with
-the figures of release 1.2. The top is not signed off: its whole sign-off
-run is SIGNOFF OPEN, with 30 checks passed and only the electrical check
-failed, on one pin 0.6 fF over its capacitance limit, which
-`signoff/pending` lists. The scan flush, the
-four-state simulation, flat timing, timing with the fill grounded and the
-floorplan check pass on it. No release has
-been made from run r15.
+The latest layout is that of run r16. Its tile is the one built in run
+r15 from an empty build folder at commit 2e72b5b with the flow of release
+1.2. Its top is built from the RTL of commit 7488173, in which a commit that
+waits when a line ends is copied before the next line starts, and its
+second ECO round and final stage ran again at commit 922f6c2, whose
+electrical repair also reads pins less than 1 fF over their capacitance
+limit. Both levels are SIGNOFF PASS, and the scan flush, the four-state
+simulation, flat timing, timing with the fill grounded and the floorplan
+check pass on them. No release has been made from run r16.
 
 Release 1.2 is the released hand-off: the layout of run r13 (flow of
 commit 8089548) and the release commit bb9ca46, from a clean checkout of
@@ -36,39 +34,39 @@ which `make handoff` wrote the views (run r14). Both its levels are SIGNOFF
 PASS, with every rule of the kit run on its GDS. Its RTL (commit 5201d18)
 holds a commit back while lines run back to back, as its release notes
 list. The kit's extra DRC rules, the density runs and the hand-off checks
-have run on the release 1.2 GDS and not on that of run r15. Rows of the
+have run on the release 1.2 GDS and not on that of run r16. Rows of the
 table that name run r13 or r14 are therefore of the release 1.2 layout.
 The RTL is frozen at commit 7488173. Release 1.1 is the layout of commit
 6b7920a, and release 1.0 is commit 8545d35.
 
 | Target | Value | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile +0.234 ns, top +0.055 ns | r15, 2e72b5b |
-| Hold at slow and fast, func and shift | met | tile +0.069 ns, top +0.039 ns | r15, 2e72b5b |
-| Setup and hold with the metal fill grounded, every endpoint | met | tile +0.192 and +0.070 ns, top +0.065 and +0.055 ns, flat +0.065 and +0.055 ns | r15 `make fill-timing`, 2e72b5b |
+| Main clock, setup at slow 1.08 V 125 C with 5% OCV | 8.68 ns | tile +0.234 ns, top +0.058 ns | r16, tile af50c0c, top 922f6c2 |
+| Hold at slow and fast, func and shift | met | tile +0.069 ns, top +0.041 ns | r16, tile af50c0c, top 922f6c2 |
+| Setup and hold with the metal fill grounded, every endpoint | met | tile +0.192 and +0.070 ns, top +0.068 and +0.056 ns, flat +0.068 and +0.056 ns | r16 `make fill-timing`, 922f6c2 |
 | AXI4-Lite clock | 17.36 ns | port register clock arrivals within 0.08 ns of their mean at slow | r13, 8089548 |
-| Clock slew at typical | at most 150 ps | top 85 ps at worst | r15, 2e72b5b |
-| Scan shift | 40 ns | all eleven chains flushed on the final netlists | r15, 2e72b5b |
-| Snapshot interval | 18 cycles | 18.00 | r15 bench `workload`, 2e72b5b |
-| Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,054; at most 12,194 and 17,058 over the 18 phases of the snapshot period | r15 bench `workload`, `small_blocks`, 2e72b5b; `make loop-phases`, ba8a59d |
+| Clock slew at typical | at most 150 ps | top 85 ps at worst | r16, 922f6c2 |
+| Scan shift | 40 ns | all eleven chains flushed on the final netlists | r16, 922f6c2 |
+| Snapshot interval | 18 cycles | 18.00 | r16 bench `workload`, 922f6c2 |
+| Line time, B = 64 and B = 32 | under 20,000 cycles | 12,183 and 17,054; at most 12,194 and 17,058 over the 18 phases of the snapshot period | r16 bench `workload`, `small_blocks`, 922f6c2; `make loop-phases`, ba8a59d |
 | R element loop | at most 18 cycles | 10 on every R write | `make loop-latency`, e5bcf9b |
 | Row loop | at most 23 cycles | 23 on every return of x[i+1] | `make loop-latency`, e5bcf9b |
-| Utilization at the floorplan | 62% tile, 56% top | 62.4%, 55.1% | r09, 14bdf4b; top r15, 2e72b5b |
-| Outline | 705.6 um square tile, 4,058.88 x 1,852.20 um top | as planned | r15, 2e72b5b |
-| Channels between tiles | at most 20 um | 19.68 um, held by the floorplan check | r15, 2e72b5b |
-| Size | 84,000 placed cells | 142,143 in the final layout (miss) | r15, 2e72b5b |
-| Static IR drop | 3% a rail over both levels | tile 0.09%, top 0.16% | r15, 2e72b5b |
-| Power at typical in the bench workload | | tile 27.3 mW; top 183.1 mW with its four tiles | r15, 2e72b5b |
-| Paths across the tile boundary, flat | met | setup +1.998 ns, hold +0.159 ns | r15, 2e72b5b |
+| Utilization at the floorplan | 62% tile, 56% top | 62.4%, 55.1% | r09, 14bdf4b; top r16, 922f6c2 |
+| Outline | 705.6 um square tile, 4,058.88 x 1,852.20 um top | as planned | r16, 922f6c2 |
+| Channels between tiles | at most 20 um | 19.68 um, held by the floorplan check | r16, 922f6c2 |
+| Size | 84,000 placed cells | 142,160 in the final layout (miss) | r16, 922f6c2 |
+| Static IR drop | 3% a rail over both levels | tile 0.09%, top 0.16% | r16, 922f6c2 |
+| Power at typical in the bench workload | | tile 27.3 mW; top 183.1 mW with its four tiles | r16, 922f6c2 |
+| Paths across the tile boundary, flat | met | setup +1.998 ns, hold +0.159 ns | r16, 922f6c2 |
 | Tile pins, top's timing with the tile's views against flat | | within 15 ps, against up to 468 ps optimistic with the views of 1.0 | r14 `make loop-timing-views` on the r13 build, b400459 |
 | Hand-off views against sign-off | at most 20 ps optimistic | no input optimistic, outputs at most 6 ps; behind `sg13g2_buf_1` to `buf_16` at most 13 ps (r12: 20.3 ps) | r14 `make handoff-check` on the hand-off of release commit bb9ca46 |
-| Every port with a cell of its own at its pin | | all 190 ports with loads, within 15.5 um; within 20 um as the flow checks in r15 | r13, 8089548; r15, 2e72b5b |
-| DRC (kit's main deck) and LVS | clean | clean at both levels | r15, 2e72b5b |
+| Every port with a cell of its own at its pin | | all 190 ports with loads, within 15.5 um; within 20 um as the flow checks in r16 | r13, 8089548; r16, 922f6c2 |
+| DRC (kit's main deck) and LVS | clean | clean at both levels | r16, 922f6c2 |
 | Density, Metal1 to Metal5 (kit's rules) | 35% global, 25% a window | global 36.2 to 40.9%, windows 26.3 to 56.6%, no marker, and none on the kit-filled copy, whose LVS passes (Activ and TopMetal2 are the chip's) | r14 `make density` on the r13 GDS, b400459 |
 | Kit's extra DRC rules | no marker | drc PASS, all 862 rules, the tiles by their own sign-off | r14 `make drc-extra` on the r13 GDS, b400459 |
-| Bit-exact outputs | against the model | every output of eleven bench runs | r15, 2e72b5b |
-| Mutants caught | | 30 of 30, 16 of 20 in control logic | r15, 2e72b5b |
-| Slew, capacitance and fanout | within Liberty's limits | top: one pin at 300.6 fF against 300 fF (miss) | r15, 2e72b5b |
+| Bit-exact outputs | against the model | every output of eleven bench runs | r16, 922f6c2 |
+| Mutants caught | | 30 of 30, 16 of 20 in control logic | r16, 922f6c2 |
+| Slew, capacitance and fanout | within Liberty's limits | met at both levels; sign-off's worst capacitance at the top is an SRAM output, 57.4 fF against 64 fF | r16, 922f6c2 |
 
 ## Hand-off views
 
@@ -166,11 +164,12 @@ the reset sweeps of the `resets` run across both clock crossings, the line
 start and latency over every phase of the snapshot period (`make
 loop-phases`), and the floorplan check's hold on macro orientation and tile
 channels with `make check-floorplan-faults-stap` in CI. The tile is signed
-off again with the same figures.
+off again with the same figures. In run r16 the flow's electrical repair
+reads pins less than 1 fF over their capacitance limit, which the timer's
+violator list leaves out, and the top, built again from its second ECO
+round, is signed off.
 
-Open items stand in `signoff/pending` with their reasons: the one pin of
-the r15 top over its capacitance limit, which leaves the top of run r15
-not signed off, the size against
+Open items stand in `signoff/pending` with their reasons: the size against
 the planned 84,000 cells (the specification, Planned size, gives the cause),
 two model misses of the 18-bit truncating CORDIC (strong-clutter
 suppression and the loading of silent snapshots, listed in
@@ -184,6 +183,6 @@ specification's aim of 20 minutes (`doc/flow.rst`, CI).
 
 Not run: timing with the fill left floating, as it is in the chip; grounded
 fill (`make fill-timing`) and no fill (sign-off) are its two bounds. On the
-GDS of run r15, the kit's extra DRC rules, `make density`, `make
+GDS of run r16, the kit's extra DRC rules, `make density`, `make
 antenna-strict`, the hand-off and its checks, and `signoff run --release`
 have not been run.
