@@ -687,8 +687,9 @@ DRC decks
     tile's own sign-off runs all 862 rules on its GDS. The density rules ran
     on the GDS of release 1.2 and on its filled copy (Fill and density,
     above). ``make antenna-strict``, a stricter copy of the kit's antenna
-    deck, marks three gates at ratios of 200.5 to 208.6 in release 1.1 and
-    none in runs r12 and r13.
+    deck, marks three gates at ratios of 200.5 to 208.6 in release 1.1,
+    none in runs r12 and r13, and one gate inside an echo SRAM at 202.6 in
+    run r16.
 
 Rebuilding
 ----------

@@ -156,7 +156,36 @@ What failed or was not run
 - The fill-timing ``tool:`` row was tried again. Sign-off is still 1.6d, and
   its parasitics script still runs ``extract_parasitics`` on the final
   database as it is.
+- ``make antenna-strict ANTENNA_THREADS=2`` on this run's GDS (1,469 s)
+  marks one gate, where runs r12 and r13 had none. The gate lies inside
+  the SRAM ``g_echo[3]``, 44 um above its pins ``A_ADDR[2]``, ``A_ADDR[3]``
+  and ``A_BIST_ADDR[3]``, and which net reaches it was not traced. The GDS
+  of run r15 was not run through the deck, so it is not known whether that
+  layout had it too. Sign-off's antenna and drc checks pass. The item
+  stands in ``signoff/pending``::
+
+      antenna_strict: Ant.b_Metal3: 2 markers
+      antenna_strict: gate at (3435.105,1698.765) um, highest cumulative metal ratio 202.56
+      antenna_strict: gate at (3435.105,1700.79) um, highest cumulative metal ratio 202.56
+      antenna_strict: 10 markers in 5 of 31 categories
+
+- ``make density THREADS=4 THREADS_stap_tile=8 THREADS_stap=10`` ran whole
+  on this run's GDS and the kit-filled copy. Sign-off's drc check with the
+  density rules took 2,010 s on the delivered GDS and 1,938 s on the copy.
+  Both mark only the chip's layers, as in run r14: Activ under its global
+  minimum (AFil.g) and in 6 windows of the delivered GDS and 1 of the copy
+  (AFil.g2), and the empty TopMetal2 (TM2.c)::
+
+      density_report: delivered: 7,517,858 um2, markers {'AFil.g': 1, 'AFil.g2': 6, 'TM2.c': 1}
+      density_report: delivered: no window and no layer over a maximum
+      density_report: filled: 7,517,858 um2, markers {'AFil.g': 1, 'AFil.g2': 1, 'TM2.c': 1}
+      density_report: filled: no window and no layer over a maximum
+
+  On Metal1 to Metal5 the delivered GDS has 36.39 to 41.03% globally and
+  26.67 to 56.55% in its windows (run r14 on the release 1.2 GDS: 36.22 to
+  40.94% and 26.26 to 56.57%). Sign-off's LVS of the filled copy passed
+  (``PASS  lvs 12 of 12 items passed, 937 s``), and the target ended with
+  status 0.
 - On the GDS of this run, the kit's extra DRC rules (more than five hours
-  on the top), ``make density``, ``make antenna-strict``, the hand-off with
-  its checks and ``signoff run --release`` were not run. No release was
-  made from it.
+  on the top), the hand-off with its checks and ``signoff run --release``
+  were not run. No release was made from it.

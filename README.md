@@ -26,15 +26,17 @@ second ECO round and final stage ran again at commit 922f6c2, whose
 electrical repair also reads pins less than 1 fF over their capacitance
 limit. Both levels are SIGNOFF PASS, and the scan flush, the four-state
 simulation, flat timing, timing with the fill grounded and the floorplan
-check pass on them. No release has been made from run r16.
+check pass on them. `make density` passes on its GDS, and `make
+antenna-strict` marks one gate inside an echo SRAM, which `signoff/pending`
+lists. No release has been made from run r16.
 
 Release 1.2 is the released hand-off: the layout of run r13 (flow of
 commit 8089548) and the release commit bb9ca46, from a clean checkout of
 which `make handoff` wrote the views (run r14). Both its levels are SIGNOFF
 PASS, with every rule of the kit run on its GDS. Its RTL (commit 5201d18)
 holds a commit back while lines run back to back, as its release notes
-list. The kit's extra DRC rules, the density runs and the hand-off checks
-have run on the release 1.2 GDS and not on that of run r16. Rows of the
+list. The kit's extra DRC rules and the hand-off checks have run on the
+release 1.2 GDS and not on that of run r16. Rows of the
 table that name run r13 or r14 are therefore of the release 1.2 layout.
 The RTL is frozen at commit 7488173. Release 1.1 is the layout of commit
 6b7920a, and release 1.0 is commit 8545d35.
@@ -62,7 +64,7 @@ The RTL is frozen at commit 7488173. Release 1.1 is the layout of commit
 | Hand-off views against sign-off | at most 20 ps optimistic | no input optimistic, outputs at most 6 ps; behind `sg13g2_buf_1` to `buf_16` at most 13 ps (r12: 20.3 ps) | r14 `make handoff-check` on the hand-off of release commit bb9ca46 |
 | Every port with a cell of its own at its pin | | all 190 ports with loads, within 15.5 um; within 20 um as the flow checks in r16 | r13, 8089548; r16, 922f6c2 |
 | DRC (kit's main deck) and LVS | clean | clean at both levels | r16, 922f6c2 |
-| Density, Metal1 to Metal5 (kit's rules) | 35% global, 25% a window | global 36.2 to 40.9%, windows 26.3 to 56.6%, no marker, and none on the kit-filled copy, whose LVS passes (Activ and TopMetal2 are the chip's) | r14 `make density` on the r13 GDS, b400459 |
+| Density, Metal1 to Metal5 (kit's rules) | 35% global, 25% a window | global 36.4 to 41.0%, windows 26.7 to 56.6%, no marker, and none on the kit-filled copy, whose LVS passes (Activ and TopMetal2 are the chip's) | r16 `make density`, 7741332 |
 | Kit's extra DRC rules | no marker | drc PASS, all 862 rules, the tiles by their own sign-off | r14 `make drc-extra` on the r13 GDS, b400459 |
 | Bit-exact outputs | against the model | every output of eleven bench runs | r16, 922f6c2 |
 | Mutants caught | | 30 of 30, 16 of 20 in control logic | r16, 922f6c2 |
@@ -173,8 +175,10 @@ Open items stand in `signoff/pending` with their reasons: the size against
 the planned 84,000 cells (the specification, Planned size, gives the cause),
 two model misses of the 18-bit truncating CORDIC (strong-clutter
 suppression and the loading of silent snapshots, listed in
-`tests/model/misses.txt`), and sign-off's extraction, which reads no metal
-fill, so that `make fill-timing` stands in for it (a `tool:` row). Four
+`tests/model/misses.txt`), sign-off's extraction, which reads no metal
+fill, so that `make fill-timing` stands in for it (a `tool:` row), and one
+gate inside an echo SRAM at a ratio of 202.6 against 200 in `make
+antenna-strict` on the r16 GDS, which sign-off's antenna check passes. Four
 mutants of control logic survive, with the argument for each in
 `tb/README.rst`. Activ stays under its density minimum and TopMetal2 is
 empty, both for the chip's fill
@@ -183,6 +187,5 @@ specification's aim of 20 minutes (`doc/flow.rst`, CI).
 
 Not run: timing with the fill left floating, as it is in the chip; grounded
 fill (`make fill-timing`) and no fill (sign-off) are its two bounds. On the
-GDS of run r16, the kit's extra DRC rules, `make density`, `make
-antenna-strict`, the hand-off and its checks, and `signoff run --release`
-have not been run.
+GDS of run r16, the kit's extra DRC rules, the hand-off and its checks,
+and `signoff run --release` have not been run.
