@@ -250,6 +250,7 @@ module stap_tb;
   int next_tag = 0;
   int unsigned echo_end_cycle [MAX_TAGS] = '{default: 0};
   bit echo_sent [MAX_TAGS] = '{default: 1'b0};
+  bit echo_started [MAX_TAGS] = '{default: 1'b0};
   int last_delay = 0;
 
   initial void'($value$plusargs("last_delay=%d", last_delay));
@@ -297,6 +298,7 @@ module stap_tb;
         if (echo_abort) return;
         if (accepted) break;
       end
+      echo_started[cmd.tag] = 1'b1;
       if (last) begin
         echo_end_cycle[cmd.tag] = cycle;
         echo_sent[cmd.tag] = 1'b1;
@@ -978,8 +980,9 @@ module stap_tb;
 
   task automatic run_framing();
     int tag;
+    int tags [$];
     load_case("scene", 7, 3);
-    watchdog_limit = 160_000;
+    watchdog_limit = 220_000;
     start_up();
     program_cfg(0);
     line_mask = 1 << 0;
@@ -1037,6 +1040,26 @@ module stap_tb;
     expect_status(ST_VALID, "after the commit that follows rst_n");
     line_mask = 1 << 0;
     send_pulses(4, 1);
+
+    // early last while a line runs, then lines back to back
+    wait_cell(3, 10);
+    $display("[%0d] early last while window 2 runs, then six pulses at full rate", cycle);
+    send_pulse(5, ECHO_EARLY, 600, -1, 0, tag);
+    wait_sent(tag);
+    wait_cycles(20);
+    expect_status(ST_BUSY | ST_FRAMING | ST_VALID, "after an early last");
+    clear_framing();
+    for (int p = 0; p < 6; p++) begin
+      send_pulse(p, ECHO_GOOD, 0, -1, 0, tag);
+      tags.push_back(tag);
+    end
+
+    // Pulse 5 takes the slot of pulse 1, the oldest of window 1, which must
+    // end first, as every line does that starts after the barred one.
+    wait_lines(6);
+    if (echo_started[tags[5]])
+      fail("pulse 5 was written into the slot of pulse 1 while window 1 ran");
+    $display("[%0d] window 1 ended with pulse 5 held off", cycle);
   endtask
 
   task automatic run_commit();
