@@ -63,6 +63,9 @@ r15     stap         2e72b5b    sign-off         +0.055    0           +0.039   
 r16     stap         922f6c2    ECO, extracted   +0.058    0           +0.041     0         0    --
 r16     stap_tile    af50c0c    sign-off         +0.234    0           +0.069     --        0    333,830
 r16     stap         922f6c2    sign-off         +0.058    0           +0.041     --        0    948,425
+r17     stap_tile    9bbe2f0    sign-off         +0.234    0           +0.069     --        0    333,830
+r17     stap         9bbe2f0    ECO, extracted   +0.058    0           +0.041     0         0    --
+r17     stap         9bbe2f0    sign-off         +0.058    0           +0.041     --        0    948,425
 ======  ===========  =========  ===============  ========  ==========  =========  ========  ===  ==============
 
 Records:
@@ -107,3 +110,6 @@ Records:
   less than 1 fF over their capacitance limit, the flow's repair reads the
   full report instead, and the top is built again from its second ECO round
   and signed off
+- ``r17_framing_rebuild.rst``: the ``framing`` run with lines back to back
+  after a framing error, and both levels rebuilt from an empty build folder
+  and signed off with it

@@ -30,6 +30,12 @@ check pass on them. `make density` passes on its GDS, and `make
 antenna-strict` marks one gate inside an echo SRAM, which `signoff/pending`
 lists. No release has been made from run r16.
 
+Run r17 built both levels again from an empty build folder at commit
+9bbe2f0, whose `framing` bench run also sends lines back to back after a
+framing error. Both levels are SIGNOFF PASS with the figures of run r16, and
+the picture of the top's GDS is that of run r16. The project's own checks,
+`make density` and `make antenna-strict` were not run on it.
+
 Release 1.2 is the released hand-off: the layout of run r13 (flow of
 commit 8089548) and the release commit bb9ca46, from a clean checkout of
 which `make handoff` wrote the views (run r14). Both its levels are SIGNOFF
@@ -66,8 +72,8 @@ The RTL is frozen at commit 7488173. Release 1.1 is the layout of commit
 | DRC (kit's main deck) and LVS | clean | clean at both levels | r16, 922f6c2 |
 | Density, Metal1 to Metal5 (kit's rules) | 35% global, 25% a window | global 36.4 to 41.0%, windows 26.7 to 56.6%, no marker, and none on the kit-filled copy, whose LVS passes (Activ and TopMetal2 are the chip's) | r16 `make density`, 7741332 |
 | Kit's extra DRC rules | no marker | drc PASS, all 862 rules, the tiles by their own sign-off | r14 `make drc-extra` on the r13 GDS, b400459 |
-| Bit-exact outputs | against the model | every output of eleven bench runs | r16, 922f6c2 |
-| Mutants caught | | 30 of 30, 16 of 20 in control logic | r16, 922f6c2 |
+| Bit-exact outputs | against the model | every output of eleven bench runs | r17, 9bbe2f0 |
+| Mutants caught | | 30 of 30, 16 of 20 in control logic | r17, 9bbe2f0 |
 | Slew, capacitance and fanout | within Liberty's limits | met at both levels; sign-off's worst capacitance at the top is an SRAM output, 57.4 fF against 64 fF | r16, 922f6c2 |
 
 ## Hand-off views
@@ -169,7 +175,10 @@ channels with `make check-floorplan-faults-stap` in CI. The tile is signed
 off again with the same figures. In run r16 the flow's electrical repair
 reads pins less than 1 fF over their capacitance limit, which the timer's
 violator list leaves out, and the top, built again from its second ECO
-round, is signed off.
+round, is signed off. In run r17 the `framing` run holds off a pulse until
+the line that reads its slot has ended, with lines back to back after a
+framing error, and both levels are built from an empty build folder and
+signed off with it.
 
 Open items stand in `signoff/pending` with their reasons: the size against
 the planned 84,000 cells (the specification, Planned size, gives the cause),
